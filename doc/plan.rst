@@ -485,3 +485,49 @@ output except ``phy_clk`` is driven from one.
    dfe_clk, dfe_rst_n                        in   1         -        west
    lclk_hs, lclk_ls, link_rst_n              in   1         -        east
    ========================================  ===  ========  =======  ==========================
+
+12. Throughput and modem round trip
+===================================
+
+In high gear four carriers at 122.88 Msps and B = 8 give 1.92 M packets/s
+each, so the link carries 4 x 1.92 M x 78 = 599 M beats/s, 59.9% of the
+1,000 M beats/s of the link. In low gear two carriers need 299.5 M beats/s,
+47.9% of 625 M beats/s. Each carrier fills its FIFO at 1.92 M x 19 =
+36.5 M words/s. The framer fills the ring at R = 153.6 M words/s in high
+gear and 76.8 M words/s in low gear.
+
+After a NAK the framer keeps admitting frames until the ring is full. Room
+returns only when the first replayed frame is acknowledged, one modem round
+trip (RTT) after the replay starts. The FIFOs fill while the framer waits.
+With L = 500 usable ring words (25 frames of 20 words) the framer stalls for
+
+.. code-block:: text
+
+   t_stall = 2 RTT + 87 cycles - L / R
+
+where 87 cycles covers the NAK pipeline, one frame and the acknowledge. A
+FIFO holds at most one open packet (19 words) besides the words waiting,
+so the headroom is (128 - 19 - 19) words / 36.5 M words/s = 2.47 us. The
+table gives the largest round trip for which no FIFO overflows.
+
+.. table:: Largest modem round trip at B = 8
+
+   ======  ===========  =========  ===========  ============
+   Gear    R (M words)  L/R (us)   87 cycles    RTT max (us)
+   ======  ===========  =========  ===========  ============
+   high    153.6        3.26       87 ns        2.78
+   low     76.8         6.51       139 ns       4.42
+   ======  ===========  =========  ===========  ============
+
+A NAK right after a switch to high gear is bounded by the high-gear figure.
+Right after a switch to low gear the ring may still hold high-gear frames,
+which drain at the low-gear rate, so the high-gear figure applies to both
+gears whenever the gear can change. The integration notes therefore require
+a modem round trip of 2.7 us or less. A timeout in place of the NAK adds the
+timeout period to the round trip.
+
+The 32 frame entries limit the frames in flight. In high gear the carriers
+produce 61.44 / B M frames/s, so 32 entries cover a 2.7 us round trip for
+B of 6 or more. In low gear (30.72 / B M frames/s) they cover 2.7 us for B
+of 3 or more. Below these, the link is paced by the modem's acknowledges
+and the FIFOs may overflow after a NAK, which ``DROP`` counts.

@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+=========================
+Bindweed-IQS design review
+=========================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements alone by working concrete
+cases through it. Each finding below gives the failing case, its severity,
+the change made and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. table:: Findings R1 to R10
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   R1    high      A registered ``phy_tx_ready`` loads the next    ``phy_tx_ready`` drives the output register's   every bench run with random ready drops,
+                   beat a cycle late after a ready drop, so one    hold enable directly, and a skid buffer lets    scored beat by beat; setup of the
+                   beat is lost and the next is sent twice.        the ring reader stall on a registered copy.     ``phy_tx_ready`` path in func_hs and func_ls
+   R2    high      A reset of one domain alone reset one FIFO      Each carrier FIFO is flushed while either side  ``test=resets``: ``dfe_rst_n`` and
+                   pointer, so the reader resent old words and     is in reset, and the packer, framer and open    ``link_rst_n`` alone in mid-traffic, every
+                   packet boundaries shifted under a good CRC.     frame restart with it.                          later packet checked against the model
+   R3    high      Toggle handshakes reset with their own domain,  Four-phase handshakes with an arming rule       ``test=resets``: each reset alone after odd
+                   so ``presetn`` alone could start a transfer.    (plan section 10.1).                            and even numbers of writes
+   R4    high      In shift only ``scan_clk`` was timed, so the    ``lclk_hs`` and ``lclk_ls`` are defined in      sign-off early check and full timing in shift
+                   gear-mux flops had no clock.                    shift for the gear-mux flops only.
+   R5    high      The reader could send a frame still being       The reader sends only closed frames, so a       ring pipeline model; ``test=replay``
+                   written, so empty frames went out after reset.  writer abort never reaches the link.
+   R6    medium    A change of B left a partial packet of the old  Packets are published only when closed, and B   ``test=blocks``
+                   size in the FIFO.                               is applied only when the carrier is idle.
+   R7    medium    Four beats for every ring word, including the   Each frame entry holds the length in beats,     ``test=workload`` figure
+                   padding of the last word, cost 2.5% of the      and the next frame's first word is fetched      ``link_beats_per_kcycle`` (goal 995)
+                   link.                                           early.
+   R8    high      A full window looked safe, but ring room only   The window is the whole ring, and the           ``test=replay``: NAK at the largest round trip
+                   returns one modem round trip after the replay   specification bounds the modem round trip for   in each gear and after each gear switch, with
+                   starts, so the FIFOs overflow at 3.33 us.       each gear (plan section 12).                    no FIFO overflow
+   R9    medium    Four replay banks with their channels did not   The link area is the east third, and macros     first floorplan and placement with its
+                   fit in a quarter of the width.                  stand in pairs facing a 6 um channel.           picture; CI floorplan check
+   R10   medium    With annotated delays the running clock shows   The gear-switch simulation judges the switch    gear-switch netlist simulation; sign-off
+                   493 ps pulses, so the 500 ps promise had no     logic without delays, and duty-cycle            pulse-width check
+                   margin.                                         distortion is reported from routed timing.
+   ====  ========  ==============================================  ==============================================  ==============================================
+
+2. Findings of the second review
+================================
+
+A second reading of the plan found the cases below. Each is handled in the
+specification as stated.
+
+.. table:: Findings S1 to S6
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   S1    high      A published word pointer jumps by a whole       The FIFO crosses a Gray count of closed         design structure (count steps by one);
+                   packet, so several Gray bits change at once     packets, which steps by one, and the reader     Gray bus skew bound in every mode
+                   and a sampling reader can see a short count.    derives the words from it and B.
+   S2    high      No port carried the switched link clock, so a   ``phy_clk`` forwards the link clock to the      ``test=gear``: the bench's PHY runs on
+                   PHY on either gear clock lost or repeated       PHY, and the PHY ports are timed against it.    ``phy_clk``
+                   beats at a gear switch.
+   S3    high      After ``link_rst_n`` alone the modem kept its   Restart frames after link reset, answered by    ``test=resets``: the modem model is not reset
+                   sequence number and credits, so the link        RSTACK with the full credit (plan 9.6).         with the link
+                   could never resume.
+   S4    high      A frame aborted by a FIFO flush had used a      Sequence number and credit are committed only   ``test=resets``: ``dfe_rst_n`` while a frame
+                   sequence number and a credit, so NAKs repeated  when the frame closes.                          of that carrier is written
+                   without end.
+   S5    high      ``presetn`` during a toggle handshake made the  Four-phase handshakes, the destination armed    ``test=resets``: ``presetn`` during a
+                   request circulate and repeat false writes.      only after it has seen the request low.         configuration write
+   S6    medium    A disabled carrier kept its open packet, which  Disabling a carrier discards its resampler,     ``test=blocks``
+                   joined the new stream after a change of B.      compressor and open-packet state.
+   ====  ========  ==============================================  ==============================================  ==============================================
