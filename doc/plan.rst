@@ -16,6 +16,11 @@ replay ring until the modem acknowledges it. The block is one flat level,
 ``bindweed_iqs``, of about 50,000 cells and eight 128x64 two-clock register
 file macros in ASAP7, signed off at SS, 0.63 V, 100 C.
 
+This document gives the architecture and the algorithms. The ports, the
+frame format, the link protocol as seen at the ports and the registers are
+given in the interface specification (*Bindweed-IQS interface
+specification*).
+
 The data path is listed below in data-flow order. Pipeline depths are the
 RTL's and are stated in the unit sections.
 
@@ -38,6 +43,9 @@ RTL's and are stated in the unit sections.
    ==================  =========  ======  ==============================================
 
 The parameter ``TAPS`` sets the taps of every resampler (4 to 8, default 6).
+After synthesis at the SS corner with ``TAPS`` = 6, one resampler has 6,556
+cells (873 flops), the coefficient table 6,660 (1,152 flops and 16 clock
+gates), one compressor 1,080, one packer 1,535 and the front-end capture 268.
 
 2. Clocks
 =========
@@ -57,15 +65,22 @@ The five clocks below are the only clocks of the design.
    ========  ====================  ==========  ================================
 
 The link clock (``lclk``) is the output of the glitch-free gear mux. The mux
-is two integrated clock gates (one per gear) and an OR gate. Each gate's
-enable is synchronized in its own gear clock by two flops and is fed back
-from the other side, so a gate opens only after the other gate has closed on
-a low phase. No mux output pulse is therefore shorter than the faster half
-period. The gear select comes from the ``CTRL`` register in the pclk domain.
+is two integrated clock gates (one per gear) and an OR gate. The gear select
+is synchronized in ``lclk_hs`` only. To go to the low gear, the high side
+shuts its gate and then raises a handover flag, which is synchronized into
+``lclk_ls`` and opens the low gate. To go back, the handover falls, the low
+gate shuts, and the high gate opens only after the high side has seen the
+low gate shut through its own synchronizer. A gate therefore opens only
+after the other has closed on a low phase, so no mux output pulse is shorter
+than the faster half period. The mux flops are neither reset nor scanned,
+because a reset could open one gate before the other was seen shut. The
+gear select is ``CTRL[8]`` in the pclk domain, and ``presetn`` returns it to
+the high gear.
 
 ``lclk`` leaves the block on ``phy_clk``, the PHY's parallel-side clock. The
 PHY transmit and receive ports are timed against it, so a PHY on ``phy_clk``
-sees the clock stop during a gear switch and loses no beat.
+sees the clock stop during a gear switch and loses no beat (interface
+specification, section 7).
 
 A test clock mux after the gear mux, and one at the root of each other
 domain, selects ``scan_clk`` while ``test_mode`` is high. The gear-mux flops
@@ -82,15 +97,16 @@ Every crossing uses one of the schemes below.
    Signal                          From, to             Scheme
    ==============================  ===================  ==================================
    FIFO words                      dfe_clk, lclk        macro, qualified by the pointers
-   FIFO closed-packet count        dfe_clk, lclk        Gray count, two-flop synchronizer
-   FIFO read pointer               lclk, dfe_clk        Gray count, two-flop synchronizer
+   FIFO closed-packet count        dfe_clk, lclk        7-bit Gray count, two-flop sync
+   FIFO read pointer               lclk, dfe_clk        8-bit Gray pointer, two-flop sync
    domain reset state              each to each         two-flop synchronizer
    bridge request                  pclk, dfe_clk/lclk   level, two-flop synchronizer
    bridge acknowledge              dfe_clk/lclk, pclk   level, two-flop synchronizer
    bridge command and snapshot     pclk, dfe_clk/lclk   held stable while request is high
    bridge read data                dfe_clk/lclk, pclk   held stable while acknowledge is high
-   gear select                     pclk, lclk_hs/ls     two-flop synchronizer per gear
-   gate feedback                   lclk_hs, lclk_ls     two-flop synchronizer per gear
+   gear select                     pclk, lclk_hs        two-flop synchronizer
+   gear handover                   lclk_hs, lclk_ls     two-flop synchronizer
+   low gate feedback               lclk_ls, lclk_hs     two-flop synchronizer
    status bits                     dfe_clk/lclk, pclk   two-flop synchronizer, static
    reset pins                      outside, each        reset synchronizer
    ==============================  ===================  ==================================
@@ -105,6 +121,11 @@ read pointer steps by one word and is crossed as a Gray word pointer.
 
 Each Gray bus must arrive within 400 ps of itself (skew) in both gears.
 
+When the write side is reset, its Gray count returns to zero and several
+bits can change at once. The reader normally sees the reset first through
+its own synchronizer. If it does not, a frame started on the wrong count is
+aborted by the flush that follows, and never reaches the link.
+
 4. Modes
 ========
 
@@ -112,13 +133,13 @@ All three modes use one layout and one clock tree.
 
 .. table:: Modes
 
-   =======  =====================================  ===================================
-   Mode     Case analysis                          Clocks timed
-   =======  =====================================  ===================================
-   func_hs  test_mode 0, scan_en 0, low gate shut  lclk_hs, lclk_ls (mux flops), dfe_clk, pclk
-   func_ls  test_mode 0, scan_en 0, high gate shut lclk_ls, lclk_hs (mux flops), dfe_clk, pclk
-   shift    test_mode 1, scan_en 1                 scan_clk, lclk_hs and lclk_ls (mux flops)
-   =======  =====================================  ===================================
+   =======  ======================================  ==============================================
+   Mode     Case analysis                           Clocks timed
+   =======  ======================================  ==============================================
+   func_hs  test_mode 0, scan_en 0, low gate shut   lclk_hs, lclk_ls (mux flops), dfe_clk, pclk
+   func_ls  test_mode 0, scan_en 0, high gate shut  lclk_ls, lclk_hs (mux flops), dfe_clk, pclk
+   shift    test_mode 1, scan_en 1                  scan_clk, lclk_hs and lclk_ls (mux flops)
+   =======  ======================================  ==============================================
 
 In test mode every reset synchronizer output is held inactive, so scan shift
 and capture are not disturbed by the reset pins.
@@ -128,35 +149,25 @@ and capture are not disturbed by the reset pins.
 
 The resets ``dfe_rst_n``, ``link_rst_n`` and ``presetn`` are active low and
 asynchronous at the pins. Each passes a two-flop reset synchronizer in its
-own domain. Every other register is reset synchronously from that output.
-The table gives what a reset of one domain alone does.
-
-.. table:: One domain in reset
-
-   ==========  ======================================  =====================================
-   Reset       Own domain                              Other domains
-   ==========  ======================================  =====================================
-   dfe_rst_n   resamplers, table (all zero),           every FIFO flushed; a frame being
-               compressors, packers cleared; samples   written is aborted; APB accesses to
-               at the pins ignored                     dfe registers end with PSLVERR; the
-                                                       bridge restores the configuration
-                                                       when the domain leaves reset
-   link_rst_n  ring emptied, credit 0, next seq 0,     every FIFO flushed, open packets
-               phy_tx_valid low, symbols ignored;      dropped; APB accesses to link
-               the link restarts (section 9.6)         registers end with PSLVERR; the
-                                                       bridge restores the configuration
-   presetn     registers to their reset values, APB    keep running with their last
-               ignored                                 configuration; nothing is sent
-   ==========  ======================================  =====================================
+own domain, which asserts at once and releases on its own clock. Every other
+register is reset synchronously from that output. What the ports do during
+and after a reset of each domain alone is given in the interface
+specification, section 10.
 
 A carrier FIFO is flushed while either of its domains is in reset. Each side
-holds its pointers at zero while it sees the other side in reset through a
-synchronizer, and the FIFO stays empty to the reader and full to the writer
-until both sides are out of reset.
+holds its pointers and counts at zero while it sees the other side in reset
+through a synchronizer. The reader then sees an empty FIFO and the writer
+zero free words until both sides are out of reset. The packer drops the
+packets that start during a flush, and the framer aborts a frame of that
+carrier that is being written.
 
-A port never accepts a transfer while the logic behind it is in reset. After
-a reset ends, an access in the first cycle is served normally (an APB access
-to a domain whose reset state has not yet reached pclk ends with PSLVERR).
+After a link reset the read sides of the FIFOs stay in reset until the
+bridge has restored the link configuration. The dfe side keeps the FIFOs
+flushed until then, so no packet is framed with the reset value of B.
+
+After a dfe or link reset the register bridge sends the configuration again
+(section 10.1), so the domain resumes with the configuration it had. The
+coefficient table is not part of the configuration and is cleared.
 
 6. Data path
 ============
@@ -166,7 +177,7 @@ to a domain whose reset state has not yet reached pclk ends with PSLVERR).
 
 Each resampler holds a delay line ``x[0..TAPS-1]`` for I and for Q
 (``x[0]`` the newest) and an output position ``pos`` in U4.12 format. Its
-phase step ``step`` (U4.12, register ``STEP``) is at least 1.0; a
+phase step ``step`` (U4.12, register ``STEP``) is at least 1.0, and a
 programmed value below 0x1000 is used as 0x1000. On every input sample the
 resampler:
 
@@ -188,19 +199,42 @@ when its enable bit is set, except carriers 2 and 3 in low gear. An inactive
 carrier's resampler is clock gated, its input samples are ignored, and its
 partial block and open packet are discarded.
 
-Each tap has one multiplier for I and one for Q, so the resampler accepts a
-sample in every dfe_clk cycle.
+The front-end pin register is followed by a four-stage pipeline, listed
+below. Each tap has one multiplier for I and one for Q, so the resampler
+accepts a sample in every dfe_clk cycle, and an output is valid four cycles
+after its input.
+
+.. table:: Resampler pipeline
+
+   =====  ================================================================
+   Edge   Action
+   =====  ================================================================
+   1      sample shifted into the delay line, row ``pos[11:8]`` registered
+   2      products, each 16x12 product as the signed high byte and the
+          unsigned low byte of the sample times the coefficient
+   3      tap sums with the rounding constant 1024
+   4      combine, shift by 11, saturate, output register
+   =====  ================================================================
+
+The clock gate is open while the carrier is active, for one more edge after
+it turns inactive (which clears ``pos``, the delay line and the valid
+pipeline), and during reset. An output still in the pipeline is lost if the
+carrier turns inactive within three cycles after its input sample.
 
 6.2 Coefficient table
 ---------------------
 
 The table holds 16 phases of ``TAPS`` signed 12-bit coefficients and is
 written over APB (``COEF``). Each phase row is a clock-gated group, enabled
-by a write to that row. The table is cleared by dfe reset. A resampler reads
-its row in the cycle after it accepts a sample. An output that is being
-computed while its row is written may use the old or the new value of each
-coefficient, so software disables the carrier while it rewrites coefficients
-when exact results are needed.
+by a write to that row or by reset. The table is cleared by dfe reset. It
+has four combinational row ports, one for each resampler, and one APB read
+port. A tap at or above ``TAPS`` reads zero and ignores writes.
+
+A resampler registers its row at the edge that shifts the sample into the
+delay line, one cycle after the pin register has captured the sample. An
+output computed while its row is rewritten can therefore mix old and new
+coefficients, so the carrier is disabled while its coefficients are
+rewritten when exact results are needed.
 
 6.3 Compressor
 --------------
@@ -209,7 +243,7 @@ The compressor takes 8 consecutive output samples of its resampler as one
 block. The exponent ``e`` is the smallest value in 0..7 for which every one
 of the 16 values ``v`` (8 I and 8 Q) satisfies ``-256 <= (v >>> e) <= 255``.
 Each mantissa is ``v >>> e`` (arithmetic shift, truncation), 9 bits. A block
-is 148 bits, laid out as follows.
+is 148 bits, laid out as follows. Bit 3 of the exponent field is always 0.
 
 .. table:: Block layout
 
@@ -221,6 +255,11 @@ is 148 bits, laid out as follows.
    13+18k+8 : 13+18k   9       Q mantissa of sample k
    ==================  ======  =====================================
 
+The samples are held in an 8-deep shift register on a clock gated by an
+accepted sample, and the exponent is built as they arrive. The block is
+valid in the cycle after the eighth sample. A partial block is discarded
+when the carrier turns inactive.
+
 6.4 Packer
 ----------
 
@@ -231,28 +270,34 @@ zeros. Every packet starts on a word boundary.
 
 .. table:: Packet sizes
 
-   ===  =====  ============  ===========  ===========
+   ===  =====  =============  ===========  ===========
    B    W(B)   Payload beats  Frame beats  Ring words
-   ===  =====  ============  ===========  ===========
-   1    3      10            14           4
-   2    5      19            23           6
-   3    7      28            32           8
-   4    10     37            41           11
-   5    12     47            51           13
-   6    14     56            60           15
-   7    17     65            69           18
-   8    19     74            78           20
-   ===  =====  ============  ===========  ===========
+   ===  =====  =============  ===========  ===========
+   1    3      10             14           4
+   2    5      19             23           6
+   3    7      28             32           8
+   4    10     37             41           11
+   5    12     47             51           13
+   6    14     56             60           15
+   7    17     65             69           18
+   8    19     74             78           20
+   ===  =====  =============  ===========  ===========
 
-At the first block of a packet, the packer checks the FIFO's free words (its
-own write pointer against the synchronized read pointer). If fewer than
-``W(B)`` are free, the whole packet is dropped and the carrier's drop
-counter (``DROP``) counts it. Otherwise the words are written as they fill,
-and the closed-packet count is advanced when the last word is written.
+The packer fills a 208-bit accumulator and writes at most one word a cycle.
+At the first block of a packet it checks the FIFO's free words. If fewer
+than ``W(B)`` are free, which includes a FIFO being flushed, the whole
+packet is dropped and counted in ``DROP``. Otherwise the words are written
+as they fill, and the closed-packet count is advanced when the last word is
+written, up to four cycles after the last block. Until then the packet is
+open, and a flush or a disable discards it without counting it.
 
-A new ``B`` is applied in each domain only while the carrier is disabled
-and, as that domain sees it, the FIFO is empty and no packet is open.
-``STATUS`` shows when both domains have applied it.
+Each domain applies a new ``B`` on its own. The packer applies it while the
+carrier is inactive (which includes carriers 2 and 3 held off in low gear),
+no packet is open and the FIFO is empty as the writer sees it. The framer
+applies it while the carrier is disabled and has no packet waiting or being
+framed, or when the same configuration update enables it with no packet
+waiting, which covers the restore after link reset. Both start from B = 8
+after reset.
 
 6.5 Carrier FIFO
 ----------------
@@ -260,50 +305,43 @@ and, as that domain sees it, the FIFO is empty and no packet is open.
 The FIFO is one 128x64 macro. The write side keeps a binary word pointer
 and a closed-packet count. The read side keeps a binary word pointer and its
 own count of packets taken. The words available to the reader are
-``(packets published - packets taken) x W(B)``.
+``(packets published - packets taken) x W(B)``, and the free words seen by
+the writer are ``128 - (write pointer - synchronized read pointer)``. A
+discard rolls the write pointer back to the last published word.
 
 7. Frames
 =========
 
-7.1 Format
-----------
+7.1 Framing
+-----------
 
-A frame is a sequence of 16-bit beats: two header beats, the payload beats
-of one packet, and two CRC beats.
+The frame format and the CRC are given in the interface specification,
+section 5. The framer serves the carriers round robin among those with a
+whole packet waiting, whether or not they are enabled, so a disabled
+carrier's FIFO drains. It writes one ring word a cycle, header first, and
+the last two ring words wait for the CRC. A frame starts 11 cycles (B = 1)
+to 27 cycles (B = 8) after the one before, so the framer is about four
+times as fast as the link.
 
-.. table:: Frame beats
+The CRC unit takes 64 bits a cycle in two stages. When a frame's beat count
+is not a multiple of 4, it is fed 0 to 3 zero beats ahead of beat 0 with a
+matching preset, so every CRC word is whole.
 
-   =========  ========  =====================================================
-   Beat       Bits      Content
-   =========  ========  =====================================================
-   0          15:14     frame type (01 data, 10 restart)
-   0          13:12     carrier
-   0          11:8      block count B
-   0          7:0       sequence number
-   1          15:8      payload beats ``P = ceil(148 B / 16)``
-   1          7:0       frame count of this carrier, modulo 256
-   2..P+1     15:0      payload bits 16j+15 .. 16j of the packet (j = beat - 2)
-   P+2        15:0      CRC bits 15:0
-   P+3        15:0      CRC bits 31:16
-   =========  ========  =====================================================
+A frame is aborted by any cycle, from its start to its close, in which the
+FIFO of its carrier is flushed. A close in the same cycle wins. After a
+close or an abort the framer waits two cycles before it uses the start
+decision again.
 
-The payload's last beat is padded with zeros. The CRC is CRC-32 of IEEE
-802.3 (reflected, initial value 0xFFFFFFFF, final inversion) over the bytes
-of beats 0 to P+1, each beat low byte first. It equals zlib's ``crc32`` over
-those bytes.
+7.2 Transmitter
+---------------
 
-A restart frame has four beats: beat 0 is 0x8000, beat 1 is 0x0000, and two
-CRC beats. It carries no payload and needs no credit.
-
-7.2 Link transfer
------------------
-
-A beat is transferred on a rising ``phy_clk`` edge with ``phy_tx_valid`` and
-``phy_tx_ready`` both high. ``phy_tx_sop`` marks beat 0 and ``phy_tx_eop``
-the last CRC beat. An abort beat has ``phy_tx_abort`` high, ``phy_tx_data``
-zero and neither ``sop`` nor ``eop``. It ends the frame in flight, which the
-modem discards. ``phy_tx_valid`` never falls before its beat is taken, and
-data and flags are held while ready is low.
+The transmitter cuts each 64-bit ring word into four beats for the link,
+whose rules are given in the interface specification, section 4.
+``phy_tx_ready`` drives the hold enable of the output register directly. A
+one-beat skid buffer lets the ring reader stall on a registered copy of the
+skid buffer's state. The output register is loaded, in order of priority,
+with a pending abort beat, the skid beat, or the beat leaving the read
+pipeline.
 
 8. Replay ring
 ==============
@@ -325,13 +363,16 @@ to back. A writer abort (the carrier FIFO is flushed while a frame is being
 written) rolls the write pointer back to the end of the last closed frame,
 and never reaches the link.
 
-The framer starts a new frame only when all of the following hold in the
-same cycle, from registered values: the credit count is above zero, the
-content ring has room for 20 words, a frame-position entry is free, and the
-link is not restarting. The decision is registered, so a packet is released
-one cycle after the credit count that allows it. The sequence number and
-the credit are committed when the frame closes, and not by an aborted frame.
-Carriers are served round robin among those with a whole packet waiting.
+The framer starts a new frame only when all of the following hold: the
+credit count is above zero, the content ring has room for 20 words, a
+frame-position entry is free, and the link is not restarting. The decision
+is registered from the values that the credit count and the entry count
+will have in the next cycle, that is after this cycle's start, close and
+returned credit. A decision registered from the current values would still
+show the credit of a frame that closes in this cycle, and the next frame
+could start with none (counterexample CE5 of the interface specification,
+section 11.4). The sequence number and the credit are committed when the
+frame closes, and not by an aborted frame.
 
 9. Link protocol
 ================
@@ -339,35 +380,29 @@ Carriers are served round robin among those with a whole packet waiting.
 9.1 Receive symbols
 -------------------
 
-Each 16-bit receive symbol with ``phy_rx_valid`` high is decoded as below.
-
-.. table:: Receive symbols
-
-   ===========  ======  =====================================================
-   Bits 15:13   Name    Action
-   ===========  ======  =====================================================
-   00x          IDLE    none
-   01x          ACK     frames up to and including seq ``[7:0]`` are received
-   10x          NAK     frames before seq ``[7:0]`` are received, rewind to it
-   110          CREDIT  add ``[7:0]`` to the credit count (saturates at 255)
-   111          RSTACK  answer to a restart frame, credit count = ``[7:0]``
-   ===========  ======  =====================================================
+The symbols and their actions are given in the interface specification,
+section 6.1. A symbol is captured in the pin register, decoded into a
+register in the next cycle, and applied to the indices, the credit count
+and the timer in the cycle after that. ACK, NAK and CREDIT use the same
+three stages.
 
 9.2 Acknowledge
 ---------------
 
-ACK(s) frees every outstanding frame whose sequence number is s or older
-(modulo 256, within the window). An ACK for a frame that is not outstanding
-is ignored.
+ACK and NAK act on any frame in the ring (front to back-1, and back for a
+NAK), not only on the frames sent. After a timeout the window can lie behind
+a frame whose first copy the modem has already received, and the ACK for
+that copy must still free it (counterexample CE4). Both ranges are safe
+because the 8-bit sequence number spans more than twice the 32 entries.
 
 9.3 NAK and rewind
 ------------------
 
 NAK(s) frees the frames before s, then rewinds the window to the front. A
 frame in flight is ended by an abort beat, which waits until the beat held
-in the output register is taken. The first replayed beat follows within 9
-link cycles of the NAK symbol at the pins with ``phy_tx_ready`` high. A
-replay uses no new credit.
+in the output register is taken. The rewind flushes the read pipeline and
+the skid buffer. A replay uses no new credit. The bound at the ports is
+given in the interface specification, section 6.3.
 
 .. table:: NAK pipeline
 
@@ -386,61 +421,47 @@ replay uses no new credit.
 9.4 Timeout
 -----------
 
-While frames are sent and unacknowledged, a timer counts link cycles and
-restarts on every ACK that frees a frame. When it reaches ``TIMEOUT`` the
-window is rewound to the front as for a NAK, without freeing a frame.
+While frames are sent and unacknowledged, a timer counts link cycles. When
+it reaches ``TIMEOUT`` the window is rewound to the front as for a NAK,
+without freeing a frame. What restarts the timer is given in the interface
+specification, section 6.3.
 
 9.5 Meeting requests
 --------------------
 
-* ACK and NAK never share a cycle, because one symbol arrives a cycle.
-* A NAK during a replay rewinds again to the front.
-* A NAK during a writer abort rewinds the reader only, and the two do not
-  interact, because the reader never reaches an unclosed frame.
-* A credit that arrives in the cycle a frame starts counts from the next
-  cycle, and the frame uses the registered count.
+The outcomes where requests meet on the link, the registers, the front end
+and the resets are given in the interface specification, section 11.
 
 9.6 Restart
 -----------
 
-After link reset the block sends restart frames, one every ``TIMEOUT``
-cycles, until it receives RSTACK. Until then it ignores ACK, NAK and CREDIT,
-and starts no data frame. A modem that receives a restart frame sets its
-expected sequence number to 0, frees every buffer and answers RSTACK with
-its full credit. The block then sets its credit count from the RSTACK and
-sends data frames from sequence number 0.
+After link reset the block sends restart frames until the modem answers
+RSTACK with its full credit. The block then sets its credit count from the
+RSTACK and sends data frames from sequence number 0. The modem's part and
+the timing are given in the interface specification, section 6.5.
+
+Restart frames and RSTACK carry a one-bit epoch. The block takes only an
+RSTACK with its own epoch, and only while restarting. The epoch register is
+not reset by link reset. It toggles on a link reset that arrives outside a
+restart, and keeps its value on one that arrives during a restart. A modem
+answers every copy of a repeated restart frame, so an answer can arrive
+after the restart has ended or during a later restart (counterexamples CE1
+to CE3). An epoch toggled on every reset would alias after two resets in a
+row. Because the return channel is in order, every answer to an earlier
+restart has been received before the current one began, so one bit is
+enough.
 
 10. Registers
 =============
 
-The APB slave has 12 address bits and 32 data bits. Registers of the pclk
-domain answer in the access phase. Registers of the dfe and link domains are
-reached through a register bridge, and the access waits (``apb_pready`` low)
-until the bridge answers. Unmapped addresses read zero and ignore writes.
-
-.. table:: Register map
-
-   ==============  ========  =====  ======  ==================================================
-   Offset          Name      Reset  Domain  Fields
-   ==============  ========  =====  ======  ==================================================
-   0x000           ID        -      pclk    RO, 0x4951_5300 + TAPS
-   0x004           CTRL      0      pclk    [3:0] carrier enable, [8] low gear
-   0x008           BLOCKS    8888h  pclk    [4c+3:4c] B of carrier c (1 to 8)
-   0x00C           TIMEOUT   4096   pclk    [15:0] replay timeout and restart interval, cycles
-   0x010 + 4c      STEP      1000h  pclk    [15:0] phase step of carrier c, U4.12
-   0x020           STATUS    -      pclk    RO, see below
-   0x030 + 4c      DROP      0      dfe     RO, [15:0] packets dropped by carrier c
-   0x040           FRAMES    0      link    RO, [31:0] data frames closed
-   0x044           REPLAYS   0      link    RO, [15:0] NAKs taken, [31:16] timeouts
-   0x048           CREDIT    0      link    RO, [7:0] credit count, [13:8] frames outstanding
-   0x400 + 4(8p+k)  COEF      0      dfe     [11:0] coefficient of phase p, tap k (k < TAPS)
-   ==============  ========  =====  ======  ==================================================
-
-``STATUS`` holds: [3:0] carrier idle (disabled, FIFO empty and the
-programmed B applied in both domains), [8] gear in use, [9] link restarting,
-[12] dfe domain in reset, [13] link domain in reset. A coefficient with
-``k >= TAPS`` reads zero and ignores writes. A write of B outside 1 to 8
-keeps the old value.
+The APB slave has 12 address bits and 32 data bits. Its inputs pass a pin
+register, and ``apb_pready`` is registered. A transfer is started by its
+setup phase, or by an access phase without a finished response, so an
+access phase that is under way when ``presetn`` ends is still answered.
+Registers of the pclk domain are answered by the slave itself. Registers of
+the dfe and link domains are reached through a register bridge, and the
+access waits until the bridge answers. The register map, the access timing
+and PSLVERR are given in the interface specification, sections 8 and 9.
 
 10.1 Register bridge
 --------------------
@@ -450,41 +471,38 @@ sends the whole configuration (enables, B, steps, gear, timeout) to both
 the dfe and the link domain, and the access ends when both have taken it.
 Each bridge is a four-phase handshake with level request and acknowledge,
 each through a two-flop synchronizer, and the command and configuration
-held stable while the request is high. The destination accepts a request
-only after it has seen the request low since its own reset ended. The
-source raises a request only when it sees the acknowledge low, and ends the
-access with PSLVERR when it sees the destination in reset. A reset of
-either side therefore creates no transfer. When a destination leaves reset,
-its bridge sends the configuration again, so the domain resumes with the
-configuration it had.
+held stable while the request is high. The held command has no reset, so a
+pclk reset cannot change it under a request that the destination may still
+take. The destination accepts a request only after it has seen the request
+low since its own reset ended. The source raises a request only when it
+sees the acknowledge low, and ends the access with PSLVERR when it sees the
+destination in reset. A reset of either side therefore creates no
+transfer. A destination that has not taken a configuration since its reset
+gets one before any other command, so the domain resumes with the
+configuration it had. A configuration write serves for both.
 
 11. Ports
 =========
 
-Every input except ``phy_tx_ready`` is captured in a register, and every
-output except ``phy_clk`` is driven from one.
+Directions, widths, clocks and reset values of the ports are given in the
+interface specification, section 2. The ports are placed as below.
 
-.. table:: Ports
+.. table:: Pin placement
 
-   ========================================  ===  ========  =======  ==========================
-   Port                                      Dir  Width     Clock    Edge
-   ========================================  ===  ========  =======  ==========================
-   fe_cN_i, fe_cN_q, fe_cN_valid (N = 0..3)  in   16,16,1   dfe_clk  north, west part, in order
-   phy_tx_data                               out  16        phy_clk  north, after front end
-   phy_tx_sop, eop, abort, valid             out  1 each    phy_clk  north
-   phy_tx_ready                              in   1         phy_clk  north
-   phy_clk                                   out  1         -        north, before phy_tx_data
-   phy_rx_symbol, phy_rx_valid               in   16, 1     phy_clk  north, east end
-   pclk, presetn                             in   1         -        west
-   apb_psel, penable, pwrite                 in   1 each    pclk     west
-   apb_paddr, apb_pwdata                     in   12, 32    pclk     west
-   apb_prdata                                out  32        pclk     west
-   apb_pready, apb_pslverr                   out  1 each    pclk     west
-   scan_clk, scan_en, test_mode              in   1 each    -        west
-   scan_in, scan_out                         in/out  8      scan_clk west
-   dfe_clk, dfe_rst_n                        in   1         -        west
-   lclk_hs, lclk_ls, link_rst_n              in   1         -        east
-   ========================================  ===  ========  =======  ==========================
+   ========================================  ==========================
+   Ports                                     Edge
+   ========================================  ==========================
+   fe_cN_i, fe_cN_q, fe_cN_valid (N = 0..3)  north, west part, in order
+   phy_tx_data                               north, after front end
+   phy_tx_sop, eop, abort, valid, ready      north
+   phy_clk                                   north, before phy_tx_data
+   phy_rx_symbol, phy_rx_valid               north, east end
+   pclk, presetn, apb_*                      west
+   scan_clk, scan_en, test_mode              west
+   scan_in, scan_out                         west
+   dfe_clk, dfe_rst_n                        west
+   lclk_hs, lclk_ls, link_rst_n              east
+   ========================================  ==========================
 
 12. Throughput and modem round trip
 ===================================
@@ -531,3 +549,77 @@ produce 61.44 / B M frames/s, so 32 entries cover a 2.7 us round trip for
 B of 6 or more. In low gear (30.72 / B M frames/s) they cover 2.7 us for B
 of 3 or more. Below these, the link is paced by the modem's acknowledges
 and the FIFOs may overflow after a NAK, which ``DROP`` counts.
+
+13. Verification
+================
+
+The testbench runs the RTL against a modem model, a front-end model and an
+APB master. The modem checks every beat against the expected packets of
+the reference model, so each run ends with every packet either received
+once, in order and bit exact, or counted in ``DROP``. A run is chosen by
+name (``test=NAME``), and the runs are listed below.
+
+.. table:: Bench runs
+
+   ==========  ===================================================================
+   Run         Coverage
+   ==========  ===================================================================
+   workload    Four carriers at 122.88 Msps in high gear, with ready drops, NAKs
+               and a long PHY stall. Reports the link throughput
+               (``link_beats_per_kcycle``) and the largest NAK-to-replay time
+               (``nak_replay_cycles``).
+   lowgear     Carriers 0 and 1 in low gear, with 2 and 3 enabled but inactive.
+               Ready drops, NAKs and CRC errors, and no packet dropped.
+   gearswitch  Three switches each way under traffic, with a PHY stall or heavy
+               ready drops at the switch. Checks the phy_clk period in each gear
+               and reports the narrowest pulses.
+   resets      Each reset alone in mid-traffic. ``presetn`` during a ``CTRL``
+               write, dfe reset while the framer is busy, and link reset with a
+               frame in flight and the modem not reset. Checks PSLVERR, accesses
+               in the first cycle, the restored configuration and the restart.
+   registers   Reset values, every field, invalid B, read-only and unmapped
+               addresses, every ``COEF`` entry and PSLVERR in each domain's reset.
+   replay      NAK during a replay, timeout during a replay, credit at zero, ACKs
+               of frames not in the ring, and a NAK at the largest round trip in
+               each gear and after each switch.
+   blocks      Change of B with packets waiting, a carrier disabled in the middle
+               of a packet, and FIFO overflow behind a PHY stall.
+   protocol    The directed cases of the model counterexamples CE1 to CE5.
+   ==========  ===================================================================
+
+The protocol run so far only brings the link up. Its directed cases are
+given in the interface specification, section 11.4.
+
+Two Murphi models, checked with rumur outside CI (``make model``), cover the
+protocol. The message model holds the block, the
+modem and the two in-order channels, and checks in-order delivery of exactly
+the closed frames, ring ownership, credit conservation, deadlock and the
+return to a quiet link once faults stop. The cycle model holds
+the ring indices, the return symbol pipeline,
+the read pipeline, the skid buffer and the abort beat. It checks that the
+reader reads only closed, unacknowledged words, that no beat is lost or
+repeated across a ready drop, that abort beats are sent exactly when a
+frame is cut, and that no frame starts without credit. It finds the NAK
+latency of section 9.3 to be exactly 7 cycles with ready high.
+
+14. What the models leave out
+=============================
+
+The message model treats frames as whole messages and leaves out beats,
+timing and pipelines, IDLE symbols, corrupted return symbols, the carrier
+FIFOs and the interleaving of carriers, the content ring (room is counted
+in frames only), the timeout period, a reset of the modem or of both ends,
+and the modem's own ring. It is checked with 3 frame entries, sequence
+numbers modulo 4, 2 modem buffers and channels of 2 messages, and larger
+variants up to 4 entries, 3 buffers and 3-message channels.
+
+The cycle model leaves out the timeout, link reset and restart, sequence
+numbers and the modem beyond a ghost, corrupted return symbols, more than
+one symbol a cycle, bank conflicts and the real bank organization, the
+carrier side beyond one word a cycle with any close or flush, frames longer
+than 3 words, and the timing of ready beyond any cycle. Its NAK latency is
+not checked when ready drops in between. It is checked with 3 entries, 4
+ring words, frames of up to 2 words of 2 beats and 2 modem buffers, and
+variants up to 4 entries and 8 words.
+
+These parts are covered by the bench runs of section 13 only.
