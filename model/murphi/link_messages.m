@@ -1,4 +1,6 @@
--- Bindweed-IQS, link protocol: message-level model (Murphi, checked with rumur)
+-- ----------------------------------------------------------------------------
+-- link_messages.m : link protocol, message-level model (Murphi, rumur)
+-- ----------------------------------------------------------------------------
 --
 -- Block (transmitter with replay ring), modem (receiver with C buffers) and
 -- the two in-order channels between them. Frames may arrive with a bad CRC
@@ -77,7 +79,7 @@ var
   -- ghost: once set, no further corruption, carrier flush or link reset
   quiet   : boolean;
 
--- ---------------------------------------------------------------- helpers
+-- ------------------------------------------------------------- functions
 
 procedure fpush(k : FKind; g : Gid; ep : boolean);
 begin
