@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands of the synthesis and layout flow
+# ----------------------------------------------------------------------------
+
+# Synthesis: script, RTL folder, SDC, output folder
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH          = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout: one Tcl stage a call, OpenROAD commands
+PNR_TOOL      := laypnr
+PNR            = $(PNR_TOOL) -exit
+
+# Pictures need the OpenROAD GUI library on an offscreen display
+PICTURE        = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT)
