@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis and layout stages to detailed placement
+# ----------------------------------------------------------------------------
+ifndef PNR
+include tools/tools.mk
+endif
+
+BUILD_DIR   ?= $(or $(BUILD),build)
+RTL_DIR     ?= rtl
+FLOW_SDC    ?= constraints/flow.sdc
+SYNTH_DIR   := $(BUILD_DIR)/synth
+PNR_DIR     := $(BUILD_DIR)/pnr
+STAMP_DIR   := $(BUILD_DIR)/stamps
+PLACED_DEF  := $(PNR_DIR)/9_detail_place.def
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.json
+
+export BUILD_DIR FLOW_SDC
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# A stage's stamp is named by the hash of its inputs' names and contents and
+# of the stamp before it, so a stage is redone when any content upstream
+# changes, whatever the file dates say.
+flow_content_hash = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha256sum | cut -c1-16)
+
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SYNTH_HASH  := $(call flow_content_hash,synth,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES))
+SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_HASH)
+
+PNR_STAGES := 1_floorplan 2_pins 3_macros 4_pdn 5_taps 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+script_1_floorplan    := flow/floorplan.tcl
+script_2_pins         := flow/pins.tcl
+script_3_macros       := flow/macros.tcl
+script_4_pdn          := flow/pdn.tcl
+script_5_taps         := flow/taps.tcl
+script_6_scan_swap    := flow/scan_swap.tcl
+script_7_global_place := flow/place.tcl
+script_8_scan_stitch  := flow/scan_stitch.tcl
+script_9_detail_place := flow/detail.tcl
+inputs_9_detail_place := flow/timing.tcl
+
+# Each stage's stamp, with the stamps of the stages after it
+define flow_stage_rules
+$(1)_HASH  := $$(call flow_content_hash,$$($(2)_HASH),flow/settings.tcl $$(script_$(1)) $$(inputs_$(1)) $$(FLOW_SDC) $$(TOOL_FILES))
+$(1)_STAMP := $$(STAMP_DIR)/$(1).$$($(1)_HASH)
+$$($(1)_STAMP): $$($(2)_STAMP)
+	@rm -f $$(foreach stage,$$(wordlist $(3),99,$$(PNR_STAGES)),$$(STAMP_DIR)/$$(stage).*) $$(STAMP_DIR)/picture.* $$(STAMP_DIR)/route_estimate.*
+	@mkdir -p $$(PNR_DIR) $$(STAMP_DIR) || exit 1
+	@echo "stage $(1)"
+	@$$(PNR) $$(script_$(1)) > $$(PNR_DIR)/$(1).log 2>&1 || { tail -20 $$(PNR_DIR)/$(1).log; exit 1; }
+	@touch $$@
+.PHONY: $(1)
+$(1): $$($(1)_STAMP)
+endef
+
+synth_HASH  := $(SYNTH_HASH)
+synth_STAMP := $(SYNTH_STAMP)
+flow_previous := synth
+flow_position := 1
+$(foreach stage,$(PNR_STAGES),\
+  $(eval $(call flow_stage_rules,$(stage),$(flow_previous),$(flow_position)))\
+  $(eval flow_previous := $(stage))\
+  $(eval flow_position := $(words x $(wordlist 1,$(flow_position),$(PNR_STAGES)))))
+
+PICTURE_HASH  := $(call flow_content_hash,$(9_detail_place_HASH),flow/picture.tcl $(TOOL_FILES))
+PICTURE_STAMP := $(STAMP_DIR)/picture.$(PICTURE_HASH)
+ROUTE_HASH    := $(call flow_content_hash,$(9_detail_place_HASH),flow/route_estimate.tcl flow/timing.tcl $(TOOL_FILES))
+ROUTE_STAMP   := $(STAMP_DIR)/route_estimate.$(ROUTE_HASH)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(SYNTH_STAMP):
+	@test -f $(FLOW_SDC) || { echo "synth: no constraints file $(FLOW_SDC)"; exit 1; }
+	@rm -f $(STAMP_DIR)/*
+	@mkdir -p $(SYNTH_DIR) $(STAMP_DIR) || exit 1
+	@echo "stage synth"
+	@$(SYNTH) $(RTL_DIR) $(FLOW_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+$(PICTURE_STAMP): $(9_detail_place_STAMP)
+	@rm -f $(STAMP_DIR)/picture.*
+	@echo "stage picture"
+	@PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(PNR_DIR)/placed.png \
+	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Global route estimate
+# ----------------------------------------------------------------------------
+$(ROUTE_STAMP): $(9_detail_place_STAMP)
+	@rm -f $(STAMP_DIR)/route_estimate.*
+	@echo "stage route_estimate"
+	@$(PNR) flow/route_estimate.tcl > $(PNR_DIR)/route_estimate.log 2>&1 || { tail -20 $(PNR_DIR)/route_estimate.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place picture route_estimate check_floorplan check_floorplan_case
+synth: $(SYNTH_STAMP)
+floorplan: $(5_taps_STAMP)
+place: $(9_detail_place_STAMP) $(PICTURE_STAMP)
+picture: $(PICTURE_STAMP)
+route_estimate: $(ROUTE_STAMP)
+
+check_floorplan: $(9_detail_place_STAMP)
+	@python3 flow/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
+
+# The faulty case must fail on its planted faults, not on a crash
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+check_floorplan_case:
+	@mkdir -p $(BUILD_DIR) || exit 1
+	@python3 flow/check_floorplan.py --def $(FLOORPLAN_CASE)/placed.def --chains $(FLOORPLAN_CASE)/scan_chains.json \
+	  > $(BUILD_DIR)/check_floorplan_case.log 2>&1; test $$? -eq 1 || exit 1
+	@for fault in "macro orientation" "scan domains" "pin sides"; do \
+	  grep -q "^FAIL  $$fault" $(BUILD_DIR)/check_floorplan_case.log || { echo "case not rejected for $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejects $(FLOORPLAN_CASE)"

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings of bindweed_iqs by stage
+# ----------------------------------------------------------------------------
+
+set top                  bindweed_iqs
+set platform             $::env(FLOW_HOME)/platforms/asap7
+set lib_dir              $platform/lib/NLDM
+set build_dir            $::env(BUILD_DIR)
+set pnr_dir              $build_dir/pnr
+set netlist              $build_dir/synth/$top.v
+set flow_sdc             $::env(FLOW_SDC)
+
+set_thread_count 8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set vt_flavors           {R L SL}
+set tech_lef             $platform/lef/asap7_tech_1x_201209.lef
+set macro_lef            $platform/lef/fakeregfile_128x64.lef
+set macro_lib            $lib_dir/fakeregfile_128x64.lib
+set macro_master         fakeregfile_128x64
+set site                 asap7sc7p5t
+set tap_master           TAPCELL_ASAP7_75t_R
+set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDF*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Frozen outline. The first synthesis of the full top gave 55,484 cells
+# (9,563 registers) of 7,941.0 um2 and eight macros of 2,247.2 um2, by LEF
+# sizes. The core holds them at 54 %, 1.6 wide to 1 high, on the site grid.
+set core_width           173.718
+set core_height          108.54
+set core_margin          2.16
+set signal_layers        M1-M7
+set clock_layers         M4-M7
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pin_depth            0.4
+# Front end over the west two thirds of the north edge, PHY over the east third
+set north_split          0.667
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_halo           1.5
+set macro_channel        6.0
+set link_share           0.333
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width           0.018
+set m5_width             0.12
+set m5_pitch             5.4
+set m6_width             0.288
+set m6_pitch             5.4
+set m7_width             0.544
+set m7_pitch             10.8
+set mesh_width           1.6
+set mesh_pitch           21.6
+set m6_m7_cut_pitch      0.078
+set m8_m9_cut_pitch      0.114
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_distance         25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains          8
+set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synchronizer stages, reset synchronizers and the gear-mux flops stay plain
+set scan_exclude         {{\.stage[12](\[[0-9]+\])?\$} {^u_clocks\.}}
+set test_mux_pattern     {^u_clocks\.u_([a-z]+)_test_mux\.}
+set scan_buffer          BUFx4_ASAP7_75t_R
+set scan_fanout          24
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density        0.62
+set place_seed           1
+
+# ----------------------------------------------------------------------------
+# Common steps
+# ----------------------------------------------------------------------------
+proc read_libraries {} {
+  global lib_dir vt_flavors macro_lib tech_lef macro_lef platform dont_use
+  foreach flavor $vt_flavors {
+    set vt ${flavor}VT
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+  }
+  read_liberty $macro_lib
+  read_lef $tech_lef
+  foreach flavor $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $macro_lef
+}
+
+proc open_stage {name} {
+  global pnr_dir flow_sdc platform dont_use
+  read_libraries
+  read_db $pnr_dir/$name.odb
+  read_sdc $flow_sdc
+  source $platform/setRC.tcl
+  # The platform gives the mesh layers no resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global pnr_dir
+  write_db $pnr_dir/$name.odb
+  write_def $pnr_dir/$name.def
+}
