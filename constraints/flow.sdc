@@ -19,6 +19,11 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 create_generated_clock -name lclk_hs_gated -combinational -source [get_ports lclk_hs] [get_pins u_clocks.u_gear.u_gate_hs.u_icg/GCLK]
 create_generated_clock -name lclk_ls_gated -combinational -source [get_ports lclk_ls] [get_pins u_clocks.u_gear.u_gate_ls.u_icg/GCLK]
 
+# phy_clk forwards the link clock to the PHY. Only the high gear is named
+# here, because two generated clocks on one pin stop the tree builder, and
+# the sign-off modes define each gear's own.
+create_generated_clock -name lclk_hs_phy -combinational -master_clock lclk_hs_gated -source [get_pins u_clocks.u_gear.u_gate_hs.u_icg/GCLK] [get_ports phy_clk]
+
 # The gear mux's interlock never lets both gates open at once
 set_clock_groups -physically_exclusive -group lclk_hs_gated -group lclk_ls_gated
 

@@ -121,3 +121,29 @@ check_floorplan_case:
 	  grep -q "^FAIL  $$fault" $(BUILD_DIR)/check_floorplan_case.log || { echo "case not rejected for $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan rejects $(FLOORPLAN_CASE)"
+
+# ----------------------------------------------------------------------------
+# CI checks of the placed design
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints, unclocked registers, constraints that name
+# nothing, illegal macros and unconnected supplies fail the build.
+CI_LOG := $(PNR_DIR)/ci_checks.log
+.PHONY: ci_checks ci_checks_case
+ci_checks: $(9_detail_place_STAMP)
+	@$(PNR) flow/ci_checks.tcl > $(CI_LOG) 2>&1; status=$$?; \
+	 grep "^CI " $(CI_LOG); \
+	 if grep -E "$(PNR_UNMATCHED)" $(CI_LOG); then echo "ci_checks: a constraint names nothing"; exit 1; fi; \
+	 exit $$status
+
+# A faulty copy of the flow constraints, with one clock removed and one
+# exception on a missing pin, must be rejected for both faults
+CI_CASE_SDC := $(BUILD_DIR)/ci_case/flow_bad.sdc
+ci_checks_case: $(9_detail_place_STAMP)
+	@mkdir -p $(dir $(CI_CASE_SDC)) || exit 1
+	@sed '/create_clock -name dfe_clk/d' $(FLOW_SDC) > $(CI_CASE_SDC)
+	@echo 'set_false_path -to [get_pins u_no_such_unit/D]' >> $(CI_CASE_SDC)
+	@FLOW_SDC=$(CI_CASE_SDC) $(PNR) flow/ci_checks.tcl > $(BUILD_DIR)/ci_case/ci_checks.log 2>&1; \
+	 test $$? -eq 1 || { echo "ci_checks_case: the faulty constraints passed"; exit 1; }
+	@grep -q "^CI FAULT constraints" $(BUILD_DIR)/ci_case/ci_checks.log || { echo "ci_checks_case: unclocked registers not reported"; exit 1; }
+	@grep -qE "$(PNR_UNMATCHED)" $(BUILD_DIR)/ci_case/ci_checks.log || { echo "ci_checks_case: unmatched name not reported"; exit 1; }
+	@echo "ci_checks rejects the faulty constraints"
