@@ -15,3 +15,6 @@ PNR            = $(PNR_TOOL) -exit
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT)
+
+# Layout tool messages for a constraint that names no object
+PNR_UNMATCHED := \[WARNING STA-036[0-9]\]|STA-0471
