@@ -50,3 +50,12 @@ module AO22x2_ASAP7_75t_R (
   assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
+
+module BUFx4_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule
