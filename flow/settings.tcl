@@ -27,11 +27,12 @@ set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Frozen outline. The first synthesis of the full top gave 55,484 cells
-# (9,563 registers) of 7,941.0 um2 and eight macros of 2,247.2 um2, by LEF
-# sizes. The core holds them at 54 %, 1.6 wide to 1 high, on the site grid.
-set core_width           173.718
-set core_height          108.54
+# Frozen outline. The synthesis at TAPS = 5 (commit setting TAPS to 5) gave
+# 50,262 cells of about 7,177 um2 by LEF sizes and eight macros of
+# 2,247.2 um2. The core holds them at 54 %, 1.6 wide to 1 high, on the site
+# grid (387 rows of 0.27 um, 3,096 sites of 0.054 um).
+set core_width           167.184
+set core_height          104.49
 set core_margin          2.16
 set signal_layers        M1-M7
 set clock_layers         M4-M7

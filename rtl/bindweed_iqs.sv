@@ -2,7 +2,7 @@
 // bindweed_iqs.sv : multi-carrier I/Q link serializer top level
 // ----------------------------------------------------------------------------
 module bindweed_iqs #(
-  parameter int TAPS = 6
+  parameter int TAPS = 5
 ) (
   // Front end
   input  logic [15:0] fe_c0_i,
