@@ -1,0 +1,28 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of layout runs
+.. ----------------------------------------------------------------------------
+
+=================
+Bindweed-IQS runs
+=================
+
+Each row is one run of the flow that decided something. Slacks are at the
+SS corner in ps, with the implementation constraints, 5% OCV and the
+macro's 10% derate. A record of each run is kept beside this table.
+
+.. table:: Runs
+
+   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+   Run   Commit   Stage reached    WNS (clock)     TNS           Hold    Overflow   DRC   Area (um2)     Record
+   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+   r01   a7e8c2a+  detailed place   +142 (lclk_hs)  0             n/a     0          n/a   10,142 (59%)   ``r01_first_synthesis``
+   r02   cbc12b4   detailed place   +184 (lclk_hs)  0             n/a     0          n/a   10,339 (59%)   ``r02_taps_five``
+   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+
+Hold is judged only after the clock tree is built. Overflow is the global
+route estimate after placement. WNS is after the placement stage's setup
+repair, with ideal clocks.
+
+The commit of r01 is marked with a plus, because its RTL was not yet
+committed when it ran; the RTL landed in the next commits unchanged but for
+later fixes.
