@@ -91,6 +91,41 @@ set place_density        0.62
 set place_seed           1
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Slow and fast libraries of the same flavours; the register file has its
+# typical view only and serves both.
+set corners              {slow SS fast FF}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers        {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_slew       45
+set clock_max_skew       40
+set clock_cluster_size   24
+set macro_clock_pins     {wclk rclk}
+set phy_clock_buffer     u_clocks.u_phy_clk_buffer
+set setup_margin         10
+set hold_margin          20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustment     0.25
+set route_threads        8
+set route_seed           0
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                          DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                          DECAPx10_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
 # Common steps
 # ----------------------------------------------------------------------------
 proc read_libraries {} {
@@ -126,4 +161,35 @@ proc save_stage {name} {
   global pnr_dir
   write_db $pnr_dir/$name.odb
   write_def $pnr_dir/$name.def
+}
+
+# Both corners, for the stages from the clock tree on
+proc open_corner_stage {name} {
+  global pnr_dir flow_sdc platform dont_use lib_dir vt_flavors corners macro_lib \
+    tech_lef macro_lef clock_wire_layer
+  define_corners {*}[dict keys $corners]
+  dict for {corner process} $corners {
+    foreach flavor $vt_flavors {
+      set vt ${flavor}VT
+      foreach group {AO INVBUF OA SIMPLE} {
+        set slow_lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        read_liberty -corner $corner [string map [list _SS_ _${process}_] $slow_lib]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $macro_lib
+  }
+  read_lef $tech_lef
+  foreach flavor $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $macro_lef
+  read_db $pnr_dir/$name.odb
+  read_sdc $flow_sdc
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # The platform's clock wire is far more resistive than the M5 that the tree uses
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use
 }

@@ -12,12 +12,12 @@ macro's 10% derate. A record of each run is kept beside this table.
 
 .. table:: Runs
 
-   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
-   Run   Commit   Stage reached    WNS (clock)     TNS           Hold    Overflow   DRC   Area (um2)     Record
-   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+   ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+   Run   Commit    Stage reached    WNS (clock)     TNS           Hold    Overflow   DRC   Area (um2)     Record
+   ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
    r01   a7e8c2a+  detailed place   +142 (lclk_hs)  0             n/a     0          n/a   10,142 (59%)   ``r01_first_synthesis``
    r02   cbc12b4   detailed place   +184 (lclk_hs)  0             n/a     0          n/a   10,339 (59%)   ``r02_taps_five``
-   ====  =======  ===============  ==============  ============  ======  =========  ====  =============  ==========================
+   ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 Hold is judged only after the clock tree is built. Overflow is the global
 route estimate after placement. WNS is after the placement stage's setup

@@ -61,7 +61,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize
+# The stages guide the equivalence proof and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results
 
 write_netlist $out_dir/$top.v
