@@ -16,7 +16,8 @@ foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/*" "Shape Types/
 }
 set png [file normalize $::env(PICTURE_PNG)]
 file delete $png
-save_image -resolution 0.06 {*}$options $png
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.06}]
+save_image -resolution $resolution {*}$options $png
 if {![file exists $png]} {
   error "picture: no image written to $png"
 }
