@@ -139,8 +139,9 @@ module iqs_transmitter (
     endcase
   end
 
-  // A restart frame is only placed between data frames
-  assign use_restart  = restart_active || (restart_pending && !data_in_frame);
+  // A restart frame is only placed between data frames. One still pending
+  // when an RSTACK ends the restart is dropped, since the modem has answered.
+  assign use_restart  = restart_active || (restart_pending && restarting && !data_in_frame);
 
   assign select_valid = use_restart || (buffer_count != 3'd0);
   assign select_data  = use_restart ? restart_data : head_beat;
@@ -261,8 +262,8 @@ module iqs_transmitter (
       end else begin
         phy_tx_valid <= accept;
         phy_tx_data  <= select_data;
-        phy_tx_sop   <= select_sop;
-        phy_tx_eop   <= select_eop;
+        phy_tx_sop   <= accept && select_sop;
+        phy_tx_eop   <= accept && select_eop;
         phy_tx_abort <= 1'b0;
         if (accept) begin
           frame_in_flight <= !select_eop;
