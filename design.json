@@ -72,15 +72,30 @@
   "bench": {
     "top": "iqs_tb",
     "files": [
-      "tb/iqs_tb.sv"
+      "tb/iqs_tb.sv",
+      "tb/iqs_modem.sv",
+      "tb/iqs_frontend.sv",
+      "tb/iqs_apb_master.sv",
+      "tb/iqs_clock_monitor.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lowgear",
+      "+test=gearswitch",
+      "+test=resets",
+      "+test=registers",
+      "+test=replay",
+      "+test=blocks",
+      "+test=protocol",
+      "+test=replay +seed=2",
+      "+test=blocks +seed=3",
+      "+test=lowgear +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,1479 @@
+// ----------------------------------------------------------------------------
+// iqs_tb.sv : top-level testbench of bindweed_iqs
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module iqs_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID      = 12'h000;
+  localparam logic [11:0] REG_CTRL    = 12'h004;
+  localparam logic [11:0] REG_BLOCKS  = 12'h008;
+  localparam logic [11:0] REG_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_STEP    = 12'h010;
+  localparam logic [11:0] REG_STATUS  = 12'h020;
+  localparam logic [11:0] REG_DROP    = 12'h030;
+  localparam logic [11:0] REG_FRAMES  = 12'h040;
+  localparam logic [11:0] REG_REPLAYS = 12'h044;
+  localparam logic [11:0] REG_CREDIT  = 12'h048;
+  localparam logic [11:0] REG_COEF    = 12'h400;
+
+  localparam logic [31:0] ID_BASE     = 32'h4951_5300;
+  localparam logic [31:0] LOW_GEAR    = 32'h100;
+
+  localparam logic [15:0] SYM_ACK     = 16'h4000;
+  localparam logic [15:0] SYM_NAK     = 16'h8000;
+  localparam logic [15:0] SYM_CREDIT  = 16'hC000;
+  localparam logic [15:0] SYM_RSTACK  = 16'hE000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real lclk_hs_period = 1.0;
+
+  logic lclk_hs  = 1'b0;
+  logic lclk_ls  = 1'b0;
+  logic dfe_clk  = 1'b0;
+  logic pclk     = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", lclk_hs_period));
+    forever #(lclk_hs_period / 2.0) lclk_hs = ~lclk_hs;
+  end
+
+  initial begin
+    #0.13;
+    forever #0.8 lclk_ls = ~lclk_ls;
+  end
+
+  initial begin
+    #0.31;
+    forever #1.01725 dfe_clk = ~dfe_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #2.9;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic             dfe_rst_n  = 1'b1;
+  logic             link_rst_n = 1'b1;
+  logic             presetn    = 1'b1;
+
+  logic [3:0][15:0] fe_i;
+  logic [3:0][15:0] fe_q;
+  logic [3:0]       fe_valid;
+
+  logic [15:0]      phy_tx_data;
+  logic             phy_tx_sop;
+  logic             phy_tx_eop;
+  logic             phy_tx_abort;
+  logic             phy_tx_valid;
+  logic             phy_tx_ready;
+  logic             phy_clk;
+  logic [15:0]      phy_rx_symbol;
+  logic             phy_rx_valid;
+
+  logic             apb_psel;
+  logic             apb_penable;
+  logic             apb_pwrite;
+  logic [11:0]      apb_paddr;
+  logic [31:0]      apb_pwdata;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+
+  logic [7:0]       scan_out;
+
+  bindweed_iqs dut (
+    .fe_c0_i       (fe_i[0]),
+    .fe_c0_q       (fe_q[0]),
+    .fe_c0_valid   (fe_valid[0]),
+    .fe_c1_i       (fe_i[1]),
+    .fe_c1_q       (fe_q[1]),
+    .fe_c1_valid   (fe_valid[1]),
+    .fe_c2_i       (fe_i[2]),
+    .fe_c2_q       (fe_q[2]),
+    .fe_c2_valid   (fe_valid[2]),
+    .fe_c3_i       (fe_i[3]),
+    .fe_c3_q       (fe_q[3]),
+    .fe_c3_valid   (fe_valid[3]),
+    .phy_tx_data   (phy_tx_data),
+    .phy_tx_sop    (phy_tx_sop),
+    .phy_tx_eop    (phy_tx_eop),
+    .phy_tx_abort  (phy_tx_abort),
+    .phy_tx_valid  (phy_tx_valid),
+    .phy_tx_ready  (phy_tx_ready),
+    .phy_clk       (phy_clk),
+    .phy_rx_symbol (phy_rx_symbol),
+    .phy_rx_valid  (phy_rx_valid),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_clk      (scan_clk),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out),
+    .dfe_clk       (dfe_clk),
+    .dfe_rst_n     (dfe_rst_n),
+    .lclk_hs       (lclk_hs),
+    .lclk_ls       (lclk_ls),
+    .link_rst_n    (link_rst_n)
+  );
+
+  // ==========================================================================
+  // Bench parts
+  // ==========================================================================
+
+  iqs_frontend u_fe (
+    .dfe_clk  (dfe_clk),
+    .fe_i     (fe_i),
+    .fe_q     (fe_q),
+    .fe_valid (fe_valid)
+  );
+
+  iqs_modem u_modem (
+    .phy_clk   (phy_clk),
+    .tx_data   (phy_tx_data),
+    .tx_sop    (phy_tx_sop),
+    .tx_eop    (phy_tx_eop),
+    .tx_abort  (phy_tx_abort),
+    .tx_valid  (phy_tx_valid),
+    .tx_ready  (phy_tx_ready),
+    .rx_symbol (phy_rx_symbol),
+    .rx_valid  (phy_rx_valid)
+  );
+
+  iqs_apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  iqs_clock_monitor u_phy_clk_monitor (
+    .clk (phy_clk)
+  );
+
+  // ==========================================================================
+  // Common state
+  // ==========================================================================
+
+  string       test_name = "workload";
+  int          errors    = 0;
+  int          taps      = 6;
+  logic [31:0] stream_table [80];
+  logic [11:0] coef_words   [128];
+  int          stream_of  [4] = '{-1, -1, -1, -1};
+  int          drop_base  [4] = '{0, 0, 0, 0};
+  logic [31:0] ctrl_value    = '0;
+  logic [3:0]  enabled_now   = '0;
+  logic [31:0] blocks_value  = 32'h8888;
+  logic [31:0] timeout_value = 32'd4096;
+  logic [31:0] step_value [4] = '{32'h1000, 32'h1000, 32'h1000, 32'h1000};
+
+  initial $readmemh("tests/cases/streams.hex", stream_table);
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL %0t %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void phase(input string name);
+    $display("%0t %s: %s", $realtime, test_name, name);
+  endfunction
+
+  function automatic int stream_blocks(input int stream);
+    return int'(stream_table[5 * stream + 1]);
+  endfunction
+
+  function automatic logic [15:0] stream_step(input int stream);
+    return stream_table[5 * stream][15:0];
+  endfunction
+
+  function automatic logic [15:0] stream_phases(input int stream);
+    return stream_table[5 * stream + 4][15:0];
+  endfunction
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge phy_clk);
+  endtask
+
+  task automatic dfe_cycles(input int count);
+    repeat (count) @(posedge dfe_clk);
+  endtask
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // Bridged registers cross to the dfe or link domain
+  function automatic bit bridged(input logic [11:0] address, input bit write);
+    logic [11:0] word = address & 12'hFFC;
+    if (word >= REG_DROP && word < REG_DROP + 12'h10) return 1'b1;
+    if (word inside {REG_FRAMES, REG_REPLAYS, REG_CREDIT}) return 1'b1;
+    if (word >= REG_COEF && word < 12'h600) return 1'b1;
+    if (write && (word inside {REG_CTRL, REG_BLOCKS, REG_TIMEOUT} || (word >= REG_STEP && word < REG_STEP + 12'h10)))
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  realtime settle_until   = 0.0;
+  realtime dfe_low_since  = 0.0;
+  realtime link_low_since = 0.0;
+
+  always @(negedge dfe_rst_n) dfe_low_since = $realtime;
+  always @(negedge link_rst_n) link_low_since = $realtime;
+  always @(posedge dfe_rst_n) settle_until = $realtime + 1000.0;
+  always @(posedge link_rst_n) settle_until = $realtime + 1000.0;
+  always @(posedge presetn) settle_until = $realtime + 1000.0;
+
+  // Outputs hold their reset values while their domain is in reset
+  int pclk_reset_edges = 0;
+  int link_reset_edges = 0;
+
+  // Only clean edges count, because phy_clk is unknown in a four-state
+  // simulation until the gear mux, which has no reset, has settled.
+  logic phy_clk_last = 1'b0;
+
+  always @(posedge pclk) pclk_reset_edges <= presetn ? 0 : pclk_reset_edges + 1;
+
+  always @(phy_clk) begin
+    if (phy_clk === 1'b1 && phy_clk_last === 1'b0) link_reset_edges <= link_rst_n ? 0 : link_reset_edges + 1;
+    phy_clk_last = phy_clk;
+  end
+
+  always @(negedge pclk)
+    if (!presetn && pclk_reset_edges >= 1 && {apb_prdata, apb_pready, apb_pslverr} !== '0)
+      fail($sformatf("APB outputs %h %b %b during presetn", apb_prdata, apb_pready, apb_pslverr));
+
+  always @(negedge phy_clk)
+    if (!link_rst_n && link_reset_edges >= 1
+        && {phy_tx_data, phy_tx_sop, phy_tx_eop, phy_tx_abort, phy_tx_valid} !== '0)
+      fail("phy_tx outputs not at their reset values during link reset");
+
+  // One access with the checks of the access timing: prdata is zero for
+  // writes and errors, a pclk register answers after one wait state, a
+  // bridged access after 7 or 8 (up to 16 just after a reset), and an
+  // access to a domain in reset ends with PSLVERR after 4.
+  // Accesses go through one server process, which keeps the code of the
+  // access and its checks in one place instead of at every call.
+  bit          request      = 1'b0;
+  bit          request_busy = 1'b0;
+  bit          response     = 1'b0;
+  bit          request_write;
+  bit          request_first;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] response_rdata;
+  bit          response_error;
+  bit          response_aborted;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit first_edge = 1'b0);
+    while (request_busy) @(posedge pclk);
+    request_busy    = 1'b1;
+    request_write   = write;
+    request_address = address;
+    request_wdata   = wdata;
+    request_first   = first_edge;
+    request         = 1'b1;
+    wait (response);
+    response     = 1'b0;
+    rdata        = response_rdata;
+    error        = response_error;
+    request_busy = 1'b0;
+  endtask
+
+  initial forever begin
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit settling;
+    realtime start;
+    int waits;
+    wait (request);
+    request = 1'b0;
+    start   = $realtime;
+    u_apb.access(request_write, request_address, request_wdata, rdata, error, aborted, request_first);
+    response_rdata   = rdata;
+    response_error   = error;
+    response_aborted = aborted;
+    waits = u_apb.latency;
+    if (!aborted && !u_apb.held_through) begin
+      settling = start < settle_until || !dfe_rst_n || !link_rst_n || $realtime < settle_until;
+      if ((request_write || error) && rdata !== 32'h0)
+        fail($sformatf("prdata %h on a %s of %h", rdata, error ? "failed access" : "write", request_address));
+      if (!bridged(request_address, request_write)) begin
+        if (error) fail($sformatf("PSLVERR on pclk register or unmapped address %h", request_address));
+        if (waits != 1) fail($sformatf("%0d wait states on pclk register %h, expected 1", waits, request_address));
+      end else if (error) begin
+        if (((!dfe_rst_n && start - dfe_low_since > 200.0) || (!link_rst_n && start - link_low_since > 200.0))
+            && waits != 4)
+          fail($sformatf("%0d wait states on %h ending with PSLVERR, expected 4", waits, request_address));
+        if (waits > 16) fail($sformatf("%0d wait states on %h ending with PSLVERR", waits, request_address));
+      end else if (settling) begin
+        if (waits > 16) fail($sformatf("%0d wait states on %h after a reset, at most 16", waits, request_address));
+      end else if (waits < 7 || waits > 8) begin
+        fail($sformatf("%0d wait states on bridged %s of %h, expected 7 or 8", waits,
+                       request_write ? "write" : "read", request_address));
+      end
+    end
+    response = 1'b1;
+  end
+
+  task automatic try_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    apb_access(1'b0, address, '0, data, error);
+  endtask
+
+  task automatic try_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, error);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    try_write(address, data, error);
+    if (error) fail($sformatf("PSLVERR on write of %h to %h", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    try_read(address, data, error);
+    if (error) fail($sformatf("PSLVERR on read of %h", address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic poll_reg(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input int limit_ns, input string what);
+    logic [31:0] data;
+    realtime start = $realtime;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == value) break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: register %h stays %h", what, address, data));
+        break;
+      end
+      pclk_cycles(10);
+    end
+  endtask
+
+  // A carrier is enabled only once STATUS shows its new B in use
+  task automatic write_config();
+    logic [3:0] starting = ctrl_value[3:0] & ~enabled_now;
+    reg_write(REG_BLOCKS, blocks_value);
+    reg_write(REG_TIMEOUT, timeout_value);
+    for (int c = 0; c < 4; c++) reg_write(REG_STEP + 12'(4 * c), step_value[c]);
+    if (starting != 0) poll_reg(REG_STATUS, {28'h0, starting}, {28'h0, starting}, 20000, "B in use before enabling");
+    reg_write(REG_CTRL, ctrl_value);
+    enabled_now = ctrl_value[3:0];
+  endtask
+
+  task automatic check_config();
+    expect_reg(REG_CTRL, ctrl_value);
+    expect_reg(REG_BLOCKS, blocks_value);
+    expect_reg(REG_TIMEOUT, timeout_value);
+    for (int c = 0; c < 4; c++) expect_reg(REG_STEP + 12'(4 * c), step_value[c]);
+  endtask
+
+  task automatic set_ctrl(input logic [31:0] value);
+    ctrl_value = value;
+    reg_write(REG_CTRL, value);
+    enabled_now = value[3:0];
+  endtask
+
+  // Writes the coefficient rows that the given phase mask selects
+  task automatic write_coefficients(input logic [15:0] phases);
+    for (int p = 0; p < 16; p++)
+      if (phases[p])
+        for (int k = 0; k < taps; k++)
+          reg_write(REG_COEF + 12'(4 * (8 * p + k)), {20'h0, coef_words[8 * p + k]});
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  task automatic wait_link_up(input int limit_ns);
+    realtime start = $realtime;
+    while (!u_modem.link_up) begin
+      #10;
+      if ($realtime - start > limit_ns) begin
+        fail("no restart frame from the block");
+        return;
+      end
+    end
+    poll_reg(REG_STATUS, 32'h200, 32'h0, 2000, "link restart");
+  endtask
+
+  task automatic bring_up(input int full_credit = 32, input bit load_table = 1'b1);
+    logic [31:0] id;
+    u_modem.full_credit = full_credit;
+
+    // The pins fall after time 0, so that every synchronizer sees a fall.
+    #0.5;
+    dfe_rst_n  = 1'b0;
+    link_rst_n = 1'b0;
+    presetn    = 1'b0;
+    #39.8;
+    presetn = 1'b1;
+    #3.1;
+    dfe_rst_n = 1'b1;
+    #2.2;
+    link_rst_n = 1'b1;
+    u_modem.enabled = 1'b1;
+    pclk_cycles(3);
+    reg_read(REG_ID, id);
+    taps = int'(id - ID_BASE);
+    if (id[31:8] != ID_BASE[31:8] || taps < 4 || taps > 8) begin
+      fail($sformatf("ID reads %h", id));
+      taps = 6;
+    end
+    u_modem.taps = taps;
+    $display("ID %h, TAPS %0d", id, taps);
+    $readmemh($sformatf("tests/cases/coef_t%0d.hex", taps), coef_words);
+    wait_link_up(20000);
+    if (load_table) write_coefficients(16'hFFFF);
+  endtask
+
+  // ==========================================================================
+  // Streams and accounting
+  // ==========================================================================
+
+  // Loads a stream into the front end and the scoreboard, and programs its
+  // step and B in the shadow configuration (written by write_config).
+  function automatic void assign_stream(input int carrier, input int stream, input int mode);
+    stream_of[carrier] = stream;
+    u_fe.load(carrier, stream);
+    u_modem.expect_stream(carrier, stream, mode);
+    step_value[carrier] = {16'h0, stream_step(stream)};
+    blocks_value[4 * carrier +: 4] = 4'(stream_blocks(stream));
+  endfunction
+
+  // Programs a stream's step and B in the shadow configuration only
+  function automatic void configure_stream(input int carrier, input int stream);
+    step_value[carrier] = {16'h0, stream_step(stream)};
+    blocks_value[4 * carrier +: 4] = 4'(stream_blocks(stream));
+  endfunction
+
+  // Stops the carrier's samples at the end of the next whole packet
+  function automatic void stop_at_packet(input int carrier);
+    int closed = u_modem.closed_packets(carrier, u_fe.sent[carrier]);
+    if (closed < u_modem.sb_packets[carrier])
+      u_fe.stop_at(carrier, int'(u_modem.sb_need[carrier * u_modem.STREAM_PKTS + closed]));
+    else
+      u_fe.stop_at(carrier, u_fe.sent[carrier]);
+  endfunction
+
+  task automatic wait_samples_done(input int carrier);
+    while (u_fe.sent[carrier] < u_fe.limit[carrier]) @(posedge dfe_clk);
+  endtask
+
+  task automatic read_drop_base();
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] data;
+      reg_read(REG_DROP + 12'(4 * c), data);
+      drop_base[c] = int'(data[15:0]);
+    end
+  endtask
+
+  // Waits until every packet closed by the samples sent has been received
+  // or counted as dropped. With exact set, no packet may be dropped.
+  task automatic account(input int carrier, input bit exact, input int limit_ns = 60000);
+    logic [31:0] data;
+    int closed = u_modem.closed_packets(carrier, u_fe.sent[carrier]);
+    int drops;
+    realtime start = $realtime;
+    forever begin
+      reg_read(REG_DROP + 12'(4 * carrier), data);
+      drops = int'(data[15:0]) - drop_base[carrier];
+      if (u_modem.sb_received[carrier] + drops == closed) break;
+      if (u_modem.sb_received[carrier] + drops > closed) begin
+        fail($sformatf("carrier %0d: %0d packets received and %0d dropped, only %0d closed",
+                       carrier, u_modem.sb_received[carrier], drops, closed));
+        break;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("carrier %0d: %0d packets closed, %0d received, %0d dropped: packets lost",
+                       carrier, closed, u_modem.sb_received[carrier], drops));
+        break;
+      end
+      pclk_cycles(20);
+    end
+    if (drops < u_modem.sb_skipped[carrier])
+      fail($sformatf("carrier %0d: %0d packets skipped in the stream but DROP counts %0d",
+                     carrier, u_modem.sb_skipped[carrier], drops));
+    if (exact && drops != 0) fail($sformatf("carrier %0d dropped %0d packets", carrier, drops));
+    $display("carrier %0d: %0d packets closed, %0d received, %0d dropped", carrier, closed,
+             u_modem.sb_received[carrier], drops);
+  endtask
+
+  // Quiescent link: every closed frame delivered and acknowledged, every
+  // buffer freed and its credit returned.
+  task automatic check_quiet_link(input int limit_ns = 30000);
+    logic [31:0] frames;
+    logic [31:0] credit;
+    realtime start = $realtime;
+    forever begin
+      reg_read(REG_FRAMES, frames);
+      reg_read(REG_CREDIT, credit);
+      if (frames == 32'(u_modem.accepted) && credit[13:8] == 0 && int'(credit[7:0]) == u_modem.full_credit
+          && u_modem.used == 0)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("link not quiet: FRAMES %0d, modem accepted %0d, credit %0d of %0d, %0d outstanding",
+                       frames, u_modem.accepted, credit[7:0], u_modem.full_credit, credit[13:8]));
+        break;
+      end
+      pclk_cycles(20);
+    end
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] replays;
+    reg_read(REG_REPLAYS, replays);
+    $display("REPLAYS: %0d NAKs taken, %0d timeouts", replays[15:0], replays[31:16]);
+    if (u_modem.restarts == 1 && int'(replays[15:0]) != u_modem.naks_sent + u_modem.naks_injected)
+      fail($sformatf("REPLAYS counts %0d NAKs, the modem sent %0d", replays[15:0],
+                     u_modem.naks_sent + u_modem.naks_injected));
+    u_modem.report();
+    errors += u_modem.errors + u_apb.errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  // Rejects an in-order frame about every `spacing` link cycles
+  task automatic inject_naks(input int duration, input int spacing);
+    int elapsed = 0;
+    while (elapsed < duration) begin
+      int gap = spacing / 2 + $urandom_range(spacing);
+      link_cycles(gap);
+      elapsed += gap;
+      u_modem.reject_next = 1;
+    end
+  endtask
+
+  task automatic check_period(input bit low);
+    real expected = low ? 1.6 : lclk_hs_period;
+    link_cycles(6);
+    if (u_phy_clk_monitor.last_period < expected * 0.99 || u_phy_clk_monitor.last_period > expected * 1.01)
+      fail($sformatf("phy_clk period %0.4f ns in %s gear", u_phy_clk_monitor.last_period, low ? "low" : "high"));
+  endtask
+
+  task automatic switch_gear(input bit low);
+    set_ctrl(low ? ctrl_value | LOW_GEAR : ctrl_value & ~LOW_GEAR);
+    poll_reg(REG_STATUS, 32'h100, low ? 32'h100 : 32'h0, 5000, "gear in use");
+    check_period(low);
+  endtask
+
+  task automatic drain_streams(input bit exact);
+    for (int c = 0; c < 4; c++) if (stream_of[c] >= 0) stop_at_packet(c);
+    for (int c = 0; c < 4; c++) if (stream_of[c] >= 0) wait_samples_done(c);
+    for (int c = 0; c < 4; c++) if (stream_of[c] >= 0) account(c, exact);
+  endtask
+
+  // Waits until the packets closed on a carrier have all been received
+  task automatic wait_received(input int carrier, input int limit_ns = 30000);
+    realtime start = $realtime;
+    while (u_modem.sb_received[carrier] < u_modem.closed_packets(carrier, u_fe.sent[carrier])) begin
+      link_cycles(20);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("carrier %0d: %0d of %0d packets received", carrier, u_modem.sb_received[carrier],
+                       u_modem.closed_packets(carrier, u_fe.sent[carrier])));
+        break;
+      end
+    end
+  endtask
+
+  // Disables carriers and waits until the link has delivered everything
+  task automatic quiesce(input logic [3:0] carriers);
+    set_ctrl(ctrl_value & ~{28'h0, carriers});
+    poll_reg(REG_STATUS, {28'h0, carriers}, {28'h0, carriers}, 40000, "carriers idle");
+    check_quiet_link();
+  endtask
+
+  // ==========================================================================
+  // workload: four carriers at 122.88 Msps in high gear
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint beats_start;
+    longint cycle_start;
+    longint starved_start;
+    longint rate;
+    u_modem.return_delay = 4;
+    u_modem.free_delay   = 12;
+    bring_up(32);
+    for (int c = 0; c < 4; c++) assign_stream(c, c, u_modem.SB_DROPS);
+    timeout_value = 32'd20000;
+    ctrl_value    = 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4);
+
+    phase("ready drops and NAKs");
+    u_modem.drop_pct = 10;
+    inject_naks(4000, 500);
+
+    phase("backlog behind a long PHY stall");
+    u_modem.drop_pct    = 0;
+    u_modem.reject_next = 0;
+    link_cycles(200);
+    u_modem.stall = 8000;
+    while (u_modem.stall > 0) link_cycles(1);
+
+    phase("throughput with the PHY ready and frames waiting");
+    link_cycles(100);
+    beats_start   = u_modem.beats;
+    cycle_start   = u_modem.cycle;
+    starved_start = u_modem.starved;
+    link_cycles(5000);
+    rate = (u_modem.beats - beats_start) * 1000 / (u_modem.cycle - cycle_start);
+    $display("throughput: %0d beats in %0d link cycles, %0d ready cycles without a beat",
+             u_modem.beats - beats_start, u_modem.cycle - cycle_start, u_modem.starved - starved_start);
+    $display("FIGURE link_beats_per_kcycle %0d", rate);
+
+    phase("more drops and NAKs, then drain");
+    u_modem.drop_pct = 10;
+    inject_naks(3000, 500);
+    u_modem.drop_pct = 0;
+    drain_streams(1'b0);
+    check_quiet_link();
+    if (u_modem.nak_measured == 0) fail("no NAK replay was measured");
+    $display("NAK replays measured: %0d", u_modem.nak_measured);
+    $display("FIGURE nak_replay_cycles %0d", u_modem.nak_latency_max);
+  endtask
+
+  // ==========================================================================
+  // lowgear: carriers 0 and 1 in low gear, 2 and 3 enabled but inactive
+  // ==========================================================================
+
+  // NAK latency is not measured here, so ready also drops while a rewind
+  // cuts a frame.
+  task automatic run_lowgear();
+    logic [31:0] data;
+    u_modem.drop_pct     = 5;
+    u_modem.measure_naks = 1'b0;
+    bring_up(16);
+    u_modem.junk_bits = 1'b1;
+    timeout_value = 32'd600;
+    switch_gear(1'b1);
+    assign_stream(0, 4, u_modem.SB_EXACT);
+    assign_stream(1, 5, u_modem.SB_EXACT);
+    assign_stream(2, 6, u_modem.SB_EXACT);
+    assign_stream(3, 11, u_modem.SB_EXACT);
+    u_modem.expect_stream(2, -1, 0);
+    u_modem.expect_stream(3, -1, 0);
+    ctrl_value = LOW_GEAR | 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4, 1'b1);
+    inject_naks(3000, 400);
+    u_modem.crc_fault_next = 1;
+    link_cycles(1000);
+    u_modem.crc_fault_next = 1;
+    inject_naks(2000, 400);
+    stream_of[2] = -1;
+    stream_of[3] = -1;
+    drain_streams(1'b1);
+    for (int c = 2; c < 4; c++) expect_reg(REG_DROP + 12'(4 * c), 32'h0);
+    expect_reg(REG_STATUS, 32'h100, 32'h30F);
+    check_quiet_link();
+  endtask
+
+  // ==========================================================================
+  // gearswitch: both ways under traffic
+  // ==========================================================================
+
+  task automatic run_gearswitch();
+    u_modem.drop_pct = 5;
+    bring_up(24);
+    assign_stream(0, 0, u_modem.SB_EXACT);
+    assign_stream(1, 9, u_modem.SB_EXACT);
+    ctrl_value = 32'h003;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 4);
+    u_fe.go(1, 3);
+    link_cycles(20);
+    u_phy_clk_monitor.clear();
+    for (int round = 0; round < 3; round++) begin
+      link_cycles(1200);
+      if (round == 1) u_modem.stall = 300;
+      if (round == 2) u_modem.drop_pct = 60;
+      if (round == 0) u_modem.reject_next = 1;
+      switch_gear(1'b1);
+      u_modem.drop_pct = 5;
+      link_cycles(800);
+      if (round == 0) u_modem.stall = 300;
+      if (round == 2) u_modem.drop_pct = 60;
+      switch_gear(1'b0);
+      u_modem.drop_pct = 5;
+    end
+    link_cycles(500);
+    drain_streams(1'b1);
+    check_quiet_link();
+    $display("FIGURE phy_clk_min_high_ps %0d", int'(u_phy_clk_monitor.min_high * 1000.0));
+    $display("FIGURE phy_clk_min_low_ps %0d", int'(u_phy_clk_monitor.min_low * 1000.0));
+    $display("FIGURE phy_clk_max_low_ps %0d", int'(u_phy_clk_monitor.max_low * 1000.0));
+    if (u_phy_clk_monitor.min_high < 0.4995 || u_phy_clk_monitor.min_low < 0.4995)
+      fail("phy_clk pulse narrower than 500 ps");
+    if (u_phy_clk_monitor.max_low >= 10.0) fail("phy_clk low for 10 ns or more at a gear switch");
+  endtask
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic
+  // ==========================================================================
+
+  // One phy_clk edge, or a timeout when the clock has stopped
+  task automatic phy_edge_or_timeout(input real limit_ns = 10.0);
+    fork
+      @(posedge phy_clk);
+      #(limit_ns);
+    join_any
+    disable fork;
+  endtask
+
+  // Config writes that change nothing, to vary the handshake phase
+  task automatic config_writes(input int count);
+    repeat (count) reg_write(REG_TIMEOUT, timeout_value);
+  endtask
+
+  // presetn during a CTRL write. With hold set the master keeps the access
+  // through the reset and must be answered after it; otherwise it drops it.
+  bit cut_write_done = 1'b0;
+
+  task automatic reset_presetn(input bit hold);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int skipped_before = u_modem.sb_skipped[0] + u_modem.sb_skipped[1];
+
+    u_apb.hold_through_reset = hold;
+    cut_write_done = 1'b0;
+    fork
+      begin
+        logic [31:0] rdata;
+        bit werror;
+        bit waborted;
+        u_apb.access(1'b1, REG_CTRL, 32'h103, rdata, werror, waborted);
+        if (hold && (waborted || werror)) fail("CTRL write held through presetn was not answered");
+        if (!hold && !waborted) $display("note: CTRL write ended before presetn");
+        cut_write_done = 1'b1;
+      end
+    join_none
+    wait (u_apb.in_access);
+    pclk_cycles($urandom_range(3));
+    #($urandom_range(9000) / 1000.0);
+    presetn = 1'b0;
+    if (!hold) wait (cut_write_done);
+
+    // accesses while in reset must do nothing
+    if (!hold) begin
+      u_apb.attempt_in_reset(1'b1, REG_CTRL, 32'h000);
+      u_apb.attempt_in_reset(1'b1, REG_TIMEOUT, 32'h0055);
+    end else pclk_cycles(4);
+    // pins are released half a period after an edge, far from both edges
+    @(posedge pclk);
+    #5.0;
+    presetn = 1'b1;
+    if (hold) wait (cut_write_done);
+    u_apb.hold_through_reset = 1'b0;
+
+    // registers back at reset values, apart from the held CTRL write
+    ctrl_value    = hold ? 32'h103 : 32'h0;
+    enabled_now   = ctrl_value[3:0];
+    blocks_value  = 32'h8888;
+    timeout_value = 32'd4096;
+    for (int c = 0; c < 4; c++) step_value[c] = 32'h1000;
+    if (!hold) begin
+      // setup phase at the third edge after the release, the first working one
+      @(posedge pclk);
+      @(posedge pclk);
+      #1;
+      apb_access(1'b0, REG_ID, '0, data, error, 1'b1);
+      if (error || data != ID_BASE + 32'(taps))
+        fail($sformatf("ID read in the first cycle after presetn: %h, PSLVERR %b", data, error));
+    end
+    check_config();
+
+    // the gear returns to high with presetn, and the held write selects low
+    if (hold) poll_reg(REG_STATUS, 32'h100, 32'h100, 5000, "low gear after the held write");
+    else poll_reg(REG_STATUS, 32'h100, 32'h0, 5000, "high gear after presetn");
+    check_period(hold);
+
+    // The running configuration equals the reset values apart from CTRL,
+    // so rewriting CTRL alone continues the streams without a break.
+    phase("CTRL rewritten after presetn");
+    link_cycles(400);
+    set_ctrl(32'h003);
+    poll_reg(REG_STATUS, 32'h100, 32'h0, 5000, "high gear");
+    link_cycles(600);
+    if (u_modem.sb_skipped[0] + u_modem.sb_skipped[1] != skipped_before)
+      fail("packets lost around presetn");
+  endtask
+
+  task automatic reset_dfe();
+    logic [31:0] data;
+    bit error;
+
+    phase("dfe reset");
+    u_modem.sb_mode[0] = u_modem.SB_DROPS;
+    u_modem.sb_mode[1] = u_modem.SB_DROPS;
+    u_fe.go(0, 1);
+    u_fe.go(1, 1);
+    link_cycles(250 + $urandom_range(300));
+    #($urandom_range(2000) / 1000.0);
+    dfe_rst_n = 1'b0;
+    poll_reg(REG_STATUS, 32'h1000, 32'h1000, 2000, "dfe reset in STATUS");
+    try_read(REG_DROP, data, error);
+    if (!error) fail("DROP read during dfe reset ended without PSLVERR");
+    try_read(REG_COEF, data, error);
+    if (!error) fail("COEF read during dfe reset ended without PSLVERR");
+    try_write(REG_COEF, 32'h123, error);
+    if (!error) fail("COEF write during dfe reset ended without PSLVERR");
+    expect_reg(REG_CTRL, ctrl_value);
+    u_fe.go(0, 1);
+    u_fe.go(1, 1);
+    dfe_cycles(5);
+
+    // Release between edges with samples on both carriers. They are ignored
+    // until the configuration is restored, so they only must not upset it.
+    phase("dfe reset release");
+    @(posedge dfe_clk);
+    #1.0;
+    dfe_rst_n = 1'b1;
+    dfe_cycles(3);
+    u_fe.stop_at(0, u_fe.sent[0]);
+    u_fe.stop_at(1, u_fe.sent[1]);
+    try_read(REG_DROP, data, error);
+    if (!error && data != 0) fail($sformatf("DROP reads %h just after dfe reset", data));
+    poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release in STATUS");
+    check_config();
+    expect_reg(REG_DROP, 32'h0);
+    for (int k = 0; k < taps; k++) expect_reg(REG_COEF + 12'(4 * k), 32'h0);
+
+    // drain what the ring still holds, then new streams with a new table
+    quiesce(4'b0011);
+    write_coefficients(stream_phases(stream_of[0] == 9 ? 5 : 9) | stream_phases(stream_of[1] == 5 ? 9 : 5));
+    assign_stream(0, stream_of[0] == 9 ? 5 : 9, u_modem.SB_EXACT);
+    assign_stream(1, stream_of[1] == 5 ? 9 : 5, u_modem.SB_EXACT);
+    ctrl_value = 32'h003;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 4);
+    u_fe.go(1, 4);
+    link_cycles(1500);
+  endtask
+
+  // Link reset with a frame in flight. The modem is not reset. With
+  // first_cycle set, RSTACK is on the pins from the release: the two edges
+  // of the synchronizer must ignore a wrong one, and the third edge, the
+  // first working one, must take the right one, so no restart frame is sent.
+  task automatic reset_link(input bit first_cycle);
+    logic [31:0] data;
+    bit error;
+    bit new_epoch = ~u_modem.epoch;
+    int restarts_before = u_modem.restarts;
+    realtime start = $realtime;
+
+    phase("link reset");
+    while (!(u_modem.in_frame && u_modem.frame_len >= 3)) begin
+      link_cycles(1);
+      if ($realtime - start > 5000) begin
+        fail("no frame in flight to cut");
+        break;
+      end
+    end
+    #0.2;
+    link_rst_n = 1'b0;
+    u_modem.link_reset_started();
+    for (int c = 0; c < 4; c++) u_modem.resync(c);
+    @(posedge phy_clk);
+    for (int k = 0; k < 20; k++) begin
+      phy_edge_or_timeout();
+      if (phy_tx_valid !== 1'b0) fail("phy_tx_valid high during link reset");
+    end
+    poll_reg(REG_STATUS, 32'h2000, 32'h2000, 2000, "link reset in STATUS");
+    try_read(REG_FRAMES, data, error);
+    if (!error) fail("FRAMES read during link reset ended without PSLVERR");
+    try_read(REG_CREDIT, data, error);
+    if (!error) fail("CREDIT read during link reset ended without PSLVERR");
+    u_modem.inject(SYM_ACK | 16'd3);
+    u_modem.inject(SYM_CREDIT | 16'd5);
+    u_modem.inject(SYM_RSTACK | {3'b0, new_epoch, 12'h0} | 16'd3);
+    #30;
+
+    if (first_cycle) begin
+      u_fe.halt(0);
+      u_fe.halt(1);
+      u_modem.hold_symbol = SYM_RSTACK | {3'b0, new_epoch, 12'h0} | 16'd2;
+      u_modem.hold        = 1'b1;
+    end
+    if (first_cycle) u_modem.queue_head = u_modem.queue_tail;
+    @(posedge phy_clk);
+    #(lclk_hs_period / 2.0);
+    link_rst_n = 1'b1;
+    if (first_cycle) begin
+      @(posedge phy_clk);
+      #0.1;
+      u_modem.restart_state(new_epoch);
+      u_modem.hold_symbol = SYM_RSTACK | {3'b0, new_epoch, 12'h0} | 16'(u_modem.full_credit);
+      @(posedge phy_clk);
+      #0.1;
+      u_modem.hold = 1'b0;
+      poll_reg(REG_STATUS, 32'h200, 32'h0, 2000, "restart ended by the RSTACK in the first working cycle");
+      expect_reg(REG_CREDIT, 32'(u_modem.full_credit), 32'hFF);
+    end else begin
+      try_read(REG_FRAMES, data, error);
+      wait_link_up(20000);
+    end
+    check_config();
+    if (first_cycle) begin
+      u_fe.go(0, 4);
+      u_fe.go(1, 4);
+    end
+    link_cycles(1500);
+    if (first_cycle && u_modem.restarts != restarts_before)
+      fail("RSTACK in the first working cycle after link reset not taken: a restart frame followed");
+  endtask
+
+  task automatic run_resets();
+    bring_up(32);
+    assign_stream(0, 0, u_modem.SB_DROPS);
+    assign_stream(1, 1, u_modem.SB_DROPS);
+    ctrl_value = 32'h003;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 4);
+    u_fe.go(1, 4);
+    link_cycles(1500);
+    reset_presetn(1'b1);
+    config_writes(1);
+    reset_presetn(1'b0);
+    // A dfe reset hits a frame being written only at some instants, so it
+    // is repeated at random times, after odd and even numbers of writes.
+    for (int k = 0; k < 4; k++) begin
+      reset_dfe();
+      config_writes(1 + k % 2);
+    end
+    reset_link(1'b0);
+    config_writes(1);
+    reset_link(1'b1);
+    quiesce(4'b0011);
+    expect_reg(REG_STATUS, 32'h0000_000F);
+  endtask
+
+  // ==========================================================================
+  // registers: reset values, access, PSLVERR and the coefficient table
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit error;
+    logic [11:0] unmapped [9] = '{12'h024, 12'h028, 12'h02C, 12'h04C, 12'h100, 12'h3FC, 12'h600, 12'h7FC, 12'hFFC};
+    logic [11:0] readonly [6] = '{REG_ID, REG_STATUS, REG_DROP, REG_FRAMES, REG_REPLAYS, REG_CREDIT};
+    bring_up(20, 1'b0);
+
+    phase("reset values");
+    expect_reg(REG_ID, ID_BASE + 32'(taps));
+    expect_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_BLOCKS, 32'h8888);
+    expect_reg(REG_TIMEOUT, 32'd4096);
+    for (int c = 0; c < 4; c++) expect_reg(REG_STEP + 12'(4 * c), 32'h1000);
+    expect_reg(REG_STATUS, 32'h0000_000F);
+    for (int c = 0; c < 4; c++) expect_reg(REG_DROP + 12'(4 * c), 32'h0);
+    expect_reg(REG_FRAMES, 32'h0);
+    expect_reg(REG_REPLAYS, 32'h0);
+    expect_reg(REG_CREDIT, 32'd20);
+    for (int e = 0; e < 128; e++) expect_reg(REG_COEF + 12'(4 * e), 32'h0);
+
+    phase("address bits 1:0 are ignored");
+    reg_write(REG_TIMEOUT | 12'h3, 32'h0000_0777);
+    expect_reg(REG_TIMEOUT | 12'h1, 32'h0000_0777);
+    expect_reg(REG_ID | 12'h2, ID_BASE + 32'(taps));
+    reg_write(REG_TIMEOUT, 32'd4096);
+
+    phase("read and write");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_reg(REG_CTRL, 32'h10F);
+    poll_reg(REG_STATUS, 32'h100, 32'h100, 5000, "low gear");
+    reg_write(REG_CTRL, 32'h0000_0005);
+    expect_reg(REG_CTRL, 32'h005);
+    poll_reg(REG_STATUS, 32'h10F, 32'h00A, 5000, "carriers 0 and 2 busy, high gear");
+    reg_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h00F, 32'h00F, 5000, "carriers idle");
+    reg_write(REG_BLOCKS, 32'h1234_5678);
+    expect_reg(REG_BLOCKS, 32'h5678);
+    reg_write(REG_BLOCKS, 32'h0000_9F03);
+    expect_reg(REG_BLOCKS, 32'h5673);
+    reg_write(REG_BLOCKS, 32'h0000_1111);
+    expect_reg(REG_BLOCKS, 32'h1111);
+    poll_reg(REG_STATUS, 32'h00F, 32'h00F, 5000, "new B applied");
+    reg_write(REG_BLOCKS, 32'h8888);
+    reg_write(REG_TIMEOUT, 32'hABCD_1234);
+    expect_reg(REG_TIMEOUT, 32'h1234);
+    reg_write(REG_TIMEOUT, 32'd4096);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(REG_STEP + 12'(4 * c), 32'hFFFF_0000 | 32'(16'h0800 + 16'h3A5 * c));
+      expect_reg(REG_STEP + 12'(4 * c), 32'(16'h0800 + 16'h3A5 * c));
+      reg_write(REG_STEP + 12'(4 * c), 32'h1000);
+    end
+
+    phase("read-only and unmapped addresses");
+    for (int r = 0; r < 6; r++) begin
+      logic [31:0] previous;
+      reg_read(readonly[r], previous);
+      reg_write(readonly[r], ~previous);
+      if (readonly[r] != REG_STATUS) expect_reg(readonly[r], previous);
+    end
+    for (int u = 0; u < 9; u++) begin
+      reg_write(unmapped[u], 32'hFFFF_FFFF);
+      expect_reg(unmapped[u], 32'h0);
+    end
+
+    phase("coefficient table, every entry");
+    for (int e = 0; e < 128; e++)
+      reg_write(REG_COEF + 12'(4 * e), 32'hABCD_E000 | 32'((e * 37 + 5) & 12'hFFF));
+    for (int e = 0; e < 128; e++)
+      expect_reg(REG_COEF + 12'(4 * e), (e % 8) < taps ? 32'((e * 37 + 5) & 12'hFFF) : 32'h0);
+    for (int e = 0; e < 128; e++) begin
+      pattern = ((e % 8) < taps) ? 32'(12'hFFF - 12'(e)) : 32'h0;
+      reg_write(REG_COEF + 12'(4 * e), 32'(12'hFFF - 12'(e)));
+      expect_reg(REG_COEF + 12'(4 * e), pattern);
+    end
+
+    phase("the credit count saturates at 255");
+    u_modem.inject(SYM_CREDIT | 16'd250);
+    u_modem.inject(SYM_CREDIT | 16'd100);
+    link_cycles(30);
+    expect_reg(REG_CREDIT, 32'd255);
+
+    phase("PSLVERR while a domain is in reset");
+    dfe_rst_n = 1'b0;
+    poll_reg(REG_STATUS, 32'h1000, 32'h1000, 2000, "dfe reset in STATUS");
+    for (int c = 0; c < 4; c++) begin
+      try_read(REG_DROP + 12'(4 * c), data, error);
+      if (!error) fail($sformatf("DROP %0d read in dfe reset without PSLVERR", c));
+    end
+    try_read(REG_COEF + 12'h8, data, error);
+    if (!error) fail("COEF read in dfe reset without PSLVERR");
+    try_write(REG_COEF + 12'h8, 32'h7, error);
+    if (!error) fail("COEF write in dfe reset without PSLVERR");
+    expect_reg(REG_FRAMES, 32'h0);
+    expect_reg(REG_ID, ID_BASE + 32'(taps));
+    #13.7;
+    dfe_rst_n = 1'b1;
+    poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
+    for (int e = 0; e < 128; e++) expect_reg(REG_COEF + 12'(4 * e), 32'h0);
+
+    link_rst_n = 1'b0;
+    u_modem.link_reset_started();
+    poll_reg(REG_STATUS, 32'h2000, 32'h2000, 2000, "link reset in STATUS");
+    foreach (readonly[r])
+      if (readonly[r] inside {REG_FRAMES, REG_REPLAYS, REG_CREDIT}) begin
+        try_read(readonly[r], data, error);
+        if (!error) fail($sformatf("register %h read in link reset without PSLVERR", readonly[r]));
+      end
+    expect_reg(REG_DROP, 32'h0);
+    expect_reg(REG_CTRL, 32'h0);
+    u_modem.queue_hold = 1'b1;
+    #7.1;
+    link_rst_n = 1'b1;
+    wait_restarts(2);
+    expect_reg(REG_STATUS, 32'h0000_020F);
+    u_modem.queue_hold = 1'b0;
+    wait_link_up(20000);
+    expect_reg(REG_STATUS, 32'h0000_000F);
+    expect_reg(REG_CREDIT, 32'd20);
+  endtask
+  // ==========================================================================
+  // replay: NAK and timeout during replays, ring wrap, credit at zero
+  // ==========================================================================
+
+  task automatic wait_count(ref int counter, input int target, input string what, input int limit_cycles = 20000);
+    int waited = 0;
+    while (counter < target && waited < limit_cycles) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (counter < target) fail($sformatf("%s never happened", what));
+  endtask
+
+  task automatic run_replay();
+    logic [31:0] data;
+    int accepted_before;
+    int measured_before;
+    u_modem.return_delay = 4;
+    bring_up(32);
+    u_modem.junk_bits = 1'b1;
+    assign_stream(0, 5, u_modem.SB_EXACT);
+    assign_stream(1, 2, u_modem.SB_EXACT);
+    assign_stream(2, 8, u_modem.SB_EXACT);
+    assign_stream(3, 10, u_modem.SB_EXACT);
+    timeout_value = 32'd400;
+    ctrl_value    = 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4);
+    u_modem.drop_pct = 5;
+    link_cycles(1500);
+
+    // NAK during a replay: reject a frame with a long return delay, then
+    // NAK again as soon as the first replayed frame has been accepted
+    phase("NAK during a replay");
+    u_modem.return_delay = 200;
+    link_cycles(400);
+    measured_before = u_modem.nak_measured;
+    accepted_before = u_modem.accepted;
+    u_modem.reject_next = 1;
+    wait_count(u_modem.nak_measured, measured_before + 1, "replay after a NAK");
+    u_modem.return_delay = 2;
+    wait_count(u_modem.accepted, accepted_before + 1, "replayed frame accepted");
+    u_modem.inject(SYM_NAK | 16'(u_modem.expected));
+    link_cycles(1500);
+    u_modem.return_delay = 4;
+
+    phase("timeout during a replay");
+    u_modem.ack_hold = 1'b1;
+    link_cycles(1400);
+    u_modem.ack_hold = 1'b0;
+    link_cycles(1500);
+    reg_read(REG_REPLAYS, data);
+    if (data[31:16] == 0) fail("no timeout while ACKs were held back");
+
+    phase("credit at zero");
+    u_modem.credit_hold = 1'b1;
+    link_cycles(2000);
+    accepted_before = u_modem.accepted;
+    link_cycles(300);
+    if (u_modem.accepted != accepted_before) fail("frames accepted with no credit left");
+    expect_reg(REG_CREDIT, 32'h0, 32'hFF);
+    u_modem.credit_hold = 1'b0;
+    link_cycles(1000);
+
+    phase("ACKs of frames not in the ring");
+    u_modem.inject(SYM_ACK | 16'(u_modem.expected + 8'd60));
+    u_modem.inject(SYM_ACK | 16'(u_modem.expected - 8'd100));
+    link_cycles(20);
+    u_modem.reject_next = 1;
+    link_cycles(1200);
+
+    u_modem.drop_pct = 0;
+    drain_streams(1'b1);
+    check_quiet_link();
+
+    // Largest modem round trip (2.7 us, the integration limit) with B = 8
+    // on every carrier, the case for which the FIFOs must not overflow
+    // after a NAK. The return delay counts from the frame's last beat, so
+    // the frame and the symbol pipeline make up the rest of the 2.7 us.
+    phase("largest round trip, high gear");
+    quiesce(4'b1111);
+    assign_stream(0, 0, u_modem.SB_EXACT);
+    assign_stream(1, 1, u_modem.SB_EXACT);
+    assign_stream(2, 12, u_modem.SB_EXACT);
+    assign_stream(3, 13, u_modem.SB_EXACT);
+    ctrl_value    = 32'h00F;
+    timeout_value = 32'd8000;
+    write_config();
+    poll_reg(REG_STATUS, 32'hF, 32'h0, 5000, "carriers enabled");
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4);
+    u_modem.return_delay = 2600;
+    link_cycles(3500);
+    u_modem.reject_next = 1;
+    link_cycles(7000);
+
+    // Carriers 2 and 3 stop at a packet boundary before low gear, because
+    // low gear discards their partial packets. NAK right after the switch,
+    // then at the largest round trip in low gear.
+    phase("low gear, NAK after the switch and at the largest round trip");
+    stop_at_packet(2);
+    stop_at_packet(3);
+    wait_samples_done(2);
+    wait_samples_done(3);
+    wait_received(2);
+    wait_received(3);
+    switch_gear(1'b1);
+    u_modem.reject_next = 1;
+    u_modem.return_delay = 1600;
+    link_cycles(4000);
+    u_modem.reject_next = 1;
+    link_cycles(4500);
+    u_modem.return_delay = 2600;
+    switch_gear(1'b0);
+    u_modem.reject_next = 1;
+
+    // carriers 2 and 3 start again from the reset state
+    assign_stream(2, 12, u_modem.SB_EXACT);
+    assign_stream(3, 13, u_modem.SB_EXACT);
+    u_fe.go(2, 4);
+    u_fe.go(3, 4);
+    link_cycles(6000);
+    drain_streams(1'b1);
+    u_modem.return_delay = 4;
+    check_quiet_link();
+    $display("FIGURE nak_replay_cycles_stress %0d", u_modem.nak_latency_max);
+  endtask
+
+  // ==========================================================================
+  // blocks: B change, disable mid-packet, FIFO overflow
+  // ==========================================================================
+
+  task automatic run_blocks();
+    logic [31:0] data;
+    u_modem.drop_pct = 5;
+    bring_up(4);
+    u_modem.junk_bits = 1'b1;
+    timeout_value = 32'd600;
+    assign_stream(0, 9, u_modem.SB_EXACT);
+    assign_stream(1, 6, u_modem.SB_EXACT);
+    ctrl_value = 32'h003;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 4);
+    u_fe.go(1, 4);
+    link_cycles(1500);
+
+    phase("B change with packets waiting");
+    u_modem.stall = 2500;
+    link_cycles(600);
+    stop_at_packet(0);
+    wait_samples_done(0);
+    set_ctrl(ctrl_value & ~32'h1);
+    configure_stream(0, 7);
+    reg_write(REG_BLOCKS, blocks_value);
+    reg_write(REG_STEP, step_value[0]);
+    expect_reg(REG_STATUS, 32'h0, 32'h1);
+    while (u_modem.stall > 0) link_cycles(10);
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 20000, "carrier 0 idle with the new B");
+    wait_received(0);
+    assign_stream(0, 7, u_modem.SB_EXACT);
+    set_ctrl(ctrl_value | 32'h1);
+    u_fe.go(0, 4);
+    link_cycles(1500);
+
+    phase("carrier disabled mid-packet");
+    stop_at_packet(0);
+    set_ctrl(ctrl_value & ~32'h2);
+    u_fe.halt(1);
+    wait_samples_done(0);
+    poll_reg(REG_STATUS, 32'h2, 32'h2, 20000, "carrier 1 idle");
+    check_quiet_link();
+    assign_stream(1, 1, u_modem.SB_EXACT);
+    write_config();
+    poll_reg(REG_STATUS, 32'h2, 32'h2, 20000, "carrier 1 B in use");
+    set_ctrl(ctrl_value | 32'h2);
+    u_fe.stop_at(0, u_fe.length[0]);
+    u_fe.go(0, 4);
+    u_fe.go(1, 4);
+    link_cycles(1500);
+
+    phase("FIFO overflow");
+    drain_streams(1'b1);
+    read_drop_base();
+    u_modem.sb_mode[0] = u_modem.SB_DROPS;
+    u_fe.stop_at(0, u_fe.length[0]);
+    u_fe.go(0, 1);
+    u_modem.stall = 4000;
+    while (u_modem.stall > 0) link_cycles(10);
+    link_cycles(1500);
+    drain_streams(1'b0);
+    reg_read(REG_DROP, data);
+    if (data[15:0] == drop_base[0]) fail("carrier 0 dropped no packet behind the stall");
+    check_quiet_link();
+  endtask
+
+  // ==========================================================================
+  // protocol: directed cases from the protocol model
+  // ==========================================================================
+
+  task automatic pulse_link_reset(input real low_ns);
+    #0.3;
+    link_rst_n = 1'b0;
+    u_modem.link_reset_started();
+    for (int c = 0; c < 4; c++) u_modem.resync(c);
+    #(low_ns);
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_restarts(input int target, input int limit_cycles = 20000);
+    int waited = 0;
+    while (u_modem.restarts < target && waited < limit_cycles) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (u_modem.restarts < target) fail($sformatf("%0d restart frames seen, waited for %0d", u_modem.restarts, target));
+  endtask
+
+  task automatic run_protocol();
+    logic [31:0] data;
+    logic [31:0] replays_before;
+    int accepted_before;
+    bit epoch_before;
+    u_modem.return_delay = 4;
+    bring_up(1);
+    u_modem.junk_bits = 1'b1;
+    assign_stream(0, 5, u_modem.SB_DROPS);
+    ctrl_value = 32'h001;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 1);
+
+    // CE5: with one credit a frame closes and the next waits in the FIFO,
+    // so it may start only after the CREDIT of the first. The input runs at
+    // the full rate here, so a packet is always waiting.
+    phase("CE5");
+    u_modem.credit_hold = 1'b1;
+    wait_count(u_modem.accepted, 1, "first frame with one credit");
+    link_cycles(400);
+    if (u_modem.accepted != 1) fail("a frame started with no credit left");
+    expect_reg(REG_CREDIT, 32'h0);
+    u_modem.credit_hold = 1'b0;
+    link_cycles(3000);
+    u_fe.go(0, 6);
+
+    // CE4: frame s sent three times after two timeouts; ACK(s) answers the
+    // first copy and NAK(s+1) the second, which the modem finds bad
+    phase("CE4");
+    timeout_value = 32'd100;
+    reg_write(REG_TIMEOUT, timeout_value);
+    reg_read(REG_REPLAYS, replays_before);
+    u_modem.return_delay = 300;
+    link_cycles(400);
+    accepted_before = u_modem.accepted;
+    wait_count(u_modem.accepted, accepted_before + 1, "frame before the timeouts");
+    u_modem.crc_fault_next = 1;
+    link_cycles(900);
+    u_modem.return_delay = 4;
+    reg_read(REG_REPLAYS, data);
+    if (data[31:16] - replays_before[31:16] < 2) fail("fewer than two timeouts for CE4");
+    if (data[15:0] - replays_before[15:0] != 1)
+      fail($sformatf("NAK(s+1) after ACK(s) counted %0d times, expected once", data[15:0] - replays_before[15:0]));
+    link_cycles(1500);
+
+    // CE1: the restart frame goes twice and both answers come back; the
+    // second arrives after the restart and must be ignored
+    phase("CE1");
+    u_modem.full_credit  = 4;
+    u_modem.return_delay = 150;
+    epoch_before = u_modem.epoch;
+    accepted_before = u_modem.restarts;
+    pulse_link_reset(20.0);
+    wait_restarts(accepted_before + 2);
+    if (u_modem.epoch == epoch_before) fail("epoch kept by a link reset outside a restart");
+    wait_link_up(5000);
+    link_cycles(600);
+    u_modem.return_delay = 4;
+    link_cycles(2000);
+
+    // CE2 and CE3: one data frame after the restart, then two link resets in
+    // a row, then the stale answer: the block must stay in restart
+    phase("CE2 and CE3");
+    u_modem.full_credit = 1;
+    u_modem.queue_hold  = 1'b1;
+    epoch_before = u_modem.epoch;
+    accepted_before = u_modem.restarts;
+    pulse_link_reset(20.0);
+    wait_restarts(accepted_before + 2);
+    u_modem.release_rstack = 1'b1;
+    wait_count(u_modem.accepted, 1, "data frame after the first answer");
+    link_cycles(40);
+    u_fe.halt(0);
+    u_modem.full_credit = 8;
+    epoch_before = u_modem.epoch;
+    accepted_before = u_modem.restarts;
+    pulse_link_reset(20.0);
+    #30;
+    pulse_link_reset(20.0);
+    wait_restarts(accepted_before + 1);
+    if (u_modem.epoch == epoch_before) fail("epoch not toggled by the first of two link resets");
+    // release the stale answer and the old frame's ACK and CREDIT, and hold
+    // the answers to the new restart frames
+    u_modem.release_count = (u_modem.queue_tail - u_modem.queue_head) - (u_modem.restarts - accepted_before);
+    link_cycles(100);
+    expect_reg(REG_STATUS, 32'h200, 32'h200);
+    u_modem.queue_hold = 1'b0;
+    poll_reg(REG_STATUS, 32'h200, 32'h0, 5000, "restart ended by the current answer");
+    expect_reg(REG_CREDIT, 32'h8);
+    u_fe.go(0, 6);
+    link_cycles(3000);
+    quiesce(4'b0001);
+  endtask
+
+  initial begin
+    automatic int seed = 1;
+    automatic int limit_us = 400;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("limit_us=%d", limit_us));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, lclk_hs period %0.3f ns", test_name, seed, lclk_hs_period);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL %s: watchdog after %0d us", test_name, limit_us);
+        u_modem.report();
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload":  run_workload();
+      "lowgear":   run_lowgear();
+      "gearswitch": run_gearswitch();
+      "resets":    run_resets();
+      "registers": run_registers();
+      "replay":    run_replay();
+      "blocks":    run_blocks();
+      "protocol":  run_protocol();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
