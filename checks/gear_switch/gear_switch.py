@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gear_switch.py : phy_clk pulse widths and beat scoring of bench runs
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+
+FIGURE = re.compile(r"^FIGURE (phy_clk_min_high_ps|phy_clk_min_low_ps|phy_clk_max_low_ps) (-?\d+)$")
+MODEM = re.compile(r"^modem: (\d+) accepted \((\d+) since restart\), (\d+) duplicates, (\d+) rejected, "
+                   r"(\d+) NAKs, (\d+) restarts, (\d+) beats$")
+CARRIER = re.compile(r"^carrier (\d+): (\d+) packets closed, (\d+) received, (\d+) dropped$")
+
+
+def read_run(path):
+    figures = {}
+    modem = None
+    carriers = []
+    failures = []
+    passed = False
+    for line in open(path):
+        line = line.rstrip()
+        match = FIGURE.match(line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+            continue
+        match = MODEM.match(line)
+        if match:
+            modem = [int(value) for value in match.groups()]
+            continue
+        match = CARRIER.match(line)
+        if match:
+            carriers.append([int(value) for value in match.groups()])
+            continue
+        if line.startswith("BENCH FAIL"):
+            failures.append(line)
+        elif line == "BENCH PASS":
+            passed = True
+    return figures, modem, carriers, failures, passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", nargs="+", required=True)
+    parser.add_argument("--log", nargs="+", required=True)
+    parser.add_argument("--min-pulse-ps", type=int, default=500)
+    args = parser.parse_args()
+    if len(args.run) != len(args.log):
+        parser.error("one log a run")
+
+    failed = False
+    narrowest = None
+    print(f"{'Run':<26} {'High ps':>8} {'Low ps':>8} {'Stop ps':>8} {'Packets':>8} {'Beats':>7} "
+          f"{'NAKs':>5}  Result")
+    for run, path in zip(args.run, args.log):
+        try:
+            figures, modem, carriers, failures, passed = read_run(path)
+        except OSError as error:
+            print(f"{run:<26} FAIL  {error}")
+            failed = True
+            continue
+        problems = list(failures)
+        needed = ("phy_clk_min_high_ps", "phy_clk_min_low_ps", "phy_clk_max_low_ps")
+        if any(name not in figures for name in needed):
+            problems.append("phy_clk pulse figures missing from the log")
+        if not passed:
+            problems.append("no BENCH PASS")
+        high = figures.get("phy_clk_min_high_ps")
+        low = figures.get("phy_clk_min_low_ps")
+        if high is not None and low is not None:
+            if min(high, low) < args.min_pulse_ps:
+                problems.append(f"phy_clk pulse of {min(high, low)} ps")
+            if narrowest is None or min(high, low) < narrowest[0]:
+                narrowest = (min(high, low), run)
+        lost = [f"carrier {c[0]}: {c[1]} closed, {c[2]} received, {c[3]} dropped"
+                for c in carriers if c[1] != c[2] + c[3] or c[3] != 0]
+        problems += lost
+        packets = sum(c[2] for c in carriers)
+        beats = modem[6] if modem else "-"
+        naks = modem[4] if modem else "-"
+        result = "PASS" if not problems else "FAIL  " + "; ".join(problems)
+        print(f"{run:<26} {high if high is not None else '-':>8} {low if low is not None else '-':>8} "
+              f"{figures.get('phy_clk_max_low_ps', '-'):>8} {packets:>8} {beats:>7} {naks:>5}  {result}")
+        failed |= bool(problems)
+
+    if narrowest:
+        print(f"narrowest phy_clk pulse: {narrowest[0]} ps ({narrowest[1]})")
+    print("GEAR FAIL" if failed else "GEAR PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
