@@ -29,9 +29,19 @@ module iqs_clocks (
   // ==========================================================================
   // Link clock
   // ==========================================================================
+  logic gear_rst_n;
+
+  iqs_reset_sync u_gear_reset (
+    .clk         (lclk_hs),
+    .rst_async_n (presetn),
+    .test_mode   (test_mode),
+    .rst_sync_n  (gear_rst_n)
+  );
+
   iqs_gear_mux u_gear (
     .lclk_hs         (lclk_hs),
     .lclk_ls         (lclk_ls),
+    .rst_n           (gear_rst_n),
     .test_enable     (scan_en),
     .low_gear        (low_gear),
     .gear_clk        (gear_clk),

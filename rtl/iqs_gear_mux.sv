@@ -4,6 +4,7 @@
 module iqs_gear_mux (
   input  logic lclk_hs,
   input  logic lclk_ls,
+  input  logic rst_n,
   input  logic test_enable,
   input  logic low_gear,
   output logic gear_clk,
@@ -28,10 +29,10 @@ module iqs_gear_mux (
   // shut again. A select that changes back within a switch then costs one
   // extra switch instead of a moment with both gates open.
   //
-  // None of these flops is reset or scanned. Forcing either side in reset
-  // could open one gate before the other was seen shut. From any start state
-  // the interlock settles within a few gear cycles of a defined select, and
-  // the APB reset returns CTRL to the high gear.
+  // Only the handover flag is reset, by the APB reset synchronized in the
+  // high gear clock. A reset handover can only close the low gate, never
+  // open a gate, so it keeps the interlock and defines every other flop
+  // within a few gear cycles. No flop here is scanned.
   iqs_sync2 u_hs_select (
     .clk      (lclk_hs),
     .async_in (low_gear),
@@ -49,7 +50,9 @@ module iqs_gear_mux (
   end
 
   always_ff @(posedge lclk_hs) begin
-    if (handover) begin
+    if (!rst_n) begin
+      handover <= 1'b0;
+    end else if (handover) begin
       handover <= !(hs_sees_ls_enable && !low_selected);
     end else begin
       handover <= low_selected && !hs_enable && !hs_sees_ls_enable;
