@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off of bindweed_iqs
+# ----------------------------------------------------------------------------
+SHELL        := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+BUILD        ?= build
+TOP          := bindweed_iqs
+SIGNOFF_CFG  := signoff/$(TOP).toml
+
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODELS       := models/fakeregfile_128x64.sv models/asap7_clock_cells.sv
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include tools/sim.mk
+include checks/checks.mk
+
+.PHONY: help sim model ci signoff early clean
+
+# ----------------------------------------------------------------------------
+# Testbench runs on the RTL
+# ----------------------------------------------------------------------------
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_BIN    := $(BUILD)/sim/obj/iqs_tb
+
+$(BENCH_BIN): $(RTL) $(MODELS) $(BENCH_FILES)
+	@mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wno-fatal --top iqs_tb -Mdir $(BUILD)/sim/obj $(BENCH_FILES) $(RTL) $(MODELS) -o iqs_tb -j 8 > $(BUILD)/sim/build.log 2>&1 || { tail -20 $(BUILD)/sim/build.log; exit 1; }
+
+sim: $(BENCH_BIN)
+	@status=0
+	while read -r run; do
+	  [[ -z "$$run" || "$$run" == \#* ]] && continue
+	  result=$$($(BENCH_BIN) $$run +period_ns=1.0 2>&1 | grep -E '^(BENCH|FIGURE)' | tr '\n' ' ')
+	  printf '%-28s %s\n' "$$run" "$$result"
+	  [[ "$$result" == *"BENCH PASS"* && "$$result" != *"BENCH FAIL"* ]] || status=1
+	done < tb/runs.txt
+	exit $$status
+
+help:
+	@echo "make sim | model | synth | place | equiv | ci | signoff"
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/model
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Sign-off checks of the first step, widened as the testbench matures
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+
+# Steps in order, stopping at the first failure. The sign-off exits 0 on
+# PASS, OPEN and PARTIAL, and its last verdict line is checked as well.
+ci:
+	@set -eo pipefail
+	signoff_gate() {
+	  local log=$$1.log status=0 verdict
+	  shift
+	  mkdir -p $(BUILD)/signoff
+	  signoff run $(SIGNOFF_CFG) "$$@" 2>&1 | tee $$log || status=$$?
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2)
+	  if [ $$status -ne 0 ] || ! [[ $$verdict =~ ^(PASS|PARTIAL|OPEN)$$ ]]; then
+	    echo "ci: sign-off exit $$status, verdict '$$verdict'"; exit 1
+	  fi
+	}
+
+	signoff_gate $(BUILD)/signoff/ci --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) place
+	$(MAKE) ci_checks ci_checks_case
+	$(MAKE) check_floorplan check_floorplan_case
+	$(MAKE) equiv
+	signoff_gate $(BUILD)/signoff/early --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*
