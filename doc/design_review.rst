@@ -2,9 +2,9 @@
 .. design_review.rst : review findings and their coverage
 .. ----------------------------------------------------------------------------
 
-=========================
+==========================
 Bindweed-IQS design review
-=========================
+==========================
 
 1. Findings on the plan
 =======================
@@ -60,7 +60,7 @@ specification as stated.
    S1    high      A published word pointer jumps by a whole       The FIFO crosses a Gray count of closed         design structure (count steps by one);
                    packet, so several Gray bits change at once     packets, which steps by one, and the reader     Gray bus skew bound in every mode
                    and a sampling reader can see a short count.    derives the words from it and B.
-   S2    high      No port carried the switched link clock, so a   ``phy_clk`` forwards the link clock to the      ``test=gear``: the bench's PHY runs on
+   S2    high      No port carried the switched link clock, so a   ``phy_clk`` forwards the link clock to the      ``test=gearswitch``: the bench's PHY runs on
                    PHY on either gear clock lost or repeated       PHY, and the PHY ports are timed against it.    ``phy_clk``
                    beats at a gear switch.
    S3    high      After ``link_rst_n`` alone the modem kept its   Restart frames after link reset, answered by    ``test=resets``: the modem model is not reset
@@ -74,3 +74,38 @@ specification as stated.
    S6    medium    A disabled carrier kept its open packet, which  Disabling a carrier discards its resampler,     ``test=blocks``
                    joined the new stream after a change of B.      compressor and open-packet state.
    ====  ========  ==============================================  ==============================================  ==============================================
+
+3. Findings of the models and checks
+====================================
+
+The protocol models and the project's own checks found the cases below
+after the plan was fixed. Each is now handled as stated.
+
+.. table:: Findings M1 to M8
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Failing case                                    Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   M1    high      A repeated restart frame drew a second RSTACK   RSTACK is taken only while restarting and only  message model; ``test=protocol`` (CE1)
+                   after the restart had ended.                    with the block's own epoch.
+   M2    high      A stale RSTACK from an earlier restart ended a  Restart frames and RSTACK carry an epoch bit    message model; ``test=protocol`` (CE2)
+                   later one, breaking credit conservation.        that link reset does not clear.
+   M3    high      An epoch toggled on every reset aliased after   The epoch toggles only on a link reset outside  message model; ``test=protocol`` (CE3)
+                   two resets in a row.                            a restart.
+   M4    medium    After a timeout, a valid ACK fell outside       ACK and NAK act on any frame still in the       message model; ``test=protocol`` (CE4)
+                   front to window and a later NAK had no rule.    ring.
+   M5    high      A registered start decision lagged the credit   The framer waits two cycles after a close or    ring pipeline model; ``test=protocol`` (CE5)
+                   count, so a frame could start with no credit.   abort, and the ring counts reserved credit.
+   M6    medium    An RSTACK in the first working cycle after      A restart frame still pending when the restart  ``test=resets``
+                   link reset was followed by a restart frame.     ends is dropped.
+   M7    medium    ``phy_tx_sop`` and ``phy_tx_eop`` were unknown  Both load only with an accepted beat.           four-state reset check on RTL and netlists
+                   while idle after reset in four-state runs.
+   M8    medium    ``phy_clk`` stayed unknown in every four-state  The gear-mux handover flag is reset by the APB  four-state reset check on RTL and netlists
+                   netlist run, since no gear-mux flop was reset.  reset in the high gear clock.
+   ====  ========  ==============================================  ==============================================  ==============================================
+
+The restart epoch is not reset, because it must survive a link reset. A
+four-state run therefore shows the epoch bit of restart frames (bit 0 of
+``phy_tx_data``) unknown until a random or real power-up value is given,
+and the link does not come up in a four-state simulation. Every control
+output is defined.
