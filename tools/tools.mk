@@ -11,8 +11,15 @@ SYNTH          = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL      := laypnr
 PNR            = $(PNR_TOOL) -exit
 
+# The layout tool's own steps at the flow's hooks
+PNR_HOOKS     := tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # Pictures need the OpenROAD GUI library on an offscreen display
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# GDS merge and routed picture, by KLayout's Python module
+GDS_PYTHON    ?= $(PYTHON_EXE)
 
 TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT)
 
