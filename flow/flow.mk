@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis and layout stages to detailed placement
+# flow.mk : synthesis and layout stages to GDS
 # ----------------------------------------------------------------------------
 ifndef PNR
 include tools/tools.mk
@@ -63,6 +63,27 @@ $(foreach stage,$(PNR_STAGES),\
   $(eval flow_previous := $(stage))\
   $(eval flow_position := $(words x $(wordlist 1,$(flow_position),$(PNR_STAGES)))))
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+ROUTE_STAGES := 10_cts 11_global_route 12_detail_route 13_finish
+PNR_STAGES   += $(ROUTE_STAGES)
+script_10_cts          := flow/cts.tcl
+script_11_global_route := flow/global_route.tcl
+script_12_detail_route := flow/detail_route.tcl
+script_13_finish       := flow/finish.tcl
+$(foreach stage,$(ROUTE_STAGES),$(eval inputs_$(stage) := flow/timing.tcl $(PNR_HOOKS)))
+
+$(foreach stage,$(ROUTE_STAGES),\
+  $(eval $(call flow_stage_rules,$(stage),$(flow_previous),$(flow_position)))\
+  $(eval flow_previous := $(stage))\
+  $(eval flow_position := $(words x $(wordlist 1,$(flow_position),$(PNR_STAGES)))))
+
+FINAL_DEF  := $(PNR_DIR)/final.def
+FINAL_GDS  := $(PNR_DIR)/final.gds
+GDS_HASH   := $(call flow_content_hash,$(13_finish_HASH),flow/gds.py $(TOOL_FILES))
+GDS_STAMP  := $(STAMP_DIR)/gds.$(GDS_HASH)
+
 PICTURE_HASH  := $(call flow_content_hash,$(9_detail_place_HASH),flow/picture.tcl $(TOOL_FILES))
 PICTURE_STAMP := $(STAMP_DIR)/picture.$(PICTURE_HASH)
 ROUTE_HASH    := $(call flow_content_hash,$(9_detail_place_HASH),flow/route_estimate.tcl flow/timing.tcl $(TOOL_FILES))
@@ -99,14 +120,36 @@ $(ROUTE_STAMP): $(9_detail_place_STAMP)
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# GDS merge and routed picture
+# ----------------------------------------------------------------------------
+# The register file ships no layout and stays an empty cell in the GDS.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+$(GDS_STAMP): $(13_finish_STAMP)
+	@rm -f $(STAMP_DIR)/gds.* $(FINAL_GDS)
+	@echo "stage gds"
+	@$(GDS_PYTHON) flow/gds.py --def $(FINAL_DEF) --top bindweed_iqs \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt --layers $(ASAP7_DIR)/KLayout/asap7.lyp \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavor,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
+	    --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef --allow-empty 'fakeregfile_128x64' \
+	  --out $(FINAL_GDS) --picture $(PNR_DIR)/routed.png > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@touch $@
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place picture route_estimate check_floorplan check_floorplan_case
+.PHONY: synth floorplan place picture route_estimate check_floorplan check_floorplan_case cts route finish gds
 synth: $(SYNTH_STAMP)
 floorplan: $(5_taps_STAMP)
 place: $(9_detail_place_STAMP) $(PICTURE_STAMP)
 picture: $(PICTURE_STAMP)
 route_estimate: $(ROUTE_STAMP)
+cts: $(10_cts_STAMP)
+route: $(12_detail_route_STAMP)
+finish: $(13_finish_STAMP) $(GDS_STAMP)
+gds: $(GDS_STAMP)
 
 check_floorplan: $(9_detail_place_STAMP)
 	@python3 flow/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)

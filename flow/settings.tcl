@@ -100,14 +100,16 @@ set corners              {slow SS fast FF}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers        {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_buffers        {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer    BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer   BUFx8_ASAP7_75t_SL
 set clock_wire_layer     M5
-set clock_max_slew       45
+set clock_max_slew       50
 set clock_max_skew       40
-set clock_cluster_size   24
+set clock_cluster_size   32
 set macro_clock_pins     {wclk rclk}
 set phy_clock_buffer     u_clocks.u_phy_clk_buffer
+set port_buffer          BUFx3_ASAP7_75t_R
 set setup_margin         10
 set hold_margin          20
 
@@ -115,15 +117,20 @@ set hold_margin          20
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjustment     0.25
-set route_threads        8
 set route_seed           0
+set macro_pin_keepout    0.15
+set macro_edge_keepout   0.054
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-set filler_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                          DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                          DECAPx10_ASAP7_75t_R}
+# Decap cells carry M1 inside, which signal routes on M1 may pass, so the
+# rows are closed with plain fillers after routing. Each gap takes the
+# threshold flavour of its neighbours.
+set filler_masters       {}
+foreach flavor $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # ----------------------------------------------------------------------------
 # Common steps
@@ -185,11 +192,34 @@ proc open_corner_stage {name} {
   }
   read_lef $macro_lef
   read_db $pnr_dir/$name.odb
-  read_sdc $flow_sdc
+  read_flow_constraints
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   # The platform's clock wire is far more resistive than the M5 that the tree uses
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
+}
+
+# The flow constraints with the layout's own exception
+proc read_flow_constraints {} {
+  global flow_sdc
+  read_sdc $flow_sdc
+
+  # scan_en and test_mode are constant in every sign-off mode, so their own
+  # hold checks are not repaired. Left in, they take thousands of buffers.
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+# Steps of the layout tool's own, where tools/ gives them. A hook returns
+# extra options for the command that follows it.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[info procs pnr_hook_$name] eq ""} {
+    return {}
+  }
+  return [pnr_hook_$name]
 }
