@@ -90,6 +90,11 @@ set_input_delay -clock scan_clk -max 5000.0 [get_ports {scan_en test_mode}]
 # no timing.
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {lclk_hs lclk_ls}]
 
+# Both are constant in each sign-off mode, where the mode files time them,
+# so their hold checks here carry no timing. Left in, the gating checks that
+# the timer infers at the test muxes take thousands of hold buffers.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
 # ============================================================================
 # Resets
 # ============================================================================

@@ -205,10 +205,6 @@ proc open_corner_stage {name} {
 proc read_flow_constraints {} {
   global flow_sdc
   read_sdc $flow_sdc
-
-  # scan_en and test_mode are constant in every sign-off mode, so their own
-  # hold checks are not repaired. Left in, they take thousands of buffers.
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Steps of the layout tool's own, where tools/ gives them. A hook returns
