@@ -276,12 +276,15 @@ module iqs_tb;
     phy_clk_last = phy_clk;
   end
 
+  // Judged from the third edge in reset. A simulation that starts with the
+  // reset pin already low sees no falling edge, so its synchronizers clear
+  // on the first clock edge and the registers on the second.
   always @(negedge pclk)
-    if (!presetn && pclk_reset_edges >= 1 && {apb_prdata, apb_pready, apb_pslverr} !== '0)
+    if (!presetn && pclk_reset_edges >= 3 && {apb_prdata, apb_pready, apb_pslverr} !== '0)
       fail($sformatf("APB outputs %h %b %b during presetn", apb_prdata, apb_pready, apb_pslverr));
 
   always @(negedge phy_clk)
-    if (!link_rst_n && link_reset_edges >= 1
+    if (!link_rst_n && link_reset_edges >= 3
         && {phy_tx_data, phy_tx_sop, phy_tx_eop, phy_tx_abort, phy_tx_valid} !== '0)
       fail("phy_tx outputs not at their reset values during link reset");
 
@@ -519,9 +522,11 @@ module iqs_tb;
 
   // Waits until every packet closed by the samples sent has been received
   // or counted as dropped. With exact set, no packet may be dropped.
-  task automatic account(input int carrier, input bit exact, input int limit_ns = 60000);
+  // Packets that the carrier discarded open are neither sent nor counted.
+  task automatic account(input int carrier, input bit exact, input int limit_ns = 60000,
+                         input int discarded = 0);
     logic [31:0] data;
-    int closed = u_modem.closed_packets(carrier, u_fe.sent[carrier]);
+    int closed = u_modem.closed_packets(carrier, u_fe.sent[carrier]) - discarded;
     int drops;
     realtime start = $realtime;
     forever begin
@@ -540,7 +545,7 @@ module iqs_tb;
       end
       pclk_cycles(20);
     end
-    if (drops < u_modem.sb_skipped[carrier])
+    if (drops + discarded < u_modem.sb_skipped[carrier])
       fail($sformatf("carrier %0d: %0d packets skipped in the stream but DROP counts %0d",
                      carrier, u_modem.sb_skipped[carrier], drops));
     if (exact && drops != 0) fail($sformatf("carrier %0d dropped %0d packets", carrier, drops));
@@ -982,6 +987,91 @@ module iqs_tb;
       fail("RSTACK in the first working cycle after link reset not taken: a restart frame followed");
   endtask
 
+  // Each carrier stops one sample short of closing a packet, so a short
+  // link reset flushes every FIFO while a packet is open. The open packet is
+  // discarded without a count, and so are its blocks after the flush.
+  task automatic reset_link_open_packets();
+    int open_packet [4];
+    int streams [4] = '{4, 9, 0, 11};
+
+    phase("link reset with a packet open on every carrier");
+    write_coefficients(stream_phases(streams[0]) | stream_phases(streams[1]) | stream_phases(streams[2])
+                       | stream_phases(streams[3]));
+    for (int c = 0; c < 4; c++) assign_stream(c, streams[c], u_modem.SB_DROPS);
+    ctrl_value = 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4);
+    link_cycles(800);
+    for (int c = 0; c < 4; c++) begin
+      open_packet[c] = u_modem.closed_packets(c, u_fe.sent[c]) + 1;
+      u_fe.stop_at(c, int'(u_modem.sb_need[c * u_modem.STREAM_PKTS + open_packet[c]]) - 1);
+    end
+    for (int c = 0; c < 4; c++) wait_samples_done(c);
+    for (int c = 0; c < 4; c++) wait_received(c);
+
+    pulse_link_reset(20.0);
+    for (int c = 0; c < 4; c++) u_modem.sb_mode[c] = u_modem.SB_DROPS;
+    wait_link_up(20000);
+    for (int c = 0; c < 4; c++) begin
+      u_fe.stop_at(c, u_fe.length[c]);
+      u_fe.go(c, 4);
+    end
+    link_cycles(1500);
+    for (int c = 0; c < 4; c++) stop_at_packet(c);
+    for (int c = 0; c < 4; c++) wait_samples_done(c);
+    for (int c = 0; c < 4; c++) account(c, 1'b1, 30000, 1);
+    quiesce(4'b1111);
+  endtask
+
+  // presetn alone leaves the dfe domain running carriers 0 and 1, and the
+  // link reset that follows gives the link domain the reset values that the
+  // registers now hold. The carriers still take samples, so STATUS must not
+  // show them idle. The streams use the reset values of B and STEP.
+  task automatic reset_presetn_then_link();
+    phase("presetn, then link reset, with carriers 0 and 1 running");
+    blocks_value  = 32'h8888;
+    timeout_value = 32'd4096;
+    for (int c = 0; c < 4; c++) step_value[c] = 32'h1000;
+    assign_stream(0, 12, u_modem.SB_DROPS);
+    assign_stream(1, 13, u_modem.SB_DROPS);
+    ctrl_value = 32'h003;
+    write_config();
+    read_drop_base();
+    u_fe.go(0, 4);
+    u_fe.go(1, 4);
+    link_cycles(1000);
+    for (int c = 0; c < 2; c++) stop_at_packet(c);
+    for (int c = 0; c < 2; c++) wait_samples_done(c);
+    for (int c = 0; c < 2; c++) wait_received(c);
+
+    @(posedge pclk);
+    #3.0;
+    presetn = 1'b0;
+    pclk_cycles(4);
+    #5.0;
+    presetn = 1'b1;
+    ctrl_value = 32'h0;
+    pclk_cycles(3);
+    check_config();
+
+    pulse_link_reset(20.0);
+    wait_link_up(20000);
+    expect_reg(REG_STATUS, 32'h0, 32'h3);
+
+    for (int c = 0; c < 2; c++) begin
+      u_fe.stop_at(c, u_fe.length[c]);
+      u_fe.go(c, 4);
+    end
+    link_cycles(1500);
+    for (int c = 0; c < 2; c++) stop_at_packet(c);
+    for (int c = 0; c < 2; c++) wait_samples_done(c);
+    for (int c = 0; c < 2; c++) wait_received(c);
+    set_ctrl(32'h003);
+    quiesce(4'b0011);
+    expect_reg(REG_STATUS, 32'h0000_000F);
+  endtask
+
   task automatic run_resets();
     bring_up(32);
     assign_stream(0, 0, u_modem.SB_DROPS);
@@ -1006,6 +1096,8 @@ module iqs_tb;
     reset_link(1'b1);
     quiesce(4'b0011);
     expect_reg(REG_STATUS, 32'h0000_000F);
+    reset_link_open_packets();
+    reset_presetn_then_link();
   endtask
 
   // ==========================================================================
@@ -1087,6 +1179,11 @@ module iqs_tb;
       reg_write(REG_COEF + 12'(4 * e), 32'(12'hFFF - 12'(e)));
       expect_reg(REG_COEF + 12'(4 * e), pattern);
     end
+
+    // The master drives random PWDATA on reads, which must never reach a row
+    phase("reads leave the table unchanged");
+    for (int e = 0; e < 128; e++)
+      expect_reg(REG_COEF + 12'(4 * e), ((e % 8) < taps) ? 32'(12'hFFF - 12'(e)) : 32'h0);
 
     phase("the credit count saturates at 255");
     u_modem.inject(SYM_CREDIT | 16'd250);
@@ -1326,6 +1423,61 @@ module iqs_tb;
     drain_streams(1'b0);
     reg_read(REG_DROP, data);
     if (data[15:0] == drop_base[0]) fail("carrier 0 dropped no packet behind the stall");
+    check_quiet_link();
+    overflow_every_carrier();
+    disable_at_full_rate();
+  endtask
+
+  // Four carriers with B = 2 at one sample a dfe_clk cycle offer the link
+  // about three times what it carries, so every FIFO stays full and most
+  // packets are dropped.
+  // The count must stay exact past 64 drops on every carrier.
+  task automatic overflow_every_carrier();
+    logic [31:0] data;
+
+    phase("FIFO overflow on every carrier at the full input rate");
+    quiesce(4'b0011);
+    for (int c = 0; c < 4; c++) assign_stream(c, 7, u_modem.SB_DROPS);
+    ctrl_value = 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 1);
+    link_cycles(7000);
+    drain_streams(1'b0);
+    for (int c = 0; c < 4; c++) begin
+      reg_read(REG_DROP + 12'(4 * c), data);
+      if (int'(data[15:0]) - drop_base[c] <= 64)
+        fail($sformatf("carrier %0d dropped only %0d packets at the full input rate", c,
+                       int'(data[15:0]) - drop_base[c]));
+    end
+    quiesce(4'b1111);
+  endtask
+
+  // With a sample in every cycle, each resampler has an output in its last
+  // stage when its carrier turns inactive. That output is lost, and the
+  // carrier must start again from the reset state when it is enabled.
+  task automatic disable_at_full_rate();
+    int streams [4] = '{0, 1, 12, 13};
+
+    phase("every carrier disabled at the full input rate");
+    for (int c = 0; c < 4; c++) assign_stream(c, streams[c], u_modem.SB_DROPS);
+    ctrl_value = 32'h00F;
+    write_config();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 1);
+    link_cycles(300);
+    set_ctrl(32'h0);
+    for (int c = 0; c < 4; c++) u_fe.halt(c);
+    poll_reg(REG_STATUS, 32'hF, 32'hF, 20000, "carriers idle after the disable");
+    check_quiet_link();
+
+    phase("every carrier enabled again");
+    for (int c = 0; c < 4; c++) assign_stream(c, streams[c], u_modem.SB_EXACT);
+    ctrl_value = 32'h00F;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c++) u_fe.go(c, 4);
+    link_cycles(1500);
+    drain_streams(1'b1);
     check_quiet_link();
   endtask
 
