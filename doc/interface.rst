@@ -25,7 +25,8 @@ output except ``phy_clk`` is driven from one.
 ========
 
 The table lists every port. The reset column gives the value an output holds
-while its own domain is in reset. Inputs are ignored while their domain is in
+while its own domain is in reset, from the third rising edge of the domain's
+clock in reset (section 10). Inputs are ignored while their domain is in
 reset. The clock periods are given in the design specification, section 2.
 
 .. table:: Ports
@@ -89,13 +90,13 @@ valid is low.
 
 A carrier is active while its enable bit in ``CTRL`` is set, except carriers
 2 and 3 while ``CTRL`` selects the low gear. The front end sees the state
-that the dfe domain last took from the register bridge (section 9). Samples
-are ignored, and neither buffered nor counted, in the cases below.
-
-* The carrier is inactive.
-* The dfe domain is in reset.
-* The dfe domain has left reset but has not yet received its configuration
-  from the bridge, because every carrier is inactive until then.
+that the dfe domain last took from the register bridge (section 9), which
+the domain keeps through a dfe reset alone. Samples are ignored, and neither
+buffered nor counted, while the carrier is inactive and while the dfe domain
+is in reset. After a dfe reset alone, a sample at the first working
+``dfe_clk`` edge (section 10) is taken, and the carrier runs on with the
+configuration it had. After power-up, when ``presetn`` has been low as well,
+every carrier is inactive until ``CTRL`` enables it.
 
 When a carrier turns inactive, its samples still in the resampler pipeline,
 its partial block and its open packet are discarded. Packets it has already
@@ -117,7 +118,8 @@ outside link reset.
 * ``phy_tx_valid`` can be low between any two beats, inside a frame as well
   as between frames, and the PHY must accept such gaps.
 * ``phy_tx_sop`` marks beat 0 of a frame and ``phy_tx_eop`` its last beat.
-  A frame has at least four beats, so the two are never high together.
+  A frame has at least four beats, so the two are never high together. Both
+  are low while ``phy_tx_valid`` is low.
 * An abort beat has ``phy_tx_abort`` high, ``phy_tx_data`` zero and neither
   ``sop`` nor ``eop``. It is sent only to cut a frame in flight (``sop``
   sent, ``eop`` not) on a rewind (section 6.3), and the modem discards that
@@ -240,7 +242,8 @@ it (pin register, decode register, then the link state).
 Every closed data frame stays in the replay ring until it is acknowledged.
 The frames in the ring are numbered front to back-1 (modulo 256). Those from
 front to window-1 have been sent, and those from window to back-1 wait to be
-sent. ``CREDIT[13:8]`` reads the number of frames in the ring (back - front).
+sent. ``CREDIT[13:8]`` reads the number of frames sent and not yet
+acknowledged (window - front).
 A frame that is still being written is not in the ring, and it never reaches
 the link.
 
@@ -282,17 +285,22 @@ the count. The count is readable in ``CREDIT[7:0]``.
 
 The link restarts after every link reset, and ``STATUS[9]`` is set while it
 does. While restarting, the block sends a restart frame with its epoch every
-``TIMEOUT`` cycles, the first within ``TIMEOUT`` cycles after the link
-domain has received its configuration. It starts no data frame and ignores
-ACK, NAK and CREDIT. An RSTACK with another epoch is ignored.
+``TIMEOUT`` cycles, the first as soon as the link domain works again after
+the reset. It starts no data frame and ignores ACK, NAK and CREDIT. An
+RSTACK with another epoch is ignored.
 
-An RSTACK with the block's epoch ends the restart. The credit count is set
-to its ``[7:0]``, the next sequence number is 0 and data frames may start.
-An RSTACK that arrives while the link is not restarting is ignored.
+An RSTACK with the block's epoch ends the restart in any cycle while the
+link is restarting, including the first working cycle after the link reset,
+before any restart frame has been sent. The credit count is set to its
+``[7:0]``, the next sequence number is 0 and data frames may start. A
+restart frame that has not started when the restart ends is not sent. An
+RSTACK that arrives while the link is not restarting is ignored.
 
-The epoch is a bit that link reset does not clear. A link reset that arrives
-while the link is not restarting toggles it, and one that arrives during a
-restart keeps it. Its value after power-up is not defined.
+The epoch is a bit that link reset does not clear. A link reset that begins
+while the link is not restarting toggles it, and one that begins during a
+restart keeps it. Its value after power-up is not defined, and in a
+four-state simulation it is unknown until a power-up value is given, so
+the restart frames carry an unknown bit 0 until then.
 
 A modem that receives a restart frame sets its expected sequence number to
 0, frees every buffer and answers RSTACK with the frame's epoch and its full
@@ -343,7 +351,7 @@ The map is listed below. ``RW`` fields read back the last value written,
    0x030 + 4c        DROP     RO      0            dfe     [15:0] packets dropped by carrier c
    0x040             FRAMES   RO      0            link    [31:0] data frames closed
    0x044             REPLAYS  RO      0            link    [15:0] NAKs taken, [31:16] timeouts
-   0x048             CREDIT   RO      0            link    [7:0] credit count, [13:8] frames in ring
+   0x048             CREDIT   RO      0            link    [7:0] credit count, [13:8] frames sent
    0x400 + 4(8p+k)   COEF     RW      0            dfe     [11:0] coefficient of phase p, tap k
    ================  =======  ======  ===========  ======  ============================================
 
@@ -372,16 +380,22 @@ configuration as follows.
   in each domain only while the carrier is idle there, so B is changed by
   disabling the carrier, writing ``BLOCKS``, waiting until ``STATUS[c]`` is
   set and then enabling the carrier. Enabling it earlier is not allowed.
-* ``TIMEOUT`` sets both the replay timeout and the restart interval.
+* ``TIMEOUT`` sets both the replay timeout and the restart interval, in
+  link cycles. It must exceed the modem round trip, or the timeouts repeat
+  before the first acknowledge returns and the FIFOs can overflow (design
+  specification, section 12).
 * ``STEP`` sets the resampler phase step. It reads back as written, but a
   value below 0x1000 is used as 0x1000.
 
-``STATUS`` bit c (c = 0..3) is set when carrier c is disabled, its FIFO is
-empty and the B in ``BLOCKS`` is in use in both domains. ``STATUS[8]`` is
-set while the low gear is in use and ``STATUS[9]`` while the link restarts.
-``STATUS[12]`` and ``STATUS[13]`` are set while the dfe and the link domain
-are in reset, as seen in the pclk domain through a synchronizer. After all
-three resets and the first restart, ``STATUS`` reads 0x0000_000F.
+``STATUS`` bit c (c = 0..3) is set when carrier c is disabled in the
+configuration that both domains last took, its FIFO is empty and the B of
+that configuration is in use in both domains. After ``presetn`` alone
+``CTRL`` reads zero, but a carrier that the domains still run keeps its bit
+clear. ``STATUS[8]`` is set while the low gear is in use and ``STATUS[9]``
+while the link restarts. ``STATUS[12]`` and ``STATUS[13]`` are set while the
+dfe and the link domain are in reset, as seen in the pclk domain through a
+synchronizer. After all three resets and the first restart, ``STATUS``
+reads 0x0000_000F.
 
 ``DROP`` counts the packets of a carrier dropped for lack of FIFO room,
 including those that start while the FIFO is flushed by a reset of the link
@@ -411,22 +425,23 @@ states, that is the access-phase cycles with ``apb_pready`` low.
 
 .. table:: Wait states
 
-   ================================================  ===========  =======
-   Access                                            Wait states  PSLVERR
-   ================================================  ===========  =======
-   pclk register or unmapped address                 1            never
-   DROP, COEF, FRAMES, REPLAYS or CREDIT             7 or 8       no
-   the same, domain in reset                         4            yes
-   the same, first access after the domain's reset   up to 16     no
-   configuration write, both domains running         7 or 8       never
-   configuration write, both domains in reset        4            never
-   ================================================  ===========  =======
+   ====================================================  ===========  =======
+   Access                                                Wait states  PSLVERR
+   ====================================================  ===========  =======
+   pclk register or unmapped address                     1            never
+   DROP, COEF, FRAMES, REPLAYS or CREDIT                 7 or 8       no
+   the same, domain in reset as ``STATUS`` shows         4            yes
+   the same, domain entering reset during the access     up to 16     yes
+   bridged access up to 1 us after a reset pin rises     up to 16     no
+   configuration write, both domains running             7 or 8       never
+   configuration write, both domains in reset            4            never
+   ====================================================  ===========  =======
 
-The first access after a domain's reset waits while the bridge restores
-that domain's configuration. The eighth wait state occurs when a synchronizer samples its input close to
-a clock edge, or when the link clock stops for a gear switch during the
-access. A configuration write with one domain in reset takes the time of
-the other.
+A bridged access just after a reset can wait while the bridge sends the
+configuration to the domain that has left reset. The eighth wait state
+occurs when a synchronizer samples its input close to a clock edge, or when
+the link clock stops for a gear switch during the access. A configuration
+write with one domain in reset takes the time of the other.
 
 An access to a dfe or link register ends with ``apb_pslverr`` high when its
 domain is in reset as seen in the pclk domain, or enters reset before it
@@ -443,8 +458,20 @@ values at the first rising edge of its clock after the pin falls. After the
 pin rises, the synchronizer releases at the second edge, and the third edge
 is the first at which the domain works (one edge later when the rise is
 close to an edge). A transfer at a port in that first working cycle is
-served normally. The table gives what the ports do when one domain alone is
-in reset.
+served normally.
+
+A reset pin must stay low for at least 40 ns, four periods of the slowest
+functional clock (``pclk``). The other domains see a reset through their
+own synchronizers, and a shorter pulse could be missed by one of them, so
+that the two sides of a carrier FIFO would not flush together.
+
+A pin that is already low when the clock starts, as at the start of a
+simulation, has no falling edge. Its synchronizer is then cleared by the
+first clock edge and the registers by the second. Outputs are therefore
+specified at their reset values from the third rising edge of the domain's
+clock in reset.
+
+The table gives what the ports do when one domain alone is in reset.
 
 .. table:: One domain in reset
 
@@ -456,8 +483,10 @@ in reset.
                                                  sent. DROP and COEF end with PSLVERR, and STATUS[12]
                                                  is set.
    link_rst_n  phy_tx_* at reset values,         The carriers keep running, and their new packets are
-               phy_rx_* ignored, phy_clk runs    dropped and counted. FRAMES, REPLAYS and CREDIT end
-                                                 with PSLVERR, and STATUS[13] is set.
+               phy_rx_* ignored, phy_clk runs    dropped and counted. A packet open when the flush
+                                                 begins is discarded and not counted. FRAMES,
+                                                 REPLAYS and CREDIT end with PSLVERR, and STATUS[13]
+                                                 is set.
    presetn     apb_prdata, apb_pready and        The dfe and link domains keep the configuration they
                apb_pslverr zero, APB ignored     last took and keep running. The gear returns to high.
    ==========  ================================  ====================================================
@@ -470,14 +499,19 @@ The state after each reset, once the domain works again, is given below.
    Reset       State
    ==========  ========================================================================
    dfe_rst_n   The coefficient table and DROP are zero, and the table must be written
-               again. The carriers are inactive until the bridge restores the
-               configuration.
+               again. The carriers run on with the configuration they had (section 3).
    link_rst_n  The ring is empty, and the credit count, FRAMES and REPLAYS are zero.
-               The FIFO read sides stay flushed until the bridge restores the
-               configuration, and the link restarts (section 6.5).
+               The link domain keeps its configuration, the FIFOs are released once
+               the dfe side sees the reset end, and the link restarts (section 6.5).
    presetn     Every register holds its reset value, and the first access is served
                normally.
    ==========  ========================================================================
+
+The dfe and link domains keep their configuration through a reset of their
+own, and take the reset values only when ``presetn`` is low as well, as at
+power-up. The bridge sends the configuration again when a domain leaves
+reset, so a domain reset after ``presetn`` alone gives that domain the
+values that the registers then hold.
 
 After ``presetn`` alone the registers hold reset values while the other
 domains run with their old configuration. The next configuration write sends
@@ -547,7 +581,7 @@ The cases of the APB slave and the register bridges are listed below.
    A4    configuration write while a domain is in    Ends without error. The domain takes the whole
          reset                                       configuration when it leaves reset.
    A5    APB write while a configuration transfer    The write waits until the transfer under way (a
-         is under way                                restore after a domain reset) has finished, and the
+         is under way                                resend after a domain reset) has finished, and the
                                                      later configuration wins.
    A6    presetn during a configuration transfer     No pready while presetn is low, and a master that
                                                      holds the access is answered after it. Each domain

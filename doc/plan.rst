@@ -21,31 +21,38 @@ frame format, the link protocol as seen at the ports and the registers are
 given in the interface specification (*Bindweed-IQS interface
 specification*).
 
-The data path is listed below in data-flow order. Pipeline depths are the
-RTL's and are stated in the unit sections.
+The units are listed below in data-flow order, with their cells after the
+first synthesis (run r01, ``TAPS`` = 6, gates counted with the first
+register they feed) for all copies together. Pipeline depths are the RTL's
+and are stated in the unit sections.
 
 .. table:: Units
 
-   ==================  =========  ======  ==============================================
-   Unit                Clock      Copies  Function
-   ==================  =========  ======  ==============================================
-   resampler           dfe_clk    4       polyphase fractional resampler, I and Q
-   coefficient table   dfe_clk    1       16 x TAPS x 12-bit flop table, APB written
-   compressor          dfe_clk    4       block floating point, 8 samples a block
-   packer              dfe_clk    4       blocks into 64-bit words, whole packets
-   carrier FIFO        both       4       one 128x64 macro, Gray pointers
-   framer              lclk       1       round robin, header, CRC-32, ring writes
-   replay ring         lclk       1       512x64 content ring, 32 frame positions
-   link tracker        lclk       1       symbols, credits, ACK, NAK, timeout, restart
-   transmitter         lclk       1       64-bit words to 16-bit beats, abort beat
-   clocks and resets   all        1       gear mux, test muxes, reset synchronizers
-   registers           pclk       1       APB slave and the two register bridges
-   ==================  =========  ======  ==============================================
+   ==================  =========  ======  ======  ==============================================
+   Unit                Clock      Copies  Cells   Function
+   ==================  =========  ======  ======  ==============================================
+   resampler           dfe_clk    4       28,518  polyphase fractional resampler, I and Q
+   coefficient table   dfe_clk    1       3,589   16 x TAPS x 12-bit flop table, APB written
+   compressor          dfe_clk    4       2,408   block floating point, 8 samples a block
+   packer              dfe_clk    4       8,456   blocks into 64-bit words, whole packets
+   carrier FIFO        both       4       1,656   one 128x64 macro, Gray pointers
+   framer              lclk       1       3,124   round robin, header, CRC-32, ring writes
+   replay ring         lclk       1       2,828   512x64 content ring, 32 frame positions
+   link tracker        lclk       1       \-      symbols, credits, ACK, NAK, timeout, restart
+   transmitter         lclk       1       1,363   64-bit words to 16-bit beats, abort beat
+   clocks and resets   all        1       \-      gear mux, test muxes, reset synchronizers
+   registers           pclk       1       1,670   APB slave and the two register bridges
+   ==================  =========  ======  ======  ==============================================
 
-The parameter ``TAPS`` sets the taps of every resampler (4 to 8, default 6).
-After synthesis at the SS corner with ``TAPS`` = 6, one resampler has 6,556
-cells (873 flops), the coefficient table 6,660 (1,152 flops and 16 clock
-gates), one compressor 1,080, one packer 1,535 and the front-end capture 268.
+The registers row counts the dfe bridge only. The remaining 1,880 cells of
+the 55,492 in run r01, which include the units without a figure, are not
+broken down.
+
+The parameter ``TAPS`` sets the taps of every resampler (4 to 8) and
+changes only the resamplers and the coefficient table. Its default is 5.
+At 6 taps the design was 11% over the planned size, and a synthesis at 5
+taps gave 50,262 cells (run r02), the nearest count to the plan within the
+accepted range.
 
 2. Clocks
 =========
@@ -66,16 +73,24 @@ The five clocks below are the only clocks of the design.
 
 The link clock (``lclk``) is the output of the glitch-free gear mux. The mux
 is two integrated clock gates (one per gear) and an OR gate. The gear select
-is synchronized in ``lclk_hs`` only. To go to the low gear, the high side
-shuts its gate and then raises a handover flag, which is synchronized into
-``lclk_ls`` and opens the low gate. To go back, the handover falls, the low
-gate shuts, and the high gate opens only after the high side has seen the
-low gate shut through its own synchronizer. A gate therefore opens only
-after the other has closed on a low phase, so no mux output pulse is shorter
-than the faster half period. The mux flops are neither reset nor scanned,
-because a reset could open one gate before the other was seen shut. The
-gear select is ``CTRL[8]`` in the pclk domain, and ``presetn`` returns it to
-the high gear.
+is ``CTRL[8]`` in the pclk domain and is synchronized in ``lclk_hs`` only.
+
+To go to the low gear, the high side shuts its gate and, once the gate is
+shut, raises a handover flag. The flag is synchronized into ``lclk_ls`` and
+opens the low gate. The low gate's enable is synchronized back into
+``lclk_hs``. To go back, the handover falls, but only once the low gate has
+been seen open, and the high gate reopens only once the low gate has been
+seen shut again. A gate therefore opens only after the other has closed on
+a low phase, so no mux output pulse is shorter than the faster half period.
+A select that changes back during a switch lets the switch finish and then
+causes one more.
+
+Only the handover flag is reset. Its reset is ``presetn``, synchronized in
+``lclk_hs`` by a reset synchronizer of its own. A reset handover can only
+close the low gate and never opens one, so the interlock holds through a
+reset. The other mux flops have no reset and settle within a few gear
+cycles after the clocks start. No mux flop is scanned. ``presetn`` also
+returns ``CTRL[8]`` to the high gear.
 
 ``lclk`` leaves the block on ``phy_clk``, the PHY's parallel-side clock. The
 PHY transmit and receive ports are timed against it, so a PHY on ``phy_clk``
@@ -106,7 +121,9 @@ Every crossing uses one of the schemes below.
    bridge read data                dfe_clk/lclk, pclk   held stable while acknowledge is high
    gear select                     pclk, lclk_hs        two-flop synchronizer
    gear handover                   lclk_hs, lclk_ls     two-flop synchronizer
-   low gate feedback               lclk_ls, lclk_hs     two-flop synchronizer
+   low gate enable                 lclk_ls, lclk_hs     two-flop synchronizer
+   gear in use                     lclk_ls, pclk        two-flop synchronizer
+   presetn for the gear mux        outside, lclk_hs     reset synchronizer
    status bits                     dfe_clk/lclk, pclk   two-flop synchronizer, static
    reset pins                      outside, each        reset synchronizer
    ==============================  ===================  ==================================
@@ -124,7 +141,10 @@ Each Gray bus must arrive within 400 ps of itself (skew) in both gears.
 When the write side is reset, its Gray count returns to zero and several
 bits can change at once. The reader normally sees the reset first through
 its own synchronizer. If it does not, a frame started on the wrong count is
-aborted by the flush that follows, and never reaches the link.
+aborted by the flush that follows, and never reaches the link. When the
+read side is reset, its Gray pointer returns to zero in the same way. The
+FIFO contents are lost in either case, and no frame starts until the link
+restart that follows a link reset has ended (section 9.6).
 
 4. Modes
 ========
@@ -149,10 +169,13 @@ and capture are not disturbed by the reset pins.
 
 The resets ``dfe_rst_n``, ``link_rst_n`` and ``presetn`` are active low and
 asynchronous at the pins. Each passes a two-flop reset synchronizer in its
-own domain, which asserts at once and releases on its own clock. Every other
-register is reset synchronously from that output. What the ports do during
-and after a reset of each domain alone is given in the interface
-specification, section 10.
+own domain, which asserts at once and releases on its own clock. Every
+register with a reset is reset synchronously from that output. The gear-mux
+flops (section 2), the restart epoch (section 9.6), the configuration
+copies of the bridges (below), the synchronizer stages and the data
+registers qualified by a valid flag are not reset by their own domain. What
+the ports do during and after a reset of each domain alone is given in the
+interface specification, section 10.
 
 A carrier FIFO is flushed while either of its domains is in reset. Each side
 holds its pointers and counts at zero while it sees the other side in reset
@@ -161,13 +184,16 @@ zero free words until both sides are out of reset. The packer drops the
 packets that start during a flush, and the framer aborts a frame of that
 carrier that is being written.
 
-After a link reset the read sides of the FIFOs stay in reset until the
-bridge has restored the link configuration. The dfe side keeps the FIFOs
-flushed until then, so no packet is framed with the reset value of B.
-
-After a dfe or link reset the register bridge sends the configuration again
-(section 10.1), so the domain resumes with the configuration it had. The
-coefficient table is not part of the configuration and is cleared.
+The dfe and link domains each hold a copy of the configuration, written by
+the register bridge (section 10.1). A copy survives a reset of its own
+domain and returns to the reset values only when the APB side is in reset
+as well, as at power-up. In the first cycle after a domain reset the
+domain's carrier enables are held low, so every unit of the domain applies
+``B`` as it does after a disable (section 6.4), and the domain then runs on
+with the configuration it had. The bridge still sends the configuration
+when the domain leaves reset, which after ``presetn`` alone gives the
+domain the register values. The coefficient table is not part of the
+configuration and is cleared by dfe reset.
 
 6. Data path
 ============
@@ -296,8 +322,8 @@ carrier is inactive (which includes carriers 2 and 3 held off in low gear),
 no packet is open and the FIFO is empty as the writer sees it. The framer
 applies it while the carrier is disabled and has no packet waiting or being
 framed, or when the same configuration update enables it with no packet
-waiting, which covers the restore after link reset. Both start from B = 8
-after reset.
+waiting. Both return to B = 8 at reset and take the configured ``B`` in the
+first cycle after it, while the enables are held low (section 5).
 
 6.5 Carrier FIFO
 ----------------
@@ -332,16 +358,27 @@ FIFO of its carrier is flushed. A close in the same cycle wins. After a
 close or an abort the framer waits two cycles before it uses the start
 decision again.
 
+The sequence number is 0 after link reset and advances by one at each
+close, and an aborted frame takes none. Sequence numbers therefore never
+skip a value and run in step with the ring indices (section 8).
+
 7.2 Transmitter
 ---------------
 
 The transmitter cuts each 64-bit ring word into four beats for the link,
-whose rules are given in the interface specification, section 4.
+whose rules are given in the interface specification, section 4. The words
+from the ring wait in a four-word buffer, and the ring reader issues a read
+only while fewer than four words are buffered or on their way, so the
+buffer never overflows. The last word of a frame is cut at the frame's last
+beat. Restart frames are placed only between data frames.
+
 ``phy_tx_ready`` drives the hold enable of the output register directly. A
-one-beat skid buffer lets the ring reader stall on a registered copy of the
-skid buffer's state. The output register is loaded, in order of priority,
-with a pending abort beat, the skid beat, or the beat leaving the read
-pipeline.
+one-beat skid buffer takes the selected beat when the output register
+holds, and the beat selection stalls on the registered state of the skid
+buffer and of the abort beat. The output register is loaded, in order of
+priority, with a pending abort beat, the skid beat or the selected beat.
+``phy_tx_sop`` and ``phy_tx_eop`` are loaded only with an accepted beat, so
+they are low while the link is idle.
 
 8. Replay ring
 ==============
@@ -349,13 +386,17 @@ pipeline.
 The content ring holds 512 words of 64 bits in four banks (bank = word
 address bits 8:7). A frame occupies consecutive ring words, four beats a
 word, beat 0 in bits 15:0. The frame-position ring has 32 entries in flops,
-each holding a frame's start word, its length in beats and its sequence
-number. Three indices walk it, after the windowed packet buffer of the RapidIO
-IP library (RioPacketBufferWindow, PacketBufferContinousWindow):
+each holding a frame's start word and its length in beats. Three indices
+walk it, after the windowed packet buffer of the RapidIO IP library
+(RioPacketBufferWindow, PacketBufferContinousWindow):
 
 * front: the oldest unacknowledged frame,
 * window: the next frame to send,
 * back: the next free entry.
+
+Sequence numbers run with the indices (section 7.1), so each index is kept
+as the 8-bit sequence number of its frame, and its low 5 bits select the
+entry. An entry therefore holds no sequence number.
 
 The framer writes one ring word a cycle and closes a frame by writing its
 entry and advancing back. The reader sends only closed frames, from window
@@ -366,13 +407,22 @@ and never reaches the link.
 The framer starts a new frame only when all of the following hold: the
 credit count is above zero, the content ring has room for 20 words, a
 frame-position entry is free, and the link is not restarting. The decision
-is registered from the values that the credit count and the entry count
-will have in the next cycle, that is after this cycle's start, close and
-returned credit. A decision registered from the current values would still
-show the credit of a frame that closes in this cycle, and the next frame
-could start with none (counterexample CE5 of the interface specification,
-section 11.4). The sequence number and the credit are committed when the
-frame closes, and not by an aborted frame.
+is registered, and the framer acts on it up to two cycles late. While a
+frame is being written (the ring write pointer is past the end of the last
+closed frame), the decision counts that frame's credit, entry and 20 words
+as taken, so it needs a credit count above one, fewer than 31 entries held
+and 40 free words. After a close or an abort the framer waits two cycles,
+by which time the close has reached the credit count and the entry count,
+and every frame spans at least four ring words, so an open frame is seen
+in time. A decision taken from the credit count alone would still show the
+credit of a frame that closes in this cycle, and the next frame could start
+with none (counterexample CE5 of the interface specification, section
+11.4). The sequence number and the credit are committed when the frame
+closes, and not by an aborted frame.
+
+The room is counted from the start of the front frame. When an acknowledge
+frees a frame that the reader is still sending, its unread words stay
+reserved until the reader has finished with it.
 
 9. Link protocol
 ================
@@ -400,9 +450,10 @@ because the 8-bit sequence number spans more than twice the 32 entries.
 
 NAK(s) frees the frames before s, then rewinds the window to the front. A
 frame in flight is ended by an abort beat, which waits until the beat held
-in the output register is taken. The rewind flushes the read pipeline and
-the skid buffer. A replay uses no new credit. The bound at the ports is
-given in the interface specification, section 6.3.
+in the output register is taken. The rewind flushes the read pipeline,
+the transmitter's word buffer and the skid buffer. A replay uses no new
+credit. The bound at the ports is given in the interface specification,
+section 6.3.
 
 .. table:: NAK pipeline
 
@@ -413,8 +464,8 @@ given in the interface specification, section 6.3.
    2      symbol decoded, NAK registered
    3      window rewound to front, abort beat into the output register
    4      ring read address registered at the bank pins
-   5      bank read, data registered beside the banks
-   6      bank select registered
+   5      bank read, data registered in the macro
+   6      bank selected, word written into the transmitter's word buffer
    7      first replayed beat in the output register, phy_tx_valid high
    =====  ================================================================
 
@@ -424,7 +475,8 @@ given in the interface specification, section 6.3.
 While frames are sent and unacknowledged, a timer counts link cycles. When
 it reaches ``TIMEOUT`` the window is rewound to the front as for a NAK,
 without freeing a frame. What restarts the timer is given in the interface
-specification, section 6.3.
+specification, section 6.3. ``TIMEOUT`` must exceed the modem round trip
+(section 12).
 
 9.5 Meeting requests
 --------------------
@@ -436,20 +488,29 @@ and the resets are given in the interface specification, section 11.
 -----------
 
 After link reset the block sends restart frames until the modem answers
-RSTACK with its full credit. The block then sets its credit count from the
-RSTACK and sends data frames from sequence number 0. The modem's part and
-the timing are given in the interface specification, section 6.5.
+RSTACK with its full credit. The first restart frame is requested in the
+first working cycle, and the next ones every ``TIMEOUT`` cycles. The block
+then sets its credit count from the RSTACK and sends data frames from
+sequence number 0. An RSTACK is taken in any cycle while restarting,
+including the first working cycle after link reset, before any restart
+frame has gone out. A restart frame still pending when an RSTACK ends the
+restart is dropped. The modem's part, the frame format and the timing are
+given in the interface specification, sections 5.1 and 6.5.
 
-Restart frames and RSTACK carry a one-bit epoch. The block takes only an
-RSTACK with its own epoch, and only while restarting. The epoch register is
-not reset by link reset. It toggles on a link reset that arrives outside a
-restart, and keeps its value on one that arrives during a restart. A modem
-answers every copy of a repeated restart frame, so an answer can arrive
-after the restart has ended or during a later restart (counterexamples CE1
-to CE3). An epoch toggled on every reset would alias after two resets in a
-row. Because the return channel is in order, every answer to an earlier
-restart has been received before the current one began, so one bit is
-enough.
+Restart frames carry a one-bit epoch in bit 0 of beat 0, and RSTACK in bit
+12. The block takes only an RSTACK with its own epoch, and only while
+restarting. The epoch flop has no reset, because it must survive link
+reset. It toggles only on a link reset that begins outside a restart, and
+keeps its value on one that begins during a restart. A modem answers every
+copy of a repeated restart frame, so an answer can arrive after the restart
+has ended or during a later restart (counterexamples CE1 to CE3). An epoch
+toggled on every reset would alias after two resets in a row. Because the
+return channel is in order, every answer to an earlier restart has been
+received before the current one began, so one bit is enough.
+
+In a four-state simulation the epoch is unknown at power-up, so restart
+frames carry an unknown bit 0 and the link does not come up until the
+epoch is given a power-up value (a random start, for example).
 
 10. Registers
 =============
@@ -467,8 +528,12 @@ and PSLVERR are given in the interface specification, sections 8 and 9.
 --------------------
 
 Configuration registers live in the pclk domain. A write to one of them
-sends the whole configuration (enables, B, steps, gear, timeout) to both
-the dfe and the link domain, and the access ends when both have taken it.
+sends the whole configuration to both the dfe and the link domain, and the
+access ends when both have taken it. The dfe domain receives the enables,
+``B`` and the steps, with carriers 2 and 3 disabled in low gear. The link
+domain receives the enables, ``B`` and ``TIMEOUT``. The gear select goes to
+the gear mux directly (section 2).
+
 Each bridge is a four-phase handshake with level request and acknowledge,
 each through a two-flop synchronizer, and the command and configuration
 held stable while the request is high. The held command has no reset, so a
@@ -477,9 +542,15 @@ take. The destination accepts a request only after it has seen the request
 low since its own reset ended. The source raises a request only when it
 sees the acknowledge low, and ends the access with PSLVERR when it sees the
 destination in reset. A reset of either side therefore creates no
-transfer. A destination that has not taken a configuration since its reset
-gets one before any other command, so the domain resumes with the
-configuration it had. A configuration write serves for both.
+transfer.
+
+A destination that has not taken a configuration since its reset gets one
+unprompted. An access that is already waiting when the destination leaves
+reset goes first, once, so that a read just after the reset returns the
+state that the reset left. A configuration write serves for both. Because
+the destination's copy survives its own reset (section 5), the resent
+configuration changes it only when the registers were written, or reset by
+``presetn``, while the domain was in reset.
 
 11. Ports
 =========
@@ -544,6 +615,14 @@ gears whenever the gear can change. The integration notes therefore require
 a modem round trip of 2.7 us or less. A timeout in place of the NAK adds the
 timeout period to the round trip.
 
+``TIMEOUT`` must exceed the modem round trip. A shorter timeout rewinds the
+window again and again before the first acknowledge returns, and the
+replays take the link time that the carriers need. With ``TIMEOUT`` at 400
+cycles and a 2.7 us round trip, the repeated timeouts overflow the FIFOs in
+low gear. The timer counts link cycles and the gear can change without a
+new write, so the limit is set by the high-gear period: ``TIMEOUT`` above
+2,700 for a 2.7 us round trip. The reset value meets it.
+
 The 32 frame entries limit the frames in flight. In high gear the carriers
 produce 61.44 / B M frames/s, so 32 entries cover a 2.7 us round trip for
 B of 6 or more. In low gear (30.72 / B M frames/s) they cover 2.7 us for B
@@ -571,24 +650,64 @@ name (``test=NAME``), and the runs are listed below.
    lowgear     Carriers 0 and 1 in low gear, with 2 and 3 enabled but inactive.
                Ready drops, NAKs and CRC errors, and no packet dropped.
    gearswitch  Three switches each way under traffic, with a PHY stall or heavy
-               ready drops at the switch. Checks the phy_clk period in each gear
-               and reports the narrowest pulses.
-   resets      Each reset alone in mid-traffic. ``presetn`` during a ``CTRL``
-               write, dfe reset while the framer is busy, and link reset with a
-               frame in flight and the modem not reset. Checks PSLVERR, accesses
-               in the first cycle, the restored configuration and the restart.
-   registers   Reset values, every field, invalid B, read-only and unmapped
-               addresses, every ``COEF`` entry and PSLVERR in each domain's reset.
+               ready drops at the switch. Checks the phy_clk period in each gear,
+               the narrowest pulses and the longest low time at a switch.
+   resets      Each reset alone in mid-traffic: ``presetn`` during a ``CTRL``
+               write, held through the reset by the master and dropped by it,
+               dfe reset at random instants while the framer is busy, and link
+               reset with a frame in flight and the modem not reset, once with
+               an RSTACK in the first working cycle. Checks PSLVERR, accesses in
+               the first cycle, the configuration and the restart. A link reset
+               with a packet open on every carrier checks that the flush
+               discards the open packets without counting them in ``DROP``.
+               ``presetn`` and then a link reset with carriers 0 and 1 still
+               running checks that their ``STATUS`` idle bits stay clear.
+   registers   Reset values, every field, invalid B, address bits 1:0, read-only
+               and unmapped addresses, every ``COEF`` entry, credit saturation
+               and PSLVERR in each domain's reset. A second read of the whole
+               coefficient table, with random PWDATA on the reads, checks that a
+               read has no side effect.
    replay      NAK during a replay, timeout during a replay, credit at zero, ACKs
                of frames not in the ring, and a NAK at the largest round trip in
                each gear and after each switch.
    blocks      Change of B with packets waiting, a carrier disabled in the middle
-               of a packet, and FIFO overflow behind a PHY stall.
-   protocol    The directed cases of the model counterexamples CE1 to CE5.
+               of a packet, and FIFO overflow behind a PHY stall. All four
+               carriers at one sample a cycle with B = 2 overflow their FIFOs,
+               and ``DROP`` must stay exact past 64 and every payload received
+               exact. All four are then disabled while taking samples and
+               enabled again on a fresh stream.
+   protocol    The directed cases of the model counterexamples CE1 to CE5
+               (interface specification, section 11.4).
    ==========  ===================================================================
 
-The protocol run so far only brings the link up. Its directed cases are
-given in the interface specification, section 11.4.
+The replay, blocks and lowgear runs are also repeated with other seeds.
+
+The checks below run on netlists and on the layout, in addition to sign-off.
+The scan shift, reset and gear-switch checks run on the placed netlist, and
+on the routed one at sign-off.
+
+.. table:: Netlist and layout checks
+
+   =============  ===================================================================
+   Check          Coverage
+   =============  ===================================================================
+   scan shift     Patterns shifted through every scan chain in shift mode. A copy
+                  with one flop bypassed and two chains crossed must fail on
+                  exactly those chains.
+   reset          Four-state run from an unknown start through power-up and then
+                  each reset alone. No control output may be unknown after the
+                  power-up reset, on the RTL, the synthesized netlist and the
+                  placed netlist. Data outputs are reported. A copy of the
+                  transmitter without the reset of ``phy_tx_valid`` must fail.
+   gear switch    The gearswitch run on the synthesized and placed netlists, each
+                  from a zero start and two random starts. The narrowest
+                  ``phy_clk`` pulse must be 500 ps, high and low.
+   clock targets  On the routed layout in each mode: skew and insertion delay of
+                  each clock domain, the narrowest link clock pulses, the skew of
+                  each Gray bus at its synchronizer and the share of SLVT cells,
+                  against the targets of the status table (*Bindweed-IQS*,
+                  section 1).
+   =============  ===================================================================
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the
