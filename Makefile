@@ -17,6 +17,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/clocks/clocks.mk
 
 .PHONY: help sim model ci signoff early clean
 
@@ -83,8 +84,18 @@ ci:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
+# The whole sign-off of the routed block, then the project's own checks on
+# the routed netlist. Every step runs, and the target fails if any failed.
+OWN_CHECKS := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+
+signoff: gds
+	@status=0
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log || status=1
+	for check in $(OWN_CHECKS); do
+	  $(MAKE) $$check CHECK_LAYOUT_DEF=$(FINAL_DEF) || { echo "signoff: $$check failed"; status=1; }
+	done
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
