@@ -57,7 +57,7 @@ set link_share           0.333
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width           0.018
-set m5_width             0.12
+set m5_width             0.312
 set m5_pitch             5.4
 set m6_width             0.288
 set m6_pitch             5.4
