@@ -5,7 +5,7 @@ module iqs_link_tracker (
   input  logic        clk,
   input  logic        rst_n,
 
-  // PHY receive port (symbol bits 12:9 are unused)
+  // PHY receive port (symbol bits 11:8 are unused)
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] phy_rx_symbol,
   /* verilator lint_on UNUSEDSIGNAL */

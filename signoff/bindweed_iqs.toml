@@ -81,3 +81,21 @@ reason = "gear select into the high-gear clock, and the gear-mux handover interl
 scheme = "qualified"
 from   = ["u_dfe_bridge.held_*", "u_dfe_bridge.read_data", "u_link_bridge.held_*", "u_link_bridge.read_data"]
 reason = "bridge command, configuration snapshot and read data, held stable while the synchronized request or acknowledge is high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 15"
+
+[[allow]]
+what   = "unread_input"
+names  = ["phy_rx_symbol[8]", "phy_rx_symbol[9]", "phy_rx_symbol[10]", "phy_rx_symbol[11]"]
+reason = "receive symbol bits 11:8 carry nothing in any symbol"
