@@ -183,3 +183,23 @@ check_gear_switch: $(CHECK_SYNTH_DEPS) $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	$(call gear_run,$(CHECK_LAYOUT_NAME)_random2,$(CHECK_LAYOUT_NETLIST),random2)
 	@python3 checks/gear_switch/gear_switch.py --min-pulse-ps $(GEAR_MIN_PULSE_PS) --run $(GEAR_RUNS) \
 	  --log $(foreach run,$(GEAR_RUNS),$(GEAR_BUILD)/$(run)/sim.log)
+
+# A copy of the gear mux whose high gate ignores the low gate's state must
+# show a short phy_clk pulse at a switch and be rejected
+GEAR_CASE_BUILD      := $(GEAR_BUILD)/case
+GEAR_CASE_RTL        := $(GEAR_CASE_BUILD)/rtl
+
+.PHONY: check_gear_switch_case
+check_gear_switch_case:
+	@rm -rf $(GEAR_CASE_BUILD) && mkdir -p $(GEAR_CASE_RTL) || exit 1
+	@cp $(CHECK_RTL) $(GEAR_CASE_RTL)/
+	@sed -i 's/hs_enable <= !low_selected \&\& !handover \&\& !hs_sees_ls_enable;/hs_enable <= !low_selected;/' $(GEAR_CASE_RTL)/iqs_gear_mux.sv
+	@! cmp -s rtl/iqs_gear_mux.sv $(GEAR_CASE_RTL)/iqs_gear_mux.sv || { echo "gear case: the fault was not planted"; exit 1; }
+	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_ZERO_START) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
+	  $(addprefix $(GEAR_CASE_RTL)/,$(notdir $(CHECK_RTL))) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_CASE_BUILD)/sim.log 2>&1; true
+	@python3 checks/gear_switch/gear_switch.py --min-pulse-ps $(GEAR_MIN_PULSE_PS) --run faulty_rtl \
+	  --log $(GEAR_CASE_BUILD)/sim.log > $(GEAR_CASE_BUILD)/judge.log 2>&1; \
+	  test $$? -ne 0 || { cat $(GEAR_CASE_BUILD)/judge.log; echo "gear case: the faulty mux passed"; exit 1; }
+	@grep -qE "^FIGURE phy_clk_min_(high|low)_ps ([0-9]|[1-4][0-9]{1,2})$$" $(GEAR_CASE_BUILD)/sim.log || \
+	  { echo "gear case: rejected, but not for a short pulse"; cat $(GEAR_CASE_BUILD)/judge.log; exit 1; }
+	@echo "check_gear_switch rejects a gear mux without its interlock"

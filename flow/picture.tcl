@@ -11,7 +11,11 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without the supply mesh over them
 set options {}
-foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/*" "Shape Types/Routing/*"} {
+set hidden {"Nets/Power" "Nets/Ground" "Instances/Physical/*"}
+if {![info exists ::env(PICTURE_ROUTING)] || !$::env(PICTURE_ROUTING)} {
+  lappend hidden "Shape Types/Routing/*"
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 set png [file normalize $::env(PICTURE_PNG)]
