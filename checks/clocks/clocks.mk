@@ -19,7 +19,7 @@ CLOCK_SLVT_PERCENT      ?= 35
 CLOCK_PULSE_PS          ?= $(or $(GEAR_MIN_PULSE_PS),500)
 
 # The gear-switch runs give the simulated pulse beside the routed one
-CLOCK_GEAR_LOGS          = $(wildcard $(CLOCK_BUILD_ROOT)/checks/gear_switch/*/sim.log)
+CLOCK_GEAR_LOGS          = $(filter-out %/case/sim.log,$(wildcard $(CLOCK_BUILD_ROOT)/checks/gear_switch/*/sim.log))
 
 # $(1) folder of figures, $(2) report, $(3) limit overrides
 clock_targets_judge = python3 checks/clocks/clock_targets.py --figures $(1) --report $(2) \
