@@ -18,7 +18,8 @@ macro's 10% derate. A record of each run is kept beside this table.
    r01   a7e8c2a+  detailed place   +142 (lclk_hs)  0             n/a     0          n/a   10,142 (59%)   ``r01_first_synthesis``
    r02   cbc12b4   detailed place   +184 (lclk_hs)  0             n/a     0          n/a   10,339 (59%)   ``r02_taps_five``
    r03   a42761a   GDS              +72 (Gray)      0             +17.3   1 edge     0     10,703 (61%)   ``r03_first_route``
-   r04   see rec.  GDS              +72 (Gray)      0             +17.3   1 edge     0     10,703 (61%)   ``r04_ir_drop``
+   r04   eadde43   GDS              +72 (Gray)      0             +17.3   1 edge     0     10,703 (61%)   ``r04_ir_drop``
+   r05   80befad   sign-off pass    +93 (Gray)      0             +19.0   1 edge     0     10,656 (61%)   ``r05_signoff_pass``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
