@@ -886,8 +886,9 @@ module iqs_tb;
     u_fe.go(1, 1);
     dfe_cycles(5);
 
-    // Release between edges with samples on both carriers. They are ignored
-    // until the configuration is restored, so they only must not upset it.
+    // Release between edges with samples on both carriers. The carriers
+    // resume with the configuration they kept, so these samples must only
+    // not upset the stream.
     phase("dfe reset release");
     @(posedge dfe_clk);
     #1.0;
