@@ -190,3 +190,57 @@ ci_checks_case: $(9_detail_place_STAMP)
 	@grep -q "^CI FAULT constraints" $(BUILD_DIR)/ci_case/ci_checks.log || { echo "ci_checks_case: unclocked registers not reported"; exit 1; }
 	@grep -qE "$(PNR_UNMATCHED)" $(BUILD_DIR)/ci_case/ci_checks.log || { echo "ci_checks_case: unmatched name not reported"; exit 1; }
 	@echo "ci_checks rejects the faulty constraints"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One timer session a corner, side by side; the slow one writes the abstract,
+# netlist and pin file as well. The timing models come from the high-gear
+# constraints. A last session reads the abstract and the models back.
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_TOP     := bindweed_iqs
+HANDOFF_STA     := openroad -no_init -exit
+HANDOFF_MODE    := func_hs
+HANDOFF_MODES   := func_hs func_ls shift
+HANDOFF_CORNERS := SS FF TT
+FINAL_SPEF      := $(PNR_DIR)/final.spef
+
+.PHONY: handoff
+handoff: $(GDS_STAMP)
+	@for file in $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS); do \
+	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work || exit 1
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds || exit 1
+	@cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).spef || exit 1
+	@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(HANDOFF_DIR) || exit 1
+	@echo "stage handoff"
+	@pids=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  views=liberty; \
+	  if [ $$corner = SS ]; then views="layout liberty"; fi; \
+	  HANDOFF_CORNER=$$corner HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$(HANDOFF_MODE).sdc \
+	    $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 & \
+	  pids="$$pids $$!:$$corner"; \
+	done; \
+	status=0; \
+	for item in $$pids; do \
+	  wait $${item%%:*} || { echo "handoff: $${item#*:} session failed"; \
+	    tail -5 $(HANDOFF_DIR)/work/$${item#*:}.log; status=1; }; \
+	done; \
+	test $$status -eq 0 || exit 1
+	@HANDOFF_VIEWS=readback HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/readback.log 2>&1 \
+	  || { echo "handoff: views not read back"; tail -5 $(HANDOFF_DIR)/work/readback.log; exit 1; }
+	@python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(FINAL_DEF) \
+	  --gds $(HANDOFF_DIR)/$(HANDOFF_TOP).gds --source-gds $(FINAL_GDS) \
+	  --spef $(HANDOFF_DIR)/$(HANDOFF_TOP).spef --source-spef $(FINAL_SPEF) \
+	  --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
+	  --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc) \
+	  --source-sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
+	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).lib) \
+	  --mode-sdc constraints/$(HANDOFF_MODE).sdc --figures $(HANDOFF_DIR)/work --probe-corners $(HANDOFF_CORNERS) \
+	  > $(HANDOFF_DIR)/work/handoff_check.rpt 2>&1; \
+	 status=$$?; cat $(HANDOFF_DIR)/work/handoff_check.rpt; exit $$status
