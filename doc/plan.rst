@@ -742,3 +742,142 @@ ring words, frames of up to 2 words of 2 beats and 2 modem buffers, and
 variants up to 4 entries and 8 words.
 
 These parts are covered by the bench runs of section 13 only.
+
+15. Floorplan, power and clock trees
+====================================
+
+15.1 Outline
+------------
+
+The outline follows from the synthesis at TAPS = 5 (run r02): 7,177 um2 of
+standard cells by their LEF sizes and eight macros of 8.36 x 33.6 um, or
+2,247.2 um2. At the starting utilization of 54% the core needs 17,451 um2.
+A 1.6:1 rectangle on the site grid then gives the core below, with a
+2.16 um margin to the die on every side. Detailed placement raised the
+utilization to 59%, and the clock trees and repairs to 61.3% (run r05).
+
+.. table:: Outline
+
+   ==================  ============================================
+   Figure              Value
+   ==================  ============================================
+   Core                167.184 x 104.49 um (3,096 sites, 387 rows)
+   Die                 171.504 x 108.81 um
+   Ratio               1.6, wide edge north
+   Signal layers       M1 to M7, clock trees on M4 to M7
+   Supply layers       M1, M2 rails, M5 to M7 straps, M8 and M9 mesh
+   ==================  ============================================
+
+15.2 Macros and regions
+-----------------------
+
+The data enter at the north-west and leave at the north-east, so the north
+band is kept for logic and all eight macros stand in one row along the
+south edge, flush with it. Every macro pin lies on the macro's west edge on
+M4, so the macros are placed in pairs, the first mirrored (MY) and the
+second not (R0), with their pin edges facing a 6.0 um channel. The channel
+holds the read-data and address registers and the hold buffers of both
+macros, and its rows are removed so that it carries routing only. Other
+sides keep a 1.5 um halo, which makes a pair 22.72 um wide. The four FIFO
+pairs start at x = 69.4 um and end at 117.9 um, astride the boundary
+between the front-end area (the west two thirds) and the link area, so
+that their long wires stay on the 2 ns side. The four replay banks end
+flush with the east edge of the core, under the link logic.
+
+No placement region is used, because the placer's regions exclude every
+cell outside their group and the first attempt stopped with no legal
+place for the rest. Without them the resamplers do not keep strictly to
+the north-west band under their pins: in run r05 the registers of carrier
+0's resampler centre at y = 40 um, below carrier 1's, and carrier 3's
+centre at x = 133 um, inside the link third under its own pins' east end.
+The front end fills about three quarters of the core. Timing and routing
+closed on this placement (run r05), so the deviation from the planned
+bands is kept and stated here.
+
+15.3 Pins
+---------
+
+The north edge carries, west to east, the front-end bus of carriers 0 to 3
+(I, then Q, LSB first, then valid), phy_clk, the PHY transmit port and the
+PHY receive port, on M5 over the west two thirds for the front end and the
+east third for the PHY. APB, test, dfe_clk and dfe_rst_n pins stand on the
+west edge on M4, and the link clocks and link_rst_n on the east edge, next
+to the link tree's root.
+
+15.4 Power grid
+---------------
+
+Each macro draws 1.5 mW, which is most of the block's 59.5 mW (run r05), so
+the grid is sized at the macros. The rails follow the rows on M1 and M2.
+Straps on M5 to M7 and a mesh on M8 and M9 carry the supply down. The M5
+straps pass over every macro and drop onto its M4 supply bars. Their
+width sets the number of cuts in each M5 to M6 via array, which is where
+the macros' current crowded, so they are 0.312 um wide (five cuts) rather
+than the narrowest legal strap (run r04). The static drop is then 2.93% on
+VDD and 1.94% on VSS at the east replay bank, against a limit of 3%.
+
+.. table:: Straps
+
+   =====  ==========  =========  =========================================
+   Layer  Width (um)  Pitch      Connection below
+   =====  ==========  =========  =========================================
+   M1,M2  0.018       row        cell rails
+   M5     0.312       5.4        M2 and the macros' M4 bars
+   M6     0.288       5.4        M5
+   M7     0.544       10.8       M6, cut pitch 0.078 um
+   M8     1.6         21.6       M7
+   M9     1.6         21.6       M8, cut pitch 0.114 um; block supply pins
+   =====  ==========  =========  =========================================
+
+Tap cells stand every 25 um in each row, within the 30 um that the kit
+allows.
+
+15.5 Clock trees
+----------------
+
+Each domain has its own tree from its test mux: the link tree from the
+link test mux after the gear mux, the dfe_clk tree and the pclk tree. The
+trees use SLVT buffers under a BUFx16f root with wire values of M5. The
+register files' clock pins are taken off before the trees are built and
+then each hang on a buffer of their own, fed from the net one level above
+the nearest leaf, so that they arrive with the registers. The PHY clock
+buffer is a leaf of the link tree. The figures of the routed trees are
+given in the table (run r05, SS unless stated).
+
+.. table:: Routed clock trees
+
+   ================================  ==================  ===========
+   Figure                            Measured            Limit
+   ================================  ==================  ===========
+   Skew per domain, worst mode       27.9 ps             80 ps
+   lclk insertion, high gear         298.4 ps            380 ps
+   lclk insertion, low gear          295.4 ps            380 ps
+   dfe_clk insertion                 275.1 ps            350 ps
+   Gray bus spread, worst            109.3 ps            400 ps
+   Narrowest high-gear pulse (SS)    471.9 ps            reported
+   ================================  ==================  ===========
+
+The last row is the duty-cycle distortion of the running link clock
+through the tree, from unequal rise and fall delays, and is reported beside
+the 500 ps that the gear mux keeps in a simulation without delays.
+
+15.6 Scan
+---------
+
+Every functional register is an SDFH scan flop, swapped in after the
+floorplan and stitched by location after global placement. The reset
+synchronizers, the synchronizer stages and the gear-mux flops stay plain.
+The eight chains each stay in one clock domain, so shift needs no lockup
+latch.
+
+.. table:: Scan chains
+
+   ========  ======  =====================
+   Domain    Chains  Flops a chain
+   ========  ======  =====================
+   dfe_clk   5       1,287 to 1,288
+   lclk      2       912 to 913
+   pclk      1       431
+   ========  ======  =====================
+
+scan_en drives a buffer tree of four levels with at most 32 loads a net.
