@@ -789,7 +789,7 @@ cell outside their group and the first attempt stopped with no legal
 place for the rest. Without them the resamplers do not keep strictly to
 the north-west band under their pins: in run r05 the registers of carrier
 0's resampler centre at y = 40 um, below carrier 1's, and carrier 3's
-centre at x = 133 um, inside the link third under its own pins' east end.
+centre at x = 133 um, inside the link third and east of its own pins.
 The front end fills about three quarters of the core. Timing and routing
 closed on this placement (run r05), so the deviation from the planned
 bands is kept and stated here.
