@@ -67,6 +67,10 @@ was SIGNOFF PASS. The lines of the report are below, less their notes.
    Utilization                      61.3%
    ===============================  ==============================
 
+A release run (``signoff run --release``) on the same layout, after the
+figures were recorded, also gave SIGNOFF PASS, with 29 checks passed
+including the comparison with ``runs/signoff.csv``.
+
 The project's own checks then ran on the routed netlist and passed: the
 floorplan and scan targets, the scan shift through all eight chains, the
 four-state reset check, the gear-switch netlist runs (narrowest phy_clk
