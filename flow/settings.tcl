@@ -34,7 +34,9 @@ set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 set core_width           167.184
 set core_height          104.49
 set core_margin          2.16
-set signal_layers        M1-M7
+# M1 carries only the cells' own pins. Router wires on M1 over a cell's V0
+# broke the deck's V0.M1.AUX.3 width rule in windows of run r05.
+set signal_layers        M2-M7
 set clock_layers         M4-M7
 
 # ----------------------------------------------------------------------------
