@@ -754,7 +754,7 @@ standard cells by their LEF sizes and eight macros of 8.36 x 33.6 um, or
 2,247.2 um2. At the starting utilization of 54% the core needs 17,451 um2.
 A 1.6:1 rectangle on the site grid then gives the core below, with a
 2.16 um margin to the die on every side. Detailed placement raised the
-utilization to 59%, and the clock trees and repairs to 61.3% (run r05).
+utilization to 59%, and the clock trees and repairs to 61.3% (run r06).
 
 .. table:: Outline
 
@@ -764,7 +764,7 @@ utilization to 59%, and the clock trees and repairs to 61.3% (run r05).
    Core                167.184 x 104.49 um (3,096 sites, 387 rows)
    Die                 171.504 x 108.81 um
    Ratio               1.6, wide edge north
-   Signal layers       M1 to M7, clock trees on M4 to M7
+   Signal layers       M2 to M7, clock trees on M4 to M7
    Supply layers       M1, M2 rails, M5 to M7 straps, M8 and M9 mesh
    ==================  ============================================
 
@@ -787,11 +787,11 @@ flush with the east edge of the core, under the link logic.
 No placement region is used, because the placer's regions exclude every
 cell outside their group and the first attempt stopped with no legal
 place for the rest. Without them the resamplers do not keep strictly to
-the north-west band under their pins: in run r05 the registers of carrier
+the north-west band under their pins: in run r06 the registers of carrier
 0's resampler centre at y = 40 um, below carrier 1's, and carrier 3's
 centre at x = 133 um, inside the link third and east of its own pins.
 The front end fills about three quarters of the core. Timing and routing
-closed on this placement (run r05), so the deviation from the planned
+closed on this placement (run r06), so the deviation from the planned
 bands is kept and stated here.
 
 15.3 Pins
@@ -807,7 +807,7 @@ to the link tree's root.
 15.4 Power grid
 ---------------
 
-Each macro draws 1.5 mW, which is most of the block's 59.5 mW (run r05), so
+Each macro draws 1.5 mW, which is most of the block's 59.5 mW (run r06), so
 the grid is sized at the macros. The rails follow the rows on M1 and M2.
 Straps on M5 to M7 and a mesh on M8 and M9 carry the supply down. The M5
 straps pass over every macro and drop onto its M4 supply bars. Their
@@ -842,19 +842,19 @@ register files' clock pins are taken off before the trees are built and
 then each hang on a buffer of their own, fed from the net one level above
 the nearest leaf, so that they arrive with the registers. The PHY clock
 buffer is a leaf of the link tree. The figures of the routed trees are
-given in the table (run r05, SS unless stated).
+given in the table (run r06, SS unless stated).
 
 .. table:: Routed clock trees
 
    ================================  ==================  ===========
    Figure                            Measured            Limit
    ================================  ==================  ===========
-   Skew per domain, worst mode       27.9 ps             80 ps
-   lclk insertion, high gear         298.4 ps            380 ps
-   lclk insertion, low gear          295.4 ps            380 ps
-   dfe_clk insertion                 275.1 ps            350 ps
-   Gray bus spread, worst            109.3 ps            400 ps
-   Narrowest high-gear pulse (SS)    471.9 ps            reported
+   Skew per domain, worst mode       33.7 ps             80 ps
+   lclk insertion, high gear         292.0 ps            380 ps
+   lclk insertion, low gear          290.2 ps            380 ps
+   dfe_clk insertion                 274.9 ps            350 ps
+   Gray bus spread, worst            100.7 ps            400 ps
+   Narrowest high-gear pulse (SS)    470.1 ps            reported
    ================================  ==================  ===========
 
 The last row is the duty-cycle distortion of the running link clock

@@ -5,16 +5,16 @@ bindweed_iqs,bench_nak_replay_cycles_stress,7
 bindweed_iqs,bench_phy_clk_max_low_ps,6530
 bindweed_iqs,bench_phy_clk_min_high_ps,500
 bindweed_iqs,bench_phy_clk_min_low_ps,500
-bindweed_iqs,cell_area_um2,8408.53
+bindweed_iqs,cell_area_um2,8403.78
 bindweed_iqs,core_area_um2,17469.1
 bindweed_iqs,die_area_um2,18661.4
 bindweed_iqs,excepted_endpoints,1982
 bindweed_iqs,exceptions,59
-bindweed_iqs,hold_slack_ns,0.018987
+bindweed_iqs,hold_slack_ns,0.019343
 bindweed_iqs,max_delays_ns,19.9345
 bindweed_iqs,period_ns,1
-bindweed_iqs,power_mw,59.4847
-bindweed_iqs,setup_slack_ns,0.092561
+bindweed_iqs,power_mw,59.5012
+bindweed_iqs,setup_slack_ns,0.078982
 bindweed_iqs,synth_cells,50134
 bindweed_iqs,timed_endpoints,54913
-bindweed_iqs,wire_length_um,302825
+bindweed_iqs,wire_length_um,303854
