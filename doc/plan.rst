@@ -709,6 +709,32 @@ on the routed one at sign-off.
                   section 1).
    =============  ===================================================================
 
+The sign-off's mutation run draws 30 mutants over all modules and 20 in
+control logic. The bench catches 26 and 19 of them. The survivors below
+change nothing that the ports can show under the specification, for the
+reason given, and have no test.
+
+.. table:: Mutants not caught
+
+   ====================================  ==================================================
+   Mutant                                Why the ports cannot show it
+   ====================================  ==================================================
+   ring bank read enable, reset and      The read issue already excludes a rewind. At link
+   rewind term stuck at 0                reset one extra bank read is made, whose data is
+                                         never selected. Only power changes.
+   dfe bridge deferred flag stuck at 0   It matters only when another dfe command is waiting
+                                         at the first start after a deferred access, which
+                                         the fastest APB master cannot arrange in time.
+   row 3 coefficient gate on row 0's     Row 3 is written half a dfe_clk cycle early with
+   inverted clock                        the same address and data. Which edge a COEF write
+                                         lands on is not visible at the ports.
+   packer 0 room for B = 7 read as 19    The decision differs only with 17 or 18 free words,
+   words                                 which a FIFO at rest never has. Either outcome is
+                                         legal drop accounting.
+   framer idle ignores the frame being   STATUS idle and the link side's take-up of B move
+   written (control)                     earlier by at most one frame, which no rule bounds.
+   ====================================  ==================================================
+
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the
 modem and the two in-order channels, and checks in-order delivery of exactly
