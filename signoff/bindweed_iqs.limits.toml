@@ -111,3 +111,10 @@ min = 995
 [[goal]]
 figure = "bench_nak_replay_cycles"
 max = 9
+
+# Outline at RTL freeze: 54% starting utilization of the TAPS = 5 synthesis
+# (7,177 um2 of cells and 2,247 um2 of register files in a 1.6:1 core of
+# 167.184 x 104.49 um, 2.16 um margin), so a die of 171.504 x 108.81 um
+[[goal]]
+figure = "die_area_um2"
+max = 18662
