@@ -24,14 +24,15 @@ create_generated_clock -name lclk_ls_gated -combinational -source [get_ports lcl
 # the sign-off modes define each gear's own.
 create_generated_clock -name lclk_hs_phy -combinational -master_clock lclk_hs_gated -source [get_pins u_clocks.u_gear.u_gate_hs.u_icg/GCLK] [get_ports phy_clk]
 
-# The gear mux's interlock never lets both gates open at once
-set_clock_groups -physically_exclusive -group lclk_hs_gated -group lclk_ls_gated
+# The gear mux's interlock never lets both gates open at once, and phy_clk
+# carries the high gear only when its gate is open
+set_clock_groups -physically_exclusive -group {lclk_hs_gated lclk_hs_phy} -group lclk_ls_gated
 
 # test_mode is static, so a test mux never passes scan_clk and a functional
 # clock at the same time
-set_clock_groups -logically_exclusive -group scan_clk -group {lclk_hs_gated lclk_ls_gated dfe_clk pclk}
+set_clock_groups -logically_exclusive -group scan_clk -group {lclk_hs_gated lclk_hs_phy lclk_ls_gated dfe_clk pclk}
 
-set_clock_uncertainty -setup 30.0  [get_clocks {lclk_hs lclk_hs_gated}]
+set_clock_uncertainty -setup 30.0  [get_clocks {lclk_hs lclk_hs_gated lclk_hs_phy}]
 set_clock_uncertainty -setup 48.0  [get_clocks {lclk_ls lclk_ls_gated}]
 set_clock_uncertainty -setup 61.1  [get_clocks dfe_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {pclk scan_clk}]
@@ -54,15 +55,14 @@ set dfe [at_mean_arrival dfe_clk]
 set_input_delay {*}$dfe -min 0.0   [get_ports fe_*]
 set_input_delay {*}$dfe -max 900.0 [get_ports fe_*]
 
-# PHY, high-gear budgets, which are tighter than the low gear's on every
-# path: 520 ps inside for phy_tx_ready, 570 ps to the outputs.
+# PHY, high-gear budgets from phy_clk at its pin, which are tighter than the
+# low gear's on every path
 set phy_inputs  [get_ports {phy_tx_ready phy_rx_*}]
 set phy_outputs [get_ports {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid}]
-set link [at_mean_arrival lclk_hs_gated]
-set_input_delay  {*}$link -min 0.0   $phy_inputs
-set_input_delay  {*}$link -max 450.0 $phy_inputs
-set_output_delay {*}$link -min 0.0   $phy_outputs
-set_output_delay {*}$link -max 400.0 $phy_outputs
+set_input_delay  -clock lclk_hs_phy -min 0.0   $phy_inputs
+set_input_delay  -clock lclk_hs_phy -max 450.0 $phy_inputs
+set_output_delay -clock lclk_hs_phy -min 0.0   $phy_outputs
+set_output_delay -clock lclk_hs_phy -max 400.0 $phy_outputs
 
 # APB
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

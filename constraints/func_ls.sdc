@@ -47,16 +47,15 @@ set dfe [at_mean_arrival dfe_clk]
 set_input_delay {*}$dfe -min 0.0   [get_ports fe_*]
 set_input_delay {*}$dfe -max 900.0 [get_ports fe_*]
 
-# PHY, counted from the link clock's mean arrival. phy_tx_ready reaches the
-# hold enable of the output register unregistered: 1600 - 720 - 48 leaves
-# 832 ps for that path.
+# PHY, counted from phy_clk at its pin, the clock that the PHY launches and
+# captures with. phy_tx_ready reaches the hold enable of the output register
+# unregistered.
 set phy_inputs  [get_ports {phy_tx_ready phy_rx_*}]
 set phy_outputs [get_ports {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid}]
-set link [at_mean_arrival lclk_ls]
-set_input_delay  {*}$link -min 0.0   $phy_inputs
-set_input_delay  {*}$link -max 720.0 $phy_inputs
-set_output_delay {*}$link -min 0.0   $phy_outputs
-set_output_delay {*}$link -max 640.0 $phy_outputs
+set_input_delay  -clock lclk_ls_phy -min 0.0   $phy_inputs
+set_input_delay  -clock lclk_ls_phy -max 720.0 $phy_inputs
+set_output_delay -clock lclk_ls_phy -min 0.0   $phy_outputs
+set_output_delay -clock lclk_ls_phy -max 640.0 $phy_outputs
 
 # APB
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
