@@ -8,6 +8,18 @@ set block [ord::get_db_block]
 
 # Every port that switches gets a buffer of its own, as sign-off asks
 buffer_ports -buffer_cell $port_buffer
+
+# Link clock cells
+dict for {name master_name} $link_clock_cells {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "cts: cannot swap $name to $master_name"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -111,6 +111,13 @@ set clock_max_skew       40
 set clock_cluster_size   32
 set macro_clock_pins     {wclk rclk}
 set phy_clock_buffer     u_clocks.u_phy_clk_buffer
+# Link clock cells kept from synthesis, swapped for flavours whose rise and
+# fall delays are closer, so that the high-gear pulse keeps its width
+set link_clock_cells     {
+  u_clocks.u_gear.u_or.u_or        OR2x2_ASAP7_75t_SL
+  u_clocks.u_link_test_mux.u_mux   AO22x2_ASAP7_75t_SL
+  u_clocks.u_phy_clk_buffer        BUFx4f_ASAP7_75t_SL
+}
 set port_buffer          BUFx3_ASAP7_75t_R
 set setup_margin         10
 set hold_margin          20
