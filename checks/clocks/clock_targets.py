@@ -23,6 +23,10 @@ GRAY_CLOCKS = {
     "func_ls": {"write_count": "dfe_clk", "read_pointer": "lclk_ls"},
 }
 
+# PHY budgets of each mode from phy_clk at its pin: period, input and
+# output delay (ps)
+PHY_BUDGETS = {"func_hs": (1000.0, 450.0, 400.0), "func_ls": (1600.0, 720.0, 640.0)}
+
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 PATTERNS = {
     "head": re.compile(r"^mode (\S+) corner (\S+)$"),
@@ -33,6 +37,8 @@ PATTERNS = {
     "gray": re.compile(rf"^gray (\S+)\.(\S+) (\S*) bits (\d+) spread {NUMBER} earliest {NUMBER} latest {NUMBER} starts (\d+)$"),
     "gray_starts": re.compile(r"^gray_starts (\S+) (.*)$"),
     "flavors": re.compile(r"^flavors R (\d+) L (\d+) SL (\d+) physical (\d+)$"),
+    "phy": re.compile(rf"^phy (output|ready|rx) (max|min) slack {NUMBER} from (\S+) to (\S+) clocks (\S+) (\S+)$"),
+    "phy_clk": re.compile(rf"^phy_clk (\S+) arrival {NUMBER} {NUMBER} mean {NUMBER}$"),
     "end": re.compile(r"^end$"),
 }
 
@@ -53,7 +59,8 @@ class Verdict:
 
 
 def read_figures(path, mode, corner, verdict):
-    figures = {"domain": {}, "skew": {}, "latency": {}, "pulse": {}, "gray": {}, "flavors": None}
+    figures = {"domain": {}, "skew": {}, "latency": {}, "pulse": {}, "gray": {}, "flavors": None,
+               "phy": {}, "phy_clk": None}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -91,6 +98,11 @@ def read_figures(path, mode, corner, verdict):
                 "earliest": float(values[5]), "latest": float(values[6]), "starts": int(values[7])}
         elif kind == "flavors":
             figures["flavors"] = tuple(int(value) for value in values)
+        elif kind == "phy":
+            figures["phy"][(values[0], values[1])] = {
+                "slack": float(values[2]), "from": values[3], "to": values[4], "launch": values[5], "capture": values[6]}
+        elif kind == "phy_clk":
+            figures["phy_clk"] = (values[0], float(values[1]), float(values[2]), float(values[3]))
         elif kind == "end":
             ended = True
     if not ended:
@@ -274,6 +286,39 @@ def main():
             table.append(f"{mode:<8} {point:<8} {row['SS'][0]:<9} {row['SS'][1]:>6.0f} {row['SS'][2]:>7.1f} "
                          f"{row['SS'][3]:>7.1f} {row['FF'][2]:>7.1f} {row['FF'][3]:>7.1f}  "
                          f"{narrowest:.1f}, {side} {args.pulse_ps:g}")
+    table.append("")
+
+    # PHY ports against phy_clk, reported only
+    table.append("PHY ports against phy_clk (ps, report only): worst slack of each port group with the mode's")
+    table.append("budgets, and the pin window that follows from it, counted from the phy_clk edge at its pin and")
+    table.append("clock uncertainty included. phy_clk arrival (late, early) is at its driver, beside the mean")
+    table.append("arrival of the link registers.")
+    table.append(f"{'Mode':<8} {'Corner':<6} {'Group':<7} {'Setup':>7} {'Hold':>7}  Pin window")
+    for mode in ("func_hs", "func_ls"):
+        period, input_delay, output_delay = PHY_BUDGETS[mode]
+        for corner in CORNERS:
+            figures = results.get((mode, corner))
+            if figures is None:
+                continue
+            for group in ("output", "ready", "rx"):
+                setup = figures["phy"].get((group, "max"))
+                hold = figures["phy"].get((group, "min"))
+                if setup is None or hold is None:
+                    verdict.error(f"phy {mode} {corner} {group}: not measured")
+                    continue
+                if group == "output":
+                    window = (f"changes {hold['slack']:.1f} to {period - output_delay - setup['slack']:.1f} "
+                              f"after the edge")
+                else:
+                    window = (f"setup {period - input_delay - setup['slack']:.1f} before, "
+                              f"hold {-hold['slack']:.1f} after the edge")
+                table.append(f"{mode:<8} {corner:<6} {group:<7} {setup['slack']:>7.1f} {hold['slack']:>7.1f}  {window}")
+            if figures["phy_clk"] is None:
+                verdict.error(f"phy_clk {mode} {corner}: not measured")
+                continue
+            clock, late, early, mean = figures["phy_clk"]
+            table.append(f"{mode:<8} {corner:<6} {'phy_clk':<7} {'':>7} {'':>7}  arrival {late:.1f} / {early:.1f}, "
+                         f"mean {clock} register arrival {mean:.1f}, difference {late - mean:+.1f}")
     table.append("")
 
     misses = [line for line in verdict.lines if not line.startswith("PASS")]

@@ -273,6 +273,38 @@ if {$mode ne "shift"} {
 }
 
 # ----------------------------------------------------------------------------
+# PHY ports against phy_clk
+# ----------------------------------------------------------------------------
+# Worst slack of each PHY port group, with the forwarded clock's arrival at
+# its driver and the mean arrival of the link registers. The pin windows in
+# the report follow from the slacks and the mode's budgets.
+if {$mode ne "shift"} {
+  set link_clock [expr {$mode eq "func_hs" ? "lclk_hs" : "lclk_ls"}]
+  set phy_groups [dict create \
+    output [get_ports {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid}] \
+    ready  [get_ports phy_tx_ready] \
+    rx     [get_ports phy_rx_*]]
+  dict for {group ports} $phy_groups {
+    set direction [expr {$group eq "output" ? "-to" : "-from"}]
+    foreach check {max min} {
+      set path [find_timing_paths $direction $ports -path_delay $check]
+      if {![llength $path]} {
+        error "clock_targets: no timed $check path for the PHY $group ports"
+      }
+      set capture [get_name [get_property $path endpoint_clock]]
+      set launch  [get_name [get_property $path startpoint_clock]]
+      puts $figures [format "phy %s %s slack %.2f from %s to %s clocks %s %s" $group $check \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] $launch $capture]
+    }
+  }
+  set phy_driver [get_pins -of_objects [get_nets phy_clk] -filter "direction == output"]
+  puts $figures [format "phy_clk %s arrival %.2f %.2f mean %.2f" $link_clock \
+    [get_property $phy_driver arrival_max_rise] [get_property $phy_driver arrival_min_rise] \
+    [mean_clock_arrival $link_clock]]
+}
+
+# ----------------------------------------------------------------------------
 # Gray buses
 # ----------------------------------------------------------------------------
 # Each bus is found from its synchronizer, so that whatever synthesis kept
