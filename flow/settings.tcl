@@ -91,6 +91,8 @@ set scan_fanout          24
 # ----------------------------------------------------------------------------
 set place_density        0.62
 set place_seed           1
+# Carrier bands fenced for the global placement (1) or a free placer (0)
+set place_bands          1
 
 # ----------------------------------------------------------------------------
 # Corners
