@@ -814,11 +814,20 @@ No placement region is used, because the placer's regions exclude every
 cell outside their group and the first attempt stopped with no legal
 place for the rest. Without them the resamplers do not keep strictly to
 the north-west band under their pins: in run r06 the registers of carrier
-0's resampler centre at y = 40 um, below carrier 1's, and carrier 3's
-centre at x = 133 um, inside the link third and east of its own pins.
-The front end fills about three quarters of the core. Timing and routing
-closed on this placement (run r06), so the deviation from the planned
-bands is kept and stated here.
+0's resampler centre at y = 37 um, below carrier 1's, and carrier 3's
+centre at x = 139 um, inside the link third and east of its own pins.
+The front end fills about three quarters of the core.
+
+A second attempt (run r07) fenced each carrier's capture registers,
+resampler, compressor and packer, with the logic that drives only them,
+into a full-height band under the carrier's pins for the global placement
+alone, and left the coefficient table, the FIFO logic and the shared logic
+free. Every chain then lay under its own pins, but the coefficient table
+and the DFE register bridge spread across the front end and the write
+sides of FIFOs 2 and 3 moved up to 55 um from their macros. At global
+route the wire length rose by a quarter (415,970 to 521,292 um), the
+overflow from 2 to 20 edges, and the worst Gray count slack fell from 94
+to 61 ps, while dfe_clk gained nothing. The placer therefore stays free.
 
 15.3 Pins
 ---------

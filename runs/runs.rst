@@ -21,6 +21,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r04   eadde43   GDS              +72 (Gray)      0             +17.3   1 edge     0     10,703 (61%)   ``r04_ir_drop``
    r05   80befad   sign-off pass    +93 (Gray)      0             +19.0   1 edge     0     10,656 (61%)   ``r05_signoff_pass``
    r06   408fa0b   sign-off pass    +79 (Gray)      0             +19.3   2 edges    0     10,651 (61%)   ``r06_m1_free``
+   r07   e70fa9b   global route     +61 (Gray)      0             n/a     20 edges   n/a   10,767 (62%)   ``r07_carrier_bands``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
