@@ -95,7 +95,8 @@
       "+test=protocol",
       "+test=replay +seed=2",
       "+test=blocks +seed=3",
-      "+test=lowgear +seed=4"
+      "+test=lowgear +seed=4",
+      "+test=bchange"
     ]
   },
   "spec": "doc/plan.rst",

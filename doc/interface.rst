@@ -380,6 +380,11 @@ configuration as follows.
   in each domain only while the carrier is idle there, so B is changed by
   disabling the carrier, writing ``BLOCKS``, waiting until ``STATUS[c]`` is
   set and then enabling the carrier. Enabling it earlier is not allowed.
+  The cycle in which a domain takes up the new B is otherwise free. It
+  lies after the last packet with the old B has left the carrier's FIFO
+  as that domain sees it, and before ``STATUS[c]`` is set, and a frame
+  keeps the B with which it started, so the moment is not visible at the
+  ports.
 * ``TIMEOUT`` sets both the replay timeout and the restart interval, in
   link cycles. It must exceed the modem round trip, or the timeouts repeat
   before the first acknowledge returns and the FIFOs can overflow (design

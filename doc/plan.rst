@@ -321,8 +321,8 @@ Each domain applies a new ``B`` on its own. The packer applies it while the
 carrier is inactive (which includes carriers 2 and 3 held off in low gear),
 no packet is open and the FIFO is empty as the writer sees it. The framer
 applies it while the carrier is disabled and has no packet waiting or being
-framed, or when the same configuration update enables it with no packet
-waiting. Both return to B = 8 at reset and take the configured ``B`` in the
+framed, or under the same condition when the configuration update that
+carries it also enables the carrier. Both return to B = 8 at reset and take the configured ``B`` in the
 first cycle after it, while the enables are held low (section 5).
 
 6.5 Carrier FIFO
@@ -678,6 +678,11 @@ name (``test=NAME``), and the runs are listed below.
                enabled again on a fresh stream.
    protocol    The directed cases of the model counterexamples CE1 to CE5
                (interface specification, section 11.4).
+   bchange     Change of B on carrier 0 at every link cycle of the last frame
+               with the old B, for B = 8 to 1, 1 to 4 and 4 to 8, with the
+               disable before or after the ``BLOCKS`` write (288 rounds).
+               Checks every packet bit exact and that ``STATUS[0]`` stays clear
+               while the last old packet waits.
    ==========  ===================================================================
 
 The replay, blocks and lowgear runs are also repeated with other seeds.
@@ -712,7 +717,8 @@ on the routed one at sign-off.
 The sign-off's mutation run draws 30 mutants over all modules and 20 in
 control logic. The bench catches 26 and 19 of them. The survivors below
 change nothing that the ports can show under the specification, for the
-reason given, and have no test.
+reason given. Only the last has a directed run of its own (bchange), which
+it passes.
 
 .. table:: Mutants not caught
 
@@ -731,8 +737,14 @@ reason given, and have no test.
    packer 0 room for B = 7 read as 19    The decision differs only with 17 or 18 free words,
    words                                 which a FIFO at rest never has. Either outcome is
                                          legal drop accounting.
-   framer idle ignores the frame being   STATUS idle and the link side's take-up of B move
-   written (control)                     earlier by at most one frame, which no rule bounds.
+   framer idle ignores the frame being   The link domain takes up a new B, and its idle
+   written (control)                     flag rises, four link cycles earlier, and only
+                                         while a change is pending. A frame keeps the B
+                                         it started with, and the moment of take-up is
+                                         free (interface specification, section 8.2).
+                                         The bchange run sweeps the change over every
+                                         cycle of the last old-B frame and passes on
+                                         both designs.
    ====================================  ==================================================
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the

@@ -1599,6 +1599,182 @@ module iqs_tb;
     quiesce(4'b0001);
   endtask
 
+  // ==========================================================================
+  // bchange: change of B at every link cycle of the last frame with the old B
+  // ==========================================================================
+
+  // Credit is withheld, so the last packet with the old B waits in the FIFO
+  // until one CREDIT symbol, released at a chosen link cycle after the
+  // change, lets its frame start. Stepping the release one cycle a round
+  // moves the writing of that frame across the cycle in which the link
+  // domain takes up the new B. A frame being written is not visible at the
+  // ports, so STATUS is judged against the waiting packet and the symbol on
+  // the pins.
+
+  // At offset 0 the link domain takes up the change 34 cycles after the
+  // start decision of the last frame, one cycle earlier for each offset
+  // after that, so offsets 0 to 47 cover every cycle of a B = 8 frame with
+  // a margin on both sides.
+  localparam int BCHANGE_FIRST = 0;
+  localparam int BCHANGE_LAST  = 47;
+
+  int bchange_rounds     = 0;
+  int bchange_idle_reads = 0;
+
+  // Releases every modem buffer freed while credit_hold was set, so that one
+  // CREDIT symbol goes out return_delay cycles after the second edge.
+  task automatic release_credit();
+    #0.1;
+    u_modem.credit_hold = 1'b0;
+    @(posedge phy_clk);
+    #0.1;
+    u_modem.credit_hold = 1'b1;
+  endtask
+
+  // Reads STATUS back to back until bit c is set. A read that has ended
+  // before the CREDIT symbol reached the pins must read it clear, because the
+  // last packet still waits in the FIFO then.
+  bit bchange_released = 1'b0;
+
+  task automatic poll_idle(input int c, input string what);
+    logic [31:0] data;
+    realtime start = $realtime;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[c] && !bchange_released)
+        fail($sformatf("%s: STATUS reads %h with the last packet of carrier %0d still waiting", what, data, c));
+      if (data[c]) break;
+      if ($realtime - start > 10000) begin
+        fail($sformatf("%s: STATUS[%0d] not set, reads %h", what, c, data));
+        break;
+      end
+    end
+    bchange_idle_reads++;
+  endtask
+
+  task automatic wait_packets(input int c, input int count, input string what, input int limit_cycles = 20000);
+    int waited = 0;
+    while (u_modem.sb_received[c] < count && waited < limit_cycles) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (u_modem.sb_received[c] < count)
+      fail($sformatf("%s: %0d of %0d packets received", what, u_modem.sb_received[c], count));
+  endtask
+
+  // One round: two packets with the B of stream_old, the change to the B of
+  // stream_new at the given offset of the credit release, and the checks.
+  task automatic bchange_round(input int stream_old, input int stream_new, input int offset, input bit enabled_write);
+    int c = 0;
+    string order_text;
+    string what;
+    if (enabled_write) order_text = "BLOCKS before the disable";
+    else order_text = "BLOCKS after the disable";
+    what = $sformatf("B %0d to %0d, %s, offset %0d", stream_blocks(stream_old), stream_blocks(stream_new),
+                     order_text, offset);
+
+    // carrier idle with the old B in use, credit at zero
+    assign_stream(c, stream_old, u_modem.SB_EXACT);
+    set_ctrl(ctrl_value | 32'h1);
+    u_fe.stop_at(c, int'(u_modem.sb_need[c * u_modem.STREAM_PKTS + 1]));
+    u_fe.go(c, 1);
+
+    // the first packet goes at once, the second waits for credit
+    release_credit();
+    wait_samples_done(c);
+    dfe_cycles(40);
+    wait_packets(c, 1, $sformatf("%s: first packet", what));
+
+    if (enabled_write) begin
+      // case A7: BLOCKS written while enabled, the disable is the change
+      blocks_value[4 * c +: 4] = 4'(stream_blocks(stream_new));
+      reg_write(REG_BLOCKS, blocks_value);
+      expect_reg(REG_STATUS, 32'h0, 32'h1 << c);
+    end else begin
+      set_ctrl(ctrl_value & ~32'h1);
+      expect_reg(REG_STATUS, 32'h0, 32'h1 << c);
+      blocks_value[4 * c +: 4] = 4'(stream_blocks(stream_new));
+    end
+
+    // the change starts at the next pclk edge, and the credit is released
+    // `offset` link cycles after this one
+    bchange_released = 1'b0;
+    @(posedge pclk);
+    #0.1;
+    fork
+      begin
+        if (enabled_write) set_ctrl(ctrl_value & ~32'h1);
+        else reg_write(REG_BLOCKS, blocks_value);
+        poll_idle(c, what);
+      end
+      begin
+        link_cycles(offset);
+        release_credit();
+        // the symbol is on the pins from the edge return_delay cycles later
+        link_cycles(u_modem.return_delay);
+        bchange_released = 1'b1;
+      end
+    join
+
+    // the last old packet arrives whole with the old B, and nothing else
+    wait_packets(c, 2, $sformatf("%s: last packet", what));
+    link_cycles(100);
+    if (u_modem.sb_received[c] != 2 || u_modem.sb_next[c] != 2)
+      fail($sformatf("%s: %0d packets received, next %0d, expected 2", what, u_modem.sb_received[c],
+                     u_modem.sb_next[c]));
+    expect_reg(REG_BLOCKS, blocks_value);
+    bchange_rounds++;
+  endtask
+
+  task automatic run_bchange();
+    int streams [3] = '{0, 5, 9};    // B = 8, 1 and 4, step 0x1000, phase 0
+    int current = 0;
+    logic [31:0] data;
+    u_modem.return_delay = 4;
+    u_modem.drop_pct     = 0;
+    bring_up(1);
+    u_modem.junk_bits   = 1'b1;
+    u_modem.credit_hold = 1'b1;
+    assign_stream(0, streams[current], u_modem.SB_EXACT);
+    ctrl_value = 32'h000;
+    write_config();
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 5000, "carrier 0 idle at the start");
+    read_drop_base();
+
+    // B runs the cycle 8 -> 1 -> 4 -> 8 at every offset, so each of the three
+    // steps (up and down) is swept over every offset
+    for (int order = 0; order < 2; order++) begin
+      phase(order == 1 ? "B written while enabled, disable swept" : "disable, BLOCKS write swept");
+      for (int offset = BCHANGE_FIRST; offset <= BCHANGE_LAST; offset++) begin
+        for (int step = 0; step < 3; step++) begin
+          int next = (current + 1) % 3;
+          bchange_round(streams[current], streams[next], offset, order == 1);
+          current = next;
+          // a failed round leaves the carrier in an unknown state
+          if (errors + u_modem.errors + u_apb.errors > 0) begin
+            $display("bchange: stopped after %0d rounds at the first failing round", bchange_rounds);
+            return;
+          end
+        end
+      end
+    end
+
+    // the last new B in use: one more round's packets arrive with it
+    phase("last B in use");
+    assign_stream(0, streams[current], u_modem.SB_EXACT);
+    set_ctrl(32'h001);
+    u_modem.credit_hold = 1'b0;
+    u_fe.stop_at(0, int'(u_modem.sb_need[3]));
+    u_fe.go(0, 1);
+    wait_samples_done(0);
+    account(0, 1'b1);
+    quiesce(4'b0001);
+    reg_read(REG_DROP, data);
+    if (data[15:0] != 16'(drop_base[0])) fail($sformatf("DROP[0] reads %0d", data[15:0]));
+    $display("B changes: %0d rounds, %0d STATUS polls", bchange_rounds, bchange_idle_reads);
+    $display("FIGURE bchange_rounds %0d", bchange_rounds);
+  endtask
+
   initial begin
     automatic int seed = 1;
     automatic int limit_us = 400;
@@ -1624,6 +1800,7 @@ module iqs_tb;
       "replay":    run_replay();
       "blocks":    run_blocks();
       "protocol":  run_protocol();
+      "bchange":   run_bchange();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
