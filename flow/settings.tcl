@@ -91,6 +91,11 @@ set scan_fanout          24
 # ----------------------------------------------------------------------------
 set place_density        0.62
 set place_seed           1
+# Link clock root beside its pins, in a fence 8 um deep from the core edge
+set link_clock_pins      {lclk_hs lclk_ls link_rst_n}
+set link_root_cells      {^u_clocks\.(u_gear|u_gear_reset|u_link_test_mux|u_link_reset)\.}
+set link_root_width      8.0
+set link_root_margin     4.0
 
 # ----------------------------------------------------------------------------
 # Corners
