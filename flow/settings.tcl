@@ -67,8 +67,22 @@ set m7_width             0.544
 set m7_pitch             10.8
 set mesh_width           1.6
 set mesh_pitch           21.6
+# M8 at half the mesh pitch: each 33.6 um register file then has three M8
+# straps of each net over it, and its M7 runs reach the mesh within 5.4 um.
+# M9, whose straps are the block pins, stays at the mesh pitch.
+set m8_pitch             10.8
 set m6_m7_cut_pitch      0.078
 set m8_m9_cut_pitch      0.114
+# Register-file straps, placed from each macro's lower left corner (8.36 um
+# wide). M5 lands on every M4 supply pin with four straps of each net, M7
+# takes them up to M8 with two of each net. Both stay 0.35 um and more
+# inside the pin edge.
+set macro_m5_width       0.312
+set macro_m5_pitch       2.09
+set macro_m5_offset      0.52
+set macro_m7_width       0.544
+set macro_m7_pitch       4.18
+set macro_m7_offset      1.045
 
 # ----------------------------------------------------------------------------
 # Taps
