@@ -194,35 +194,61 @@ ci_checks_case: $(9_detail_place_STAMP)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One timer session a corner, side by side; the slow one writes the abstract,
-# netlist and pin file as well. The timing models come from the high-gear
-# constraints. A last session reads the abstract and the models back.
-HANDOFF_DIR     := $(BUILD_DIR)/handoff
-HANDOFF_TOP     := bindweed_iqs
-HANDOFF_STA     := openroad -no_init -exit
-HANDOFF_MODE    := func_hs
-HANDOFF_MODES   := func_hs func_ls shift
-HANDOFF_CORNERS := SS FF TT
-FINAL_SPEF      := $(PNR_DIR)/final.spef
+# One timer session runs for each functional mode and corner, side by side,
+# and the high-gear slow one writes the abstract, netlist and pin file as
+# well. A last session reads the abstract and the models back. The kit has
+# one RC set, so the one SPEF serves every corner. The routed database is
+# copied as the router wrote it.
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_TOP       := bindweed_iqs
+HANDOFF_STA       := openroad -no_init -exit
+HANDOFF_MODES     := func_hs func_ls shift
+HANDOFF_MODELS    := func_hs func_ls
+HANDOFF_CORNERS   := SS FF TT
+HANDOFF_SESSIONS  := $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_RUNS      := $(wildcard runs/*.rst) runs/signoff.csv
+FINAL_ODB         := $(PNR_DIR)/final.odb
+FINAL_SPEF        := $(PNR_DIR)/final.spef
 
-.PHONY: handoff
+# Timer warnings of a constraint that names a missing clock, port, pin or cell
+HANDOFF_UNMATCHED := \[WARNING STA-(0138|0349|0351|036[0-9])\]
+
+# Views as copied, each with its source
+HANDOFF_COPIES := \
+  gds=$(HANDOFF_DIR)/$(HANDOFF_TOP).gds=$(FINAL_GDS) \
+  odb=$(HANDOFF_DIR)/$(HANDOFF_TOP).odb=$(FINAL_ODB) \
+  def=$(HANDOFF_DIR)/$(HANDOFF_TOP).def=$(FINAL_DEF) \
+  spef=$(HANDOFF_DIR)/$(HANDOFF_TOP).spef=$(FINAL_SPEF) \
+  $(foreach mode,$(HANDOFF_MODES),sdc=$(HANDOFF_DIR)/$(mode).sdc=constraints/$(mode).sdc) \
+  $(foreach run,$(HANDOFF_RUNS),runs=$(HANDOFF_DIR)/runs/$(notdir $(run))=$(run))
+
+# handoff_check.py MODELS FIGURES REPORT
+handoff_check = python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(HANDOFF_DIR)/$(HANDOFF_TOP).def \
+  --copies $(HANDOFF_COPIES) \
+  --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
+  --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins --liberty $(1) \
+  --mode-sdc $(foreach mode,$(HANDOFF_MODELS),$(mode)=constraints/$(mode).sdc) \
+  --figures $(2) --report $(3) --arcs $(basename $(3))_arcs.rpt
+
+.PHONY: handoff handoff_case
 handoff: $(GDS_STAMP)
-	@for file in $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS); do \
+	@for file in $(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(HANDOFF_RUNS); do \
 	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work || exit 1
-	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds || exit 1
-	@cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).spef || exit 1
-	@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(HANDOFF_DIR) || exit 1
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/runs || exit 1
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds && cp $(FINAL_ODB) $(HANDOFF_DIR)/$(HANDOFF_TOP).odb \
+	  && cp $(FINAL_DEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).def && cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).spef \
+	  && cp $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(HANDOFF_DIR) \
+	  && cp $(HANDOFF_RUNS) $(HANDOFF_DIR)/runs || exit 1
 	@echo "stage handoff"
 	@pids=""; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  views=liberty; \
-	  if [ $$corner = SS ]; then views="layout liberty"; fi; \
-	  HANDOFF_CORNER=$$corner HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$(HANDOFF_MODE).sdc \
-	    $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 & \
-	  pids="$$pids $$!:$$corner"; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session##*_}; views=liberty; \
+	  if [ $$session = func_hs_SS ]; then views="layout liberty"; fi; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$$mode.sdc \
+	    $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$session.log 2>&1 & \
+	  pids="$$pids $$!:$$session"; \
 	done; \
 	status=0; \
 	for item in $$pids; do \
@@ -230,17 +256,48 @@ handoff: $(GDS_STAMP)
 	    tail -5 $(HANDOFF_DIR)/work/$${item#*:}.log; status=1; }; \
 	done; \
 	test $$status -eq 0 || exit 1
+	@if grep -E "$(HANDOFF_UNMATCHED)" $(HANDOFF_DIR)/work/*.log; then \
+	  echo "handoff: a constraint names nothing"; exit 1; fi
 	@HANDOFF_VIEWS=readback HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/readback.log 2>&1 \
 	  || { echo "handoff: views not read back"; tail -5 $(HANDOFF_DIR)/work/readback.log; exit 1; }
-	@python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(FINAL_DEF) \
-	  --gds $(HANDOFF_DIR)/$(HANDOFF_TOP).gds --source-gds $(FINAL_GDS) \
-	  --spef $(HANDOFF_DIR)/$(HANDOFF_TOP).spef --source-spef $(FINAL_SPEF) \
-	  --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
-	  --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins \
-	  --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc) \
-	  --source-sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) \
-	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).lib) \
-	  --mode-sdc constraints/$(HANDOFF_MODE).sdc --figures $(HANDOFF_DIR)/work --probe-corners $(HANDOFF_CORNERS) \
-	  > $(HANDOFF_DIR)/work/handoff_check.rpt 2>&1; \
-	 status=$$?; cat $(HANDOFF_DIR)/work/handoff_check.rpt; exit $$status
+	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_DIR)/work/handoff_check.rpt)
+
+# Faults planted in copies of the built views: a high-gear slow model that
+# is the fast one, a low-gear typical model with every table 10 % up, and
+# high-gear constraints whose forwarded clock is gone, so that the PHY port
+# delays name nothing. Each must be rejected for its own fault.
+HANDOFF_CASE_DIR := $(BUILD_DIR)/handoff_case
+handoff_case:
+	@for session in $(HANDOFF_SESSIONS); do \
+	  test -s $(HANDOFF_DIR)/$(HANDOFF_TOP)_$$session.lib || { echo "handoff_case: no $$session model, run make handoff first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR)/work || exit 1
+	@cp $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_hs_FF.lib $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP)_func_hs_SS.lib || exit 1
+	@awk '/values\(/ { line = $$0; out = ""; \
+	    while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", 1.1 * substr(line, RSTART, RLENGTH)); \
+	      line = substr(line, RSTART + RLENGTH) } \
+	    print out line; next } { print }' \
+	  $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib || exit 1
+	@sed '/create_generated_clock/d' constraints/func_hs.sdc > $(HANDOFF_CASE_DIR)/func_hs_bad.sdc || exit 1
+	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(if $(filter func_hs_SS func_ls_TT,$(session)),$(HANDOFF_CASE_DIR),$(HANDOFF_DIR))/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_CASE_DIR)/work/handoff_check.rpt) \
+	  > $(HANDOFF_CASE_DIR)/work/handoff_check.log 2>&1; \
+	 test $$? -eq 1 || { echo "handoff_case: the faulty models passed"; exit 1; }
+	@for fault in "bindweed_iqs_func_hs_SS.lib .*clock to output against routed" \
+	              "bindweed_iqs_func_hs_SS.lib .*setup against routed" \
+	              "bindweed_iqs_func_ls_TT.lib .*clock to output against routed" \
+	              "bindweed_iqs_func_ls_TT.lib .*forwarded clock against routed"; do \
+	  grep -E "$$fault.* FAIL$$" $(HANDOFF_CASE_DIR)/work/handoff_check.rpt > /dev/null \
+	    || { echo "handoff_case: not rejected: $$fault"; exit 1; }; \
+	done
+	@HANDOFF_MODE=func_hs HANDOFF_CORNER=SS HANDOFF_VIEWS=liberty HANDOFF_DIR=$(HANDOFF_CASE_DIR) \
+	  HANDOFF_DEF=$(HANDOFF_DIR)/$(HANDOFF_TOP).def HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP).spef \
+	  HANDOFF_SDC=$(HANDOFF_CASE_DIR)/func_hs_bad.sdc \
+	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_CASE_DIR)/work/func_hs_bad.log 2>&1; \
+	 test $$? -ne 0 || { echo "handoff_case: the constraints without phy_clk passed"; exit 1; }
+	@grep -q "ports lost their constraints" $(HANDOFF_CASE_DIR)/work/func_hs_bad.log \
+	  || { echo "handoff_case: lost port delays not reported"; exit 1; }
+	@grep -qE "$(HANDOFF_UNMATCHED)" $(HANDOFF_CASE_DIR)/work/func_hs_bad.log \
+	  || { echo "handoff_case: missing clock not warned"; exit 1; }
+	@echo "handoff checks reject the wrong-corner model, the scaled model and the lost port delays"

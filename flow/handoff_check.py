@@ -5,6 +5,7 @@
 import argparse
 import bisect
 import filecmp
+import json
 import os
 import re
 import sys
@@ -230,16 +231,31 @@ def read_pin_file(path):
 
 
 # ----------------------------------------------------------------------------
-# Checks
+# Report
 # ----------------------------------------------------------------------------
 class Report:
     def __init__(self):
+        self.rows = []
         self.failures = 0
 
-    def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<26} {detail}")
+    def check(self, view, file, name, passed, figure):
+        result = "PASS" if passed else "FAIL"
+        self.rows.append((view, file, name, figure, result))
         if not passed:
             self.failures += 1
+
+    def note(self, view, file, name, figure):
+        self.rows.append((view, file, name, figure, "INFO"))
+
+    def text(self, heading):
+        columns = ("view", "file", "check", "figure", "result")
+        widths = [max(len(row[index]) for row in self.rows + [columns]) for index in range(4)]
+        lines = heading + [""]
+        for row in [columns, tuple("-" * width for width in widths) + ("------",)] + self.rows:
+            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[4])
+        lines.append("")
+        lines.append(f"{self.failures} checks failed")
+        return "\n".join(lines) + "\n"
 
 
 def listed(names, limit=6):
@@ -248,53 +264,63 @@ def listed(names, limit=6):
     return ", ".join(names[:limit]) + more
 
 
-def check_files(report, args):
-    views = [args.gds, args.lef, args.netlist, args.spef, args.pins] + args.sdc + args.liberty
-    missing = [path for path in views if not os.path.isfile(path) or os.path.getsize(path) == 0]
-    report.check("views present", not missing,
-                 f"{len(views) - len(missing)} of {len(views)} non-empty"
-                 + (f"; missing or empty: {listed(missing)}" if missing else ""))
-    copies = [(args.gds, args.source_gds), (args.spef, args.source_spef)] + \
-             list(zip(args.sdc, args.source_sdc))
-    differing = [copy for copy, source in copies
-                 if not (os.path.isfile(copy) and os.path.isfile(source)
-                         and filecmp.cmp(copy, source, shallow=False))]
-    report.check("copies equal sources", not differing,
-                 f"{len(copies) - len(differing)} of {len(copies)}"
-                 + (f"; differing: {listed(differing)}" if differing else ""))
-    return not missing
+def name_of(path):
+    return os.path.basename(path)
 
 
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+def check_copy(report, view, copy, source):
+    present = os.path.isfile(copy) and os.path.getsize(copy) > 0
+    equal = present and os.path.isfile(source) and filecmp.cmp(copy, source, shallow=False)
+    figure = (f"{os.path.getsize(copy):,} bytes, equal to {source}" if equal
+              else f"differs from {source}" if present else "missing or empty")
+    report.check(view, name_of(copy), "equal to its source", equal, figure)
+    return present
+
+
+def check_present(report, view, path):
+    present = os.path.isfile(path) and os.path.getsize(path) > 0
+    report.check(view, name_of(path), "present", present,
+                 f"{os.path.getsize(path):,} bytes" if present else "missing or empty")
+    return present
+
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist and pins
+# ----------------------------------------------------------------------------
 def check_lef(report, lef, design, args):
+    view, file = "abstract", name_of(args.lef)
     x_low, y_low, x_high, y_high = design["die"]
     die_size = (x_high - x_low, y_high - y_low)
     tolerance = 0.5 / design["units"]
     size = lef["size"] or (0.0, 0.0)
-    report.check("lef macro", lef["macro"] == args.top and lef["class"] == "BLOCK",
+    report.check(view, file, "macro", lef["macro"] == args.top and lef["class"] == "BLOCK",
                  f"MACRO {lef['macro']} CLASS {lef['class']}")
-    report.check("lef size equals die",
+    report.check(view, file, "size equals die",
                  all(abs(a - b) <= tolerance for a, b in zip(size, die_size))
                  and lef["origin"] == (0.0, 0.0) and (x_low, y_low) == (0.0, 0.0),
-                 f"SIZE {size[0]:.3f} x {size[1]:.3f}, die {die_size[0]:.3f} x {die_size[1]:.3f} um")
+                 f"{size[0]:.3f} x {size[1]:.3f} um, die {die_size[0]:.3f} x {die_size[1]:.3f} um")
 
     wrong = [f"{name} {lef['uses'].get(name, 'no use')} on {listed(lef['pin_layers'].get(name, set()))}"
              for name, use in design["supplies"].items()
              if lef["uses"].get(name) != use or lef["pin_layers"].get(name) != {args.supply_layer}]
-    report.check("lef supply pins", bool(design["supplies"]) and not wrong,
+    report.check(view, file, "supply pins", bool(design["supplies"]) and not wrong,
                  f"{listed(design['supplies'])} on {args.supply_layer}"
                  + (f"; wrong: {listed(wrong)}" if wrong else ""))
 
     routing = [f"M{index}" for index in range(1, 10)]
     uncovered = [layer for layer in routing if layer not in lef["obstructions"]]
-    report.check("lef obstructions", not uncovered,
-                 f"{len([layer for layer in routing if layer in lef['obstructions']])} metal layers"
+    report.check(view, file, "obstructions", not uncovered,
+                 f"{len(routing) - len(uncovered)} of {len(routing)} metal layers covered"
                  + (f"; none on {listed(uncovered)}" if uncovered else ""))
 
 
-def check_ports(report, netlist_ports, design, lef, pins, pg_pins, pin_file):
-    report.check("netlist ports match def",
+def check_ports(report, netlist_ports, design, lef, models, pin_file, args):
+    report.check("netlist", name_of(args.netlist), "ports match the DEF",
                  netlist_ports == design["ports"],
-                 f"{len(netlist_ports)} netlist ports, {len(design['ports'])} signal pins in the DEF"
+                 f"{len(netlist_ports)} ports, {len(design['ports'])} signal pins in the DEF"
                  + (f"; differing: {listed(set(netlist_ports.items()) ^ set(design['ports'].items()))}"
                     if netlist_ports != design["ports"] else ""))
 
@@ -303,20 +329,23 @@ def check_ports(report, netlist_ports, design, lef, pins, pg_pins, pin_file):
     wrong = [f"{name} {lef_signals.get(name, 'absent')}" for name, direction in netlist_ports.items()
              if lef_signals.get(name) != direction]
     extra = set(lef_signals) - set(netlist_ports)
-    report.check("lef ports", not wrong and not extra,
+    report.check("abstract", name_of(args.lef), "ports", not wrong and not extra,
                  f"{len(netlist_ports) - len(wrong)} of {len(netlist_ports)} with their direction"
                  + (f"; wrong: {listed(wrong)}" if wrong else "")
                  + (f"; not in the netlist: {listed(extra)}" if extra else ""))
 
-    for corner, cell_pins in pins.items():
+    for model in models.values():
+        if model["cell"] is None:
+            continue
+        cell_pins, pg_pins = liberty_pins(model["cell"])
         wrong = [f"{name} {cell_pins[name].attributes.get('direction') if name in cell_pins else 'absent'}"
                  for name, direction in netlist_ports.items()
                  if name not in cell_pins or cell_pins[name].attributes.get("direction") != direction]
         extra = set(cell_pins) - set(netlist_ports)
-        supplies = [f"{name} {kind}" for name, kind in pg_pins[corner].items()]
-        report.check(f"liberty ports {corner}", not wrong and not extra,
+        supplies = [f"{name} {kind}" for name, kind in pg_pins.items()]
+        report.check("liberty", name_of(model["path"]), "ports", not wrong and not extra and bool(supplies),
                      f"{len(netlist_ports) - len(wrong)} of {len(netlist_ports)} with their direction"
-                     + (f", supplies {listed(supplies)}" if supplies else "")
+                     + (f", supplies {listed(supplies)}" if supplies else ", no supply pins")
                      + (f"; wrong: {listed(wrong)}" if wrong else "")
                      + (f"; not in the netlist: {listed(extra)}" if extra else ""))
 
@@ -324,107 +353,254 @@ def check_ports(report, netlist_ports, design, lef, pins, pg_pins, pin_file):
     wrong = [name for name in list(design["ports"]) + list(design["supplies"])
              if name not in pin_file
              or {entry[2] for entry in pin_file[name]} != lef["pin_layers"].get(name)]
-    report.check("pin file", not wrong,
-                 f"{len(pin_file)} ports listed on the layers of the abstract"
+    report.check("pins", name_of(args.pins), "ports on the abstract's layers", not wrong,
+                 f"{len(pin_file)} ports listed"
                  + (f"; missing or on other layers: {listed(wrong)}" if wrong else ""))
 
 
-def check_clock_to_output(report, corner, cell, figures_path, args):
-    routed = {}
-    if os.path.isfile(figures_path):
-        with open(figures_path) as figures:
-            for line in figures:
-                words = line.split()
-                if len(words) == 5 and words[0] == "routed" and words[1] == args.probe:
-                    routed[words[3]] = (words[2], float(words[4]))
-    pins, _ = liberty_pins(cell)
-    arcs = {}
-    if args.probe in pins:
-        for timing in pins[args.probe].children("timing"):
-            if timing.attributes.get("timing_type") == "rising_edge":
-                arcs[timing.attributes.get("related_pin")] = timing
-    if args.load is None:
-        report.check(f"clock to output {corner}", False, f"no set_load on all outputs in {args.mode_sdc}")
+# ----------------------------------------------------------------------------
+# Timing models against the routed block
+# ----------------------------------------------------------------------------
+ARC_KINDS = {
+    "clock_to_output": "clock to output",
+    "setup": "setup",
+    "hold": "hold",
+    "forwarded_clock": "forwarded clock",
+}
+
+
+def routed_figure(entry):
+    """Routed value of an arc in ps, with the clock and its edge, from a timer report."""
+    if entry["kind"] == "forwarded_clock":
+        return {edge: (entry["clock"], "rise", entry[edge]) for edge in ("rise", "fall")}
+    checks = entry["report"]["checks"]
+    if not checks:
+        return None
+    check = checks[0]
+    picoseconds = 1e12
+    arrival = check["data_arrival_time"] * picoseconds
+    if entry["kind"] in ("clock_to_output", "clock_to_output_min"):
+        launch = check["source_clock_path"][0]["arrival"] * picoseconds
+        return (check["source_clock"], check["source_clock_edge"], arrival - launch)
+    data = arrival - check["source_path"][0]["arrival"] * picoseconds
+    clock_path = check["target_clock_path"]
+    latency = (clock_path[-1]["arrival"] - clock_path[0]["arrival"]) * picoseconds
+    margin = check["margin"] * picoseconds
+    value = data - latency + margin if entry["kind"] == "setup" else latency - data + margin
+    return (check["target_clock"], check["target_clock_edge"], value)
+
+
+def model_figure(pins, kind, port, clock, clock_edge, edge, load):
+    """Value of the model's arc in ps, or the reason it has none."""
+    if port not in pins:
+        return None, f"no pin {port}"
+    edge_name = {"rise": "rising", "fall": "falling"}[clock_edge]
+    timing_type = {
+        "clock_to_output": f"{edge_name}_edge",
+        "clock_to_output_min": f"{edge_name}_edge",
+        "setup": f"setup_{edge_name}",
+        "hold": f"hold_{edge_name}",
+        "forwarded_clock": "combinational",
+    }[kind]
+    for timing in pins[port].children("timing"):
+        if (timing.attributes.get("related_pin") != clock
+                or timing.attributes.get("timing_type") != timing_type):
+            continue
+        if kind in ("setup", "hold"):
+            tables = timing.children(f"{edge}_constraint")
+            if tables:
+                values = ",".join(tables[0].attributes["values"][0]).split(",")
+                return float(values[0]), ""
+        else:
+            tables = timing.children(f"cell_{edge}")
+            if tables:
+                return table_value(tables[0], load), ""
+        return None, f"no {edge} table in the {timing_type} arc from {clock}"
+    return None, f"no {timing_type} arc from {clock} to {port}"
+
+
+def check_model(report, model, figures_path, load, args, arc_lines):
+    view, file = "liberty", name_of(model["path"])
+    label = f"{model['mode']} {model['corner']}"
+    if model["cell"] is None:
         return
-    details = []
-    passed = bool(routed)
-    for edge in ("rise", "fall"):
-        if edge not in routed:
-            passed = False
-            details.append(f"{edge}: no routed figure")
+    if not os.path.isfile(figures_path):
+        report.check(view, file, "arcs against routed", False, f"no routed figures {figures_path}")
+        return
+    if load is None:
+        report.check(view, file, "arcs against routed", False, "no set_load on all outputs in the mode's SDC")
+        return
+    with open(figures_path) as figures_file:
+        figures = json.load(figures_file)
+    if figures.get("mode") != model["mode"] or figures.get("corner") != model["corner"]:
+        report.check(view, file, "arcs against routed", False,
+                     f"figures of {figures.get('mode')} {figures.get('corner')} in {figures_path}")
+        return
+    pins, _ = liberty_pins(model["cell"])
+
+    signed_off = {}
+    for entry in figures["arcs"]:
+        if entry["derate"] == "signoff":
+            signed_off[(entry["kind"], entry["port"], entry.get("edge"))] = routed_figure(entry)
+
+    results = {kind: [] for kind in ARC_KINDS}
+    derate_shift = []
+    shortest = []
+    for entry in figures["arcs"]:
+        if entry["derate"] != "none":
             continue
-        clock, routed_ps = routed[edge]
-        tables = arcs[clock].children(f"cell_{edge}") if clock in arcs else []
-        if not tables:
-            passed = False
-            details.append(f"{edge}: no {clock} arc")
+        kind, port = entry["kind"], entry["port"]
+        routed = routed_figure(entry)
+        if kind == "clock_to_output_min":
+            if routed:
+                clock, clock_edge, routed_ps = routed
+                model_ps, _ = model_figure(pins, kind, port, clock, clock_edge, entry["edge"], load)
+                if model_ps is not None:
+                    shortest.append((model_ps - routed_ps, f"{port} {entry['edge']}"))
             continue
-        model_ps = table_value(tables[0], args.load)
-        error = (model_ps - routed_ps) / routed_ps
-        passed = passed and abs(error) <= args.tolerance
-        details.append(f"{edge} {model_ps:.1f} ps against {routed_ps:.1f} ({100 * error:+.1f} %)")
-    report.check(f"clock to output {corner}", passed,
-                 f"{args.probe} at {args.load:g} fF: " + "; ".join(details))
+        if kind == "forwarded_clock":
+            arcs = [(edge, routed[edge]) for edge in ("rise", "fall")]
+            reference = signed_off.get((kind, port, None))
+            for edge in ("rise", "fall"):
+                if reference:
+                    derate_shift.append((abs(reference[edge][2] - routed[edge][2]), f"{port} {edge}"))
+        else:
+            arcs = [(entry["edge"], routed)]
+            reference = signed_off.get((kind, port, entry["edge"]))
+            if routed and reference:
+                derate_shift.append((abs(reference[2] - routed[2]), f"{port} {entry['edge']} {ARC_KINDS[kind]}"))
+        for edge, figure in arcs:
+            name = f"{port} {edge}"
+            if figure is None:
+                results[kind].append((name, None, None, "no routed path"))
+                continue
+            clock, clock_edge, routed_ps = figure
+            model_ps, reason = model_figure(pins, kind, port, clock, clock_edge, edge, load)
+            results[kind].append((name, routed_ps, model_ps, reason))
+            arc_lines.append((label, ARC_KINDS[kind], name, clock, routed_ps, model_ps))
+
+    for kind, rows in results.items():
+        if not rows:
+            report.check(view, file, ARC_KINDS[kind], False, "no routed figures")
+            continue
+        missing = [f"{name}: {reason}" for name, routed_ps, model_ps, reason in rows if model_ps is None]
+        errors = [(abs(model_ps - routed_ps), model_ps - routed_ps, name, routed_ps)
+                  for name, routed_ps, model_ps, reason in rows if model_ps is not None]
+        outside = [error for error in errors
+                   if error[0] > max(args.tolerance_ps, args.tolerance_share * abs(error[3]))]
+        worst = max(errors) if errors else None
+        figure = f"{len(rows)} arcs"
+        if worst:
+            figure += f", worst {worst[1]:+.2f} ps at {worst[2]} ({worst[3]:.1f} ps routed)"
+        if outside:
+            figure += f"; {len(outside)} outside the tolerance"
+        if missing:
+            figure += f"; {len(missing)} missing ({missing[0]})"
+        report.check(view, file, f"{ARC_KINDS[kind]} against routed", not outside and not missing, figure)
+
+    if derate_shift:
+        shift, where = max(derate_shift)
+        report.note(view, file, "derates left to the chip",
+                    f"the sign-off derates move these arcs by up to {shift:.1f} ps ({where})")
+    if shortest:
+        spread, where = max(shortest)
+        report.note(view, file, "shortest clock to output",
+                    f"the model's one arc lies up to {spread:.1f} ps above the routed minimum ({where})")
+
+
+def check_model_names(report, model, args):
+    view, file = "liberty", name_of(model["path"])
+    library, cell = model["library"], model["cell"]
+    expected = f"{args.top}_{model['mode']}_{model['corner']}"
+    library_name = library.args[0] if library is not None and library.args else None
+    report.check(view, file, "library and cell", cell is not None and library_name == expected,
+                 f"library {library_name}, cell {args.top if cell is not None else 'absent'}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Checks of the block's hand-off views")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--source-gds", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF as copied")
+    parser.add_argument("--copies", nargs="+", required=True, help="VIEW=COPY=SOURCE")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--source-spef", required=True)
     parser.add_argument("--pins", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True)
-    parser.add_argument("--source-sdc", nargs="+", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=PATH")
-    parser.add_argument("--figures", required=True, help="folder of the timing figures")
-    parser.add_argument("--probe", default="phy_tx_valid")
-    parser.add_argument("--probe-corners", nargs="+", default=["SS"])
-    parser.add_argument("--mode-sdc", required=True, help="constraints of the timing models")
-    parser.add_argument("--tolerance", type=float, default=0.10)
+    parser.add_argument("--liberty", nargs="+", required=True, help="MODE_CORNER=PATH")
+    parser.add_argument("--mode-sdc", nargs="+", required=True, help="MODE=PATH, constraints of the models")
+    parser.add_argument("--figures", required=True, help="folder of the routed figures")
+    parser.add_argument("--tolerance-ps", type=float, default=2.0)
+    parser.add_argument("--tolerance-share", type=float, default=0.01)
     parser.add_argument("--supply-layer", default="M9")
+    parser.add_argument("--report", help="report file")
+    parser.add_argument("--arcs", help="file of every compared arc")
     args = parser.parse_args()
-    corners = dict(item.split("=", 1) for item in args.liberty)
-    args.liberty = list(corners.values())
-    args.load = output_load(args.mode_sdc)
 
     report = Report()
-    if not check_files(report, args):
-        print(f"{report.failures} checks failed")
-        return 1
+    for item in args.copies:
+        view, copy, source = item.split("=", 2)
+        check_copy(report, view, copy, source)
+    layout_views = [("abstract", args.lef), ("netlist", args.netlist), ("pins", args.pins)]
+    layout_present = all([check_present(report, view, path) for view, path in layout_views])
 
-    design = read_def(args.def_file)
-    lef = read_lef(args.lef)
-    check_lef(report, lef, design, args)
+    models = {}
+    for item in args.liberty:
+        session, path = item.split("=", 1)
+        mode, corner = session.rsplit("_", 1)
+        model = {"mode": mode, "corner": corner, "path": path, "library": None, "cell": None}
+        models[session] = model
+        if check_present(report, "liberty", path):
+            try:
+                model["library"], model["cell"] = liberty_cell(read_liberty(path), args.top)
+            except ValueError as error:
+                report.check("liberty", name_of(path), "readable", False, str(error))
+                continue
+            check_model_names(report, model, args)
 
-    netlist_ports, instances = read_netlist_ports(args.netlist, args.top)
-    report.check("netlist module", netlist_ports is not None and instances > 0,
-                 f"module {args.top}, {instances} instances")
-    netlist_ports = netlist_ports or {}
+    if layout_present and os.path.isfile(args.def_file):
+        design = read_def(args.def_file)
+        lef = read_lef(args.lef)
+        check_lef(report, lef, design, args)
+        netlist_ports, instances = read_netlist_ports(args.netlist, args.top)
+        report.check("netlist", name_of(args.netlist), "module",
+                     netlist_ports is not None and instances > 0,
+                     f"module {args.top}, {instances} instances")
+        check_ports(report, netlist_ports or {}, design, lef, models, read_pin_file(args.pins), args)
 
-    pins = {}
-    pg_pins = {}
-    cells = {}
-    for corner, path in corners.items():
-        _, cell = liberty_cell(read_liberty(path), args.top)
-        report.check(f"liberty cell {corner}", cell is not None, f"cell {args.top} in {path}")
-        if cell is not None:
-            cells[corner] = cell
-            pins[corner], pg_pins[corner] = liberty_pins(cell)
-    check_ports(report, netlist_ports, design, lef, pins, pg_pins, read_pin_file(args.pins))
+    corners = sorted({model["corner"] for model in models.values()})
+    for item in args.copies:
+        view, copy, _ = item.split("=", 2)
+        if view == "spef":
+            report.note(view, name_of(copy), "corners",
+                        f"the kit has one RC set, so this SPEF serves {', '.join(corners)}")
 
-    for corner in args.probe_corners:
-        if corner not in cells:
-            report.check(f"clock to output {corner}", False, "no Liberty of this corner")
-            continue
-        check_clock_to_output(report, corner, cells[corner],
-                              os.path.join(args.figures, f"timing_{corner}.figures"), args)
+    loads = {}
+    for item in args.mode_sdc:
+        mode, path = item.split("=", 1)
+        loads[mode] = output_load(path) if os.path.isfile(path) else None
+    arc_lines = []
+    for session, model in models.items():
+        check_model(report, model, os.path.join(args.figures, f"{session}_routed.json"),
+                    loads.get(model["mode"]), args, arc_lines)
 
-    print(f"{report.failures} checks failed")
+    heading = [
+        f"Hand-off views of {args.top}",
+        f"Timing models are held to the routed block within {args.tolerance_ps:g} ps or "
+        f"{100 * args.tolerance_share:g} % of the routed figure, whichever is larger.",
+    ]
+    text = report.text(heading)
+    print(text, end="")
+    if args.report:
+        with open(args.report, "w") as report_file:
+            report_file.write(text)
+    if args.arcs:
+        with open(args.arcs, "w") as arcs_file:
+            arcs_file.write(f"{'model':<12} {'arc':<16} {'port and edge':<24} {'clock':<8} "
+                            f"{'routed_ps':>10} {'model_ps':>10} {'error_ps':>9}\n")
+            for label, kind, name, clock, routed_ps, model_ps in arc_lines:
+                model_text = f"{model_ps:10.2f}" if model_ps is not None else f"{'-':>10}"
+                error_text = f"{model_ps - routed_ps:+9.2f}" if model_ps is not None else f"{'-':>9}"
+                arcs_file.write(f"{label:<12} {kind:<16} {name:<24} {clock:<8} "
+                                f"{routed_ps:10.2f} {model_text} {error_text}\n")
     return 1 if report.failures else 0
 
 
