@@ -792,7 +792,7 @@ standard cells by their LEF sizes and eight macros of 8.36 x 33.6 um, or
 2,247.2 um2. At the starting utilization of 54% the core needs 17,451 um2.
 A 1.6:1 rectangle on the site grid then gives the core below, with a
 2.16 um margin to the die on every side. Detailed placement raised the
-utilization to 59%, and the clock trees and repairs to 61.3% (run r06).
+utilization to 59%, and the clock trees and repairs to 61.1% (run r10).
 
 .. table:: Outline
 
@@ -854,14 +854,17 @@ to the link tree's root.
 15.4 Power grid
 ---------------
 
-Each macro draws 1.5 mW, which is most of the block's 59.5 mW (run r06), so
-the grid is sized at the macros. The rails follow the rows on M1 and M2.
-Straps on M5 to M7 and a mesh on M8 and M9 carry the supply down. The M5
-straps pass over every macro and drop onto its M4 supply bars. Their
-width sets the number of cuts in each M5 to M6 via array, which is where
-the macros' current crowded, so they are 0.312 um wide (five cuts) rather
-than the narrowest legal strap (run r04). The static drop is then 2.93% on
-VDD and 1.94% on VSS at the east replay bank, against a limit of 3%.
+The register files draw most of the block's power: the sign-off counts
+7.0 mW for each (its Liberty power and the 1.5 mW of the limits), about
+10 mA a net, so the grid is sized at the macros. The rails follow the rows
+on M1 and M2. Straps on M5 to M7 and a mesh on M8 and M9 carry the supply
+down. The core M5 straps are 0.312 um wide, so that every M5 to M6 via has
+five cuts (run r04). Each register file has its own straps as well: four
+M5 straps a net land on its M4 supply bars and two M7 straps a net take
+the current up to M8 through full via stacks, while the core M6, M8 and
+M9 straps stay whole over it. M8 runs at half the M9 pitch, so that each
+macro has three M8 straps a net above it (run r09). The static drop is
+then 0.77% on VDD and 0.88% on VSS (run r10) against a limit of 3%.
 
 .. table:: Straps
 
@@ -869,12 +872,24 @@ VDD and 1.94% on VSS at the east replay bank, against a limit of 3%.
    Layer  Width (um)  Pitch      Connection below
    =====  ==========  =========  =========================================
    M1,M2  0.018       row        cell rails
-   M5     0.312       5.4        M2 and the macros' M4 bars
+   M5     0.312       5.4        M2
    M6     0.288       5.4        M5
    M7     0.544       10.8       M6, cut pitch 0.078 um
-   M8     1.6         21.6       M7
+   M8     1.6         10.8       M7
    M9     1.6         21.6       M8, cut pitch 0.114 um; block supply pins
    =====  ==========  =========  =========================================
+
+Over each register file the core M5 and M7 straps give way to the macro's
+own, placed from its lower-left corner.
+
+.. table:: Register-file straps
+
+   =====  ==========  =========  ==========  =================================
+   Layer  Width (um)  Pitch      Offset      Connection below
+   =====  ==========  =========  ==========  =================================
+   M5     0.312       2.09       0.52        the macro's M4 bars, core M6 above
+   M7     0.544       4.18       1.045       core M6, cut pitch 0.078 um
+   =====  ==========  =========  ==========  =================================
 
 Tap cells stand every 25 um in each row, within the 30 um that the kit
 allows.
@@ -888,20 +903,27 @@ trees use SLVT buffers under a BUFx16f root with wire values of M5. The
 register files' clock pins are taken off before the trees are built and
 then each hang on a buffer of their own, fed from the net one level above
 the nearest leaf, so that they arrive with the registers. The PHY clock
-buffer is a leaf of the link tree. The figures of the routed trees are
-given in the table (run r06, SS unless stated).
+buffer is a leaf of the link tree.
+
+The gear mux, the link test mux and the link reset synchronizers are held
+in a strip 8 um deep beside the link clock pins during global placement,
+so that the link tree starts at the east edge (run r08). The gear OR gate,
+the link test mux and the PHY clock buffer are swapped for SLVT cells and
+a BUFx4f before the tree is built, because their RVT cells widened the high
+pulse by 21 ps at SS. The figures of the routed trees are given in the
+table (run r10, SS unless stated).
 
 .. table:: Routed clock trees
 
    ================================  ==================  ===========
    Figure                            Measured            Limit
    ================================  ==================  ===========
-   Skew per domain, worst mode       33.7 ps             80 ps
-   lclk insertion, high gear         292.0 ps            380 ps
-   lclk insertion, low gear          290.2 ps            380 ps
-   dfe_clk insertion                 274.9 ps            350 ps
-   Gray bus spread, worst            100.7 ps            400 ps
-   Narrowest high-gear pulse (SS)    470.1 ps            reported
+   Skew per domain, worst mode       39.6 ps             80 ps
+   lclk insertion, high gear         223.8 ps            380 ps
+   lclk insertion, low gear          221.2 ps            380 ps
+   dfe_clk insertion                 282.6 ps            350 ps
+   Gray bus spread, worst            98.1 ps             400 ps
+   Narrowest high-gear pulse (SS)    486.8 ps            reported
    ================================  ==================  ===========
 
 The last row is the duty-cycle distortion of the running link clock

@@ -138,6 +138,17 @@ $(GDS_STAMP): $(13_finish_STAMP)
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Routed picture for the README
+# ----------------------------------------------------------------------------
+LAYOUT_PICTURE := doc/layout.png
+
+.PHONY: layout_picture
+layout_picture: $(GDS_STAMP)
+	@PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.25 PICTURE_ROUTING=1 \
+	  $(PICTURE) flow/picture.tcl > $(PNR_DIR)/layout_picture.log 2>&1 || { tail -20 $(PNR_DIR)/layout_picture.log; exit 1; }
+	@echo "wrote $(LAYOUT_PICTURE)"
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan place picture route_estimate check_floorplan check_floorplan_case cts route finish gds

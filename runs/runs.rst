@@ -22,13 +22,18 @@ macro's 10% derate. A record of each run is kept beside this table.
    r05   80befad   sign-off pass    +93 (Gray)      0             +19.0   1 edge     0     10,656 (61%)   ``r05_signoff_pass``
    r06   408fa0b   sign-off pass    +79 (Gray)      0             +19.3   2 edges    0     10,651 (61%)   ``r06_m1_free``
    r07   e70fa9b   global route     +61 (Gray)      0             n/a     20 edges   n/a   10,767 (62%)   ``r07_carrier_bands``
+   r08   95348d6   GDS              +42 (Gray)      0             +19.0   n/a        0     10,699 (61%)   ``r08_phy_clock``
+   r09   b3201f2   GDS              +80 (Gray)      0             +20.1   n/a        0     n/a            ``r09_register_file_grid``
+   r10   0bce8b7   sign-off pass    +62 (Gray)      0             +17.7   2 edges    0     10,681 (61%)   ``r10_final_layout``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
 corners with extracted parasitics; the overflow is the global route's.
-Hold is judged only after the clock tree is built. Overflow is the global
-route estimate after placement. WNS is after the placement stage's setup
-repair, with ideal clocks.
+Hold is judged only after the clock tree is built. Before r03 the overflow
+is the global route estimate after placement. WNS of r01 and r02 is after the placement stage's setup repair, with
+ideal clocks. r08 gives the sign-off's timing checks on the layout of its
+commit and r09 the flow's own routed timing, since neither was signed off
+whole. r10 also has the records ``r10_gear_switch`` and ``r10_gray_skew``.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for

@@ -1,4 +1,5 @@
 name,figure,value
+bindweed_iqs,bench_bchange_rounds,288
 bindweed_iqs,bench_link_beats_per_kcycle,1000
 bindweed_iqs,bench_nak_replay_cycles,7
 bindweed_iqs,bench_nak_replay_cycles_stress,7
@@ -10,11 +11,11 @@ bindweed_iqs,core_area_um2,17469.1
 bindweed_iqs,die_area_um2,18661.4
 bindweed_iqs,excepted_endpoints,1982
 bindweed_iqs,exceptions,59
-bindweed_iqs,hold_slack_ns,0.019343
+bindweed_iqs,hold_slack_ns,0.017654
 bindweed_iqs,max_delays_ns,19.9345
 bindweed_iqs,period_ns,1
-bindweed_iqs,power_mw,59.5012
-bindweed_iqs,setup_slack_ns,0.078982
+bindweed_iqs,power_mw,59.4581
+bindweed_iqs,setup_slack_ns,0.06221
 bindweed_iqs,synth_cells,50134
 bindweed_iqs,timed_endpoints,54913
-bindweed_iqs,wire_length_um,303854
+bindweed_iqs,wire_length_um,305125

@@ -1,0 +1,518 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : Bindweed-IQS integration notes for the chip
+.. ----------------------------------------------------------------------------
+
+==============================
+Bindweed-IQS integration notes
+==============================
+
+``bindweed_iqs`` is the multi-carrier I/Q link serializer of the
+transceiver. It takes four I/Q carriers from the digital front end, frames
+them with CRC-32 and sends them to the serial PHY on a 16-bit valid/ready
+link, and it keeps each frame for replay until the modem acknowledges it.
+The block is a flat hard macro in ASAP7 with one supply pair, about 50,000
+cells and eight 128x64 register files. One layout is signed off in three
+modes (high gear ``func_hs``, low gear ``func_ls`` and scan ``shift``) at SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+The ports, frames, protocol and registers are given in the interface
+specification (*Bindweed-IQS interface specification*), and the architecture
+in the design specification (*Bindweed-IQS multi-carrier I/Q serializer*).
+Every figure from a layout run stands in a table that names the run. Run
+r10 signed off the layout of release 1.0 (commit ``0bce8b7``).
+
+1. Instantiation and placement
+==============================
+
+1.1 Outline
+-----------
+
+The outline is derived in the design specification, section 15.1, and is
+frozen. Its figures and those of the abstract LEF are listed below.
+
+.. table:: Outline
+
+   =======================  =================================================  =====
+   Figure                   Value                                              Run
+   =======================  =================================================  =====
+   Block outline (die)      171.504 x 108.81 um, 18,661.4 um2                  r10
+   Core                     167.184 x 104.49 um, 387 rows, 3,096 sites         r10
+   Margin, core to outline  2.16 um on every side                              r10
+   Register files           8 of 8.36 x 33.6 um, in a row on the south edge    r10
+   Cells and macros         10,681 um2, 61% of the core                        r10
+   Abstract obstructions    M1 to M9 and the Vt layers, y = 0.229 um to north  r10
+   =======================  =================================================  =====
+
+1.2 Pins
+--------
+
+Every signal pin stands on the outline, on M5 along the north edge and on
+M4 along the west and east edges. The south edge has none. A pin shape is
+0.024 um wide and reaches 0.4 um into the block. The groups below are placed
+in the order given, west to east on the north edge and north to south on the
+others, with bus bits in ascending order. Spans are pin centres in um from
+the lower-left corner of the outline.
+
+.. table:: Pin order (run r10)
+
+   =====  =====  ===================================================  ====================
+   Edge   Layer  Ports in order                                       Span (um)
+   =====  =====  ===================================================  ====================
+   north  M5     fe_c0_i, fe_c0_q, fe_c0_valid, then carriers 1 to 3  x 2.604 to 113.964
+   north  M5     phy_clk                                              x 115.116
+   north  M5     phy_tx_data, sop, eop, abort, valid, phy_tx_ready    x 116.508 to 144.684
+   north  M5     phy_rx_symbol, phy_rx_valid                          x 146.076 to 168.636
+   west   M4     pclk, presetn, apb_psel, penable, pwrite, paddr,     y 106.140 to 23.772
+                 pwdata, prdata, pready, pslverr
+   west   M4     scan_clk, scan_en, test_mode, scan_in, scan_out      y 22.764 to 4.668
+   west   M4     dfe_clk, dfe_rst_n                                   y 3.660 to 2.652
+   east   M4     lclk_hs, lclk_ls, link_rst_n                         y 61.644 to 47.148
+   =====  =====  ===================================================  ====================
+
+``make handoff`` writes the pin file ``bindweed_iqs.pins``, with one line
+for each pin shape giving the port, its direction, edge, layer and the
+centre of the shape in um. The 278 signal ports have one shape each. VDD and
+VSS are listed once for each of their M9 stripes, with the edge ``area``.
+
+1.3 Layers and blockages
+------------------------
+
+Signals are routed on M2 to M7 and the clock trees on M4 to M7. M1 carries
+only the cells' own shapes and rails, and M8 and M9 carry only the supply
+mesh. The abstract LEF (CLASS BLOCK) obstructs every metal layer, and the
+threshold-voltage layers, over the outline, so the chip routes nothing
+across the block and reaches it only at its pins. The abstract leaves a
+strip 0.229 um high along the south edge outside its obstructions (section
+1.1). The block has no shape there, but the chip should still keep its
+routing out of the whole outline.
+
+1.4 Supply mesh
+---------------
+
+The power mesh of the chip lands on the M9 stripes of the block, which are
+its supply pins, and connects to them on the same x positions. The M8 mesh
+beneath them is obstructed. The straps below M8 are given in the design
+specification, section 15.4. The pitch below is between stripes of one net,
+so VDD and VSS alternate every 10.8 um on M9 and every 5.4 um on M8.
+
+.. table:: Supply mesh (run r10, centres in um)
+
+   =====  ==========  =====  =====  ==========================  =========================  ==================
+   Layer  Direction   Width  Pitch  VDD                         VSS                        Span
+   =====  ==========  =====  =====  ==========================  =========================  ==================
+   M9     vertical    1.6    21.6   x = 16.96 + 21.6 k, k < 8   x = 6.16 + 21.6 k, k < 8   y 2.151 to 106.659
+   M8     horizontal  1.6    10.8   y = 11.56 + 10.8 k, k < 9   y = 6.16 + 10.8 k, k < 10  x 3.888 to 168.96
+   =====  ==========  =====  =====  ==========================  =========================  ==================
+
+2. Clocks
+=========
+
+2.1 Clock pins
+--------------
+
+The block has five clock inputs. No phase or frequency relation is needed
+between any two of them, because every crossing is synchronized (design
+specification, section 3). The constraints give each clock the uncertainty
+below (setup, then hold), and the jitter of the chip's clocks must fit
+within it.
+
+.. table:: Clocks
+
+   ========  ==========  =========  =========  =============  ===========================
+   Clock     Frequency   Period     Source     Uncertainty    Drives
+   ========  ==========  =========  =========  =============  ===========================
+   lclk_hs   1.0 GHz     1.000 ns   link PLL   30 ps, 8 ps    link domain in high gear
+   lclk_ls   625 MHz     1.600 ns   link PLL   48 ps, 8 ps    link domain in low gear
+   dfe_clk   491.52 MHz  2.0345 ns  front end  61.1 ps, 8 ps  front end, FIFO write sides
+   pclk      100 MHz     10 ns      APB        300 ps, 8 ps   registers
+   scan_clk  100 MHz     10 ns      tester     300 ps, 8 ps   scan flops in test mode
+   ========  ==========  =========  =========  =============  ===========================
+
+2.2 Gear switch
+---------------
+
+The link clock is the output of a glitch-free gear mux of two clock gates,
+one on each gear clock. The gear select (``CTRL[8]``) is synchronized in
+``lclk_hs`` only. A switch is a handshake between the two gates, in which
+each gate opens only after a synchronizer in its clock has seen the other
+shut. Both gear clocks must therefore run, without glitches, from the
+``CTRL`` write until ``STATUS[8]`` shows the new gear, in either direction.
+
+The PLL must keep both gear clocks running whenever the link is in use, and
+must not stop one to select the other. ``lclk_hs`` must run in low gear as
+well, because the next select and the reset of the gear mux by ``presetn``
+are both taken in ``lclk_hs``. Apart from the handover flag the gear-mux
+flops have no reset and settle within a few gear cycles once both clocks
+run, so ``phy_clk`` is defined only after that.
+
+2.3 phy_clk
+-----------
+
+``phy_clk`` forwards the link clock to the PHY from a buffer at a leaf of
+the link tree. It follows ``lclk_hs`` in high gear, ``lclk_ls`` in low gear
+and ``scan_clk`` in test mode. The PHY must clock its transmit and receive
+registers on ``phy_clk`` and on neither gear clock. ``phy_clk`` stops during
+a switch, so a PHY on it loses no beat, while a PHY on a gear clock loses or
+repeats beats (*Bindweed-IQS design review*, section 2).
+
+At a switch ``phy_clk`` keeps the old gear for a few cycles, stays low and
+then runs in the new gear (interface specification, section 7). The figures
+below come from simulations of the routed netlist without cell delays.
+
+.. table:: Gear switch at phy_clk
+
+   ============================  ========  ======  ===
+   Figure                        Measured  Limit   Run
+   ============================  ========  ======  ===
+   Narrowest high or low phase   500 ps    500 ps  r10
+   Longest low time at a switch  6,530 ps  10 ns   r10
+   ============================  ========  ======  ===
+
+The routed tree has unequal rise and fall delays, so the running clock loses
+duty cycle on its way to the pin. The PHY must accept the high and low times
+below, measured at the ``phy_clk`` pin for a source with a 50% duty cycle.
+
+.. table:: phy_clk high and low times at the pin (ps, run r10)
+
+   ====  =====  =====  =====
+   Gear  Phase  SS     FF
+   ====  =====  =====  =====
+   high  high   512.9  505.4
+   high  low    487.1  494.6
+   low   high   813.5  805.9
+   low   low    786.5  794.1
+   ====  =====  =====  =====
+
+2.4 Clock trees
+---------------
+
+Each domain has a tree of its own, from its test mux. Insertion is the
+latest arrival at a register or macro clock pin from the clock pin, and skew
+is the spread of the arrivals over those pins. The front-end inputs
+(``fe_*``) must be valid at most 900 ps and held at least 0 ps after the
+``dfe_clk`` edge. These budgets and those of the APB port (section 5) count
+from the mean clock arrival at the registers, so a chip timed by hand adds
+the clock latency of the block to them. The Liberty models carry it.
+
+.. table:: Insertion delay and skew (ps, run r10)
+
+   ======  ========  ============  ============  =======  =======
+   Domain  Clock     Insertion SS  Insertion FF  Skew SS  Skew FF
+   ======  ========  ============  ============  =======  =======
+   link    lclk_hs   223.8         136.2         19.0     12.6
+   link    lclk_ls   221.2         134.5         19.0     12.6
+   dfe     dfe_clk   282.6         175.7         27.8     18.5
+   pclk    pclk      \-            \-            3.9      3.0
+   shift   scan_clk  \-            \-            39.6     28.4
+   ======  ========  ============  ============  =======  =======
+
+3. PHY interface timing
+=======================
+
+3.1 Budgets
+-----------
+
+The constraints of both functional modes count the PHY budgets from the
+rising edge of ``phy_clk`` at its pin, as a generated clock on that port
+(``lclk_hs_phy`` in func_hs, ``lclk_ls_phy`` in func_ls). Every input of the
+block is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to
+drive 10 fF. The PHY is given the budgets below.
+
+.. table:: PHY budgets at the pins, from phy_clk rising (ps)
+
+   ====================================================  =========  ========
+   Budget                                                High gear  Low gear
+   ====================================================  =========  ========
+   phy_tx_ready, phy_rx_* valid after the edge, at most  450        720
+   phy_tx_ready, phy_rx_* held after the edge, at least  0          0
+   phy_tx_* setup needed by the PHY                      400        640
+   phy_tx_* hold needed by the PHY                       0          0
+   ====================================================  =========  ========
+
+The link also needs a modem round trip of 2.7 us or less, with ``TIMEOUT``
+above 2,700 cycles (design specification, section 12). The reset value of
+``TIMEOUT`` meets this.
+
+3.2 Block timing at the pins
+----------------------------
+
+The figures of the block against ``phy_clk`` at its pin are given below. The
+outputs are valid from their latest change after one rising edge until their
+earliest change after the next. Setup and hold are those that the block
+needs at its input pins, with the uncertainty of section 2.1 counted in.
+
+.. table:: Block timing at the PHY pins (ps, run r10)
+
+   ========================  ==========  ==========  ==========  ==========
+   Figure                    func_hs SS  func_hs FF  func_ls SS  func_ls FF
+   ========================  ==========  ==========  ==========  ==========
+   phy_tx_* earliest change  98.0        45.0        98.0        45.0
+   phy_tx_* latest change    208.0       117.1       226.0       135.0
+   phy_tx_ready setup        374.2       214.1       392.2       232.1
+   phy_tx_ready hold         -107.4      -50.9       -107.4      -50.9
+   phy_rx_* setup            226.6       131.7       244.6       149.7
+   phy_rx_* hold             -102.5      -42.7       -102.5      -42.7
+   ========================  ==========  ==========  ==========  ==========
+
+The changes count from the ``phy_clk`` edge at the pin, and setup from
+before the next edge. A negative hold means that the input may change that
+long before the edge. ``phy_clk`` leaves its buffer 43.5 ps (SS) and 24.7
+ps (FF) after the mean arrival of the link registers, which the figures
+include.
+
+3.3 phy_tx_ready
+----------------
+
+``phy_tx_ready`` is the only input without a pin register. It reaches the
+hold enable of the transmit output register combinationally, so that a ready
+drop holds the beat in the same cycle, and its path inside the block is the
+longest of the PHY inputs. The PHY must drive it straight from a register
+clocked by ``phy_clk``.
+
+4. Resets
+=========
+
+The three reset pins are asynchronous and active low. Each passes a two-flop
+reset synchronizer, and the registers of the domain take their reset values
+at the first rising edge of its clock after the pin falls. After the pin
+rises the domain works again from the third edge. A pin must stay low for at
+least 40 ns with the clocks running (interface specification, section 10).
+
+.. table:: Reset pins
+
+   ==========  =========================  ================================================
+   Pin         Synchronized in            Resets
+   ==========  =========================  ================================================
+   dfe_rst_n   dfe_clk                    front end, coefficient table, DROP
+   link_rst_n  link clock                 framer, ring, link tracker, transmitter, FRAMES,
+                                          REPLAYS and CREDIT
+   presetn     pclk, and lclk_hs for the  registers, and the gear returns to high
+               gear mux
+   ==========  =========================  ================================================
+
+At power-up the chip proceeds as follows:
+
+1. Hold the three reset pins low, and ``test_mode`` and ``scan_en`` low,
+   while ``lclk_hs``, ``lclk_ls``, ``dfe_clk`` and ``pclk`` start.
+2. Keep all three low together for at least 40 ns with the clocks running.
+   The domains' configuration copies return to their reset values only when
+   ``presetn`` is low together with their own reset.
+3. Release the pins in any order. Each carrier FIFO stays flushed until both
+   of its sides are out of reset, and the register bridge sends the
+   configuration to each domain as it leaves reset (design specification,
+   sections 5 and 10.1).
+4. Write ``COEF``, ``BLOCKS``, ``STEP`` and ``TIMEOUT``, and ``CTRL`` last.
+   The link sends restart frames until the modem answers RSTACK, after which
+   ``STATUS`` reads 0x0000_000F.
+
+Each reset may also be applied alone at any time. The ports then behave as
+below.
+
+.. table:: One domain in reset
+
+   ==========  ===================================  ===================================================
+   Reset       Ports of the domain                  Rest of the block
+   ==========  ===================================  ===================================================
+   dfe_rst_n   fe_* ignored                         Carrier FIFOs flushed, and a frame being written is
+                                                    aborted. DROP and COEF end with PSLVERR and
+                                                    STATUS[12] is set. The table must be written again.
+   link_rst_n  phy_tx_valid falls at the next       Carriers keep running, and their new packets are
+               phy_clk edge and a frame in flight   dropped and counted. FRAMES, REPLAYS and CREDIT
+               ends without eop. phy_rx_* ignored,  end with PSLVERR and STATUS[13] is set. Restart
+               phy_clk runs.                        frames follow the release.
+   presetn     apb_prdata, apb_pready and           The dfe and link domains keep running with their
+               apb_pslverr zero, APB ignored        configuration, and the gear returns to high.
+   ==========  ===================================  ===================================================
+
+In test mode the reset synchronizers hold their outputs inactive, so the
+reset pins have no effect while ``test_mode`` is high.
+
+5. APB port
+===========
+
+The APB slave follows AMBA 3 APB with PREADY and PSLVERR, without PPROT or
+PSTRB. It has 12 address bits, of which bits 1:0 are ignored, and 32 data
+bits, and all accesses are word accesses. Its inputs pass a pin register and
+``apb_pready`` is registered. The register map and wait states are given in
+the interface specification, sections 8 and 9, and the port is summarized
+below.
+
+.. table:: APB port
+
+   ===================================  ====================================================
+   Item                                 Value
+   ===================================  ====================================================
+   Inputs valid after the pclk edge     within 5,000 ps of the mean arrival at the registers
+   Inputs held after the pclk edge      0 ps
+   Setup and hold needed by the master  5,000 ps and 0 ps
+   Wait states, pclk register           1
+   Wait states, dfe or link register    7 or 8, and up to 16 around a reset of its domain
+   PSLVERR                              dfe or link register while its domain is in reset
+   ===================================  ====================================================
+
+``ID`` at offset 0x000 reads 0x4951_5305 with the default of 5 taps, which
+bring-up software can use to find the block.
+
+6. Test
+=======
+
+While ``test_mode`` is high the test clock muxes put every domain on
+``scan_clk``, the reset synchronizers hold their outputs inactive and
+``phy_clk`` carries ``scan_clk``. Every functional register is a scan flop
+in one of eight chains, each in one clock domain, so shift needs no lockup
+latch. The synchronizer stages, reset synchronizers and gear-mux flops are
+not scanned. An inverting chain delivers the complement of each bit shifted
+in.
+
+.. table:: Scan chains (run r10)
+
+   ======  ===============  ================  =======  ==========  =========
+   Chains  Inputs           Outputs           Domain   Flops       Inverting
+   ======  ===============  ================  =======  ==========  =========
+   0 to 3  scan_in[0] to 3  scan_out[0] to 3  dfe_clk  1,287 each  yes
+   4       scan_in[4]       scan_out[4]       dfe_clk  1,288       no
+   5       scan_in[5]       scan_out[5]       link     912         no
+   6       scan_in[6]       scan_out[6]       link     913         yes
+   7       scan_in[7]       scan_out[7]       pclk     431         yes
+   ======  ===============  ================  =======  ==========  =========
+
+Shift is timed with ``scan_clk`` at 10 ns. ``scan_in``, ``scan_en`` and
+``test_mode`` must be valid within 5,000 ps of the edge, and ``scan_out``
+gives the tester 5,000 ps of setup. ``scan_en`` drives a buffer tree of four
+levels with at most 32 loads a net (design specification, section 15.6).
+
+During test the chip must hold the following:
+
+* ``test_mode`` high and static. The test muxes are plain AND-OR cells, so
+  ``test_mode`` changes only while their clocks are stopped.
+* ``scan_en`` high for shift and low for capture. Outside test mode it must
+  stay low, because it drives the test enable of every clock gate, and if it
+  were high both gates of the gear mux would open at once.
+* The PHY and the APB master kept from acting on ``phy_clk``, ``phy_tx_*``
+  and ``apb_*``, which toggle with ``scan_clk`` and the chains' contents.
+
+The functional inputs are ignored in shift, and the gear clocks may run or
+stop. After test the chip lowers ``test_mode`` and applies the three resets
+as at power-up. Only shift is constrained, and capture has no mode of its
+own in the sign-off.
+
+7. Power
+========
+
+The block has one supply domain, VDD and VSS, at 0.7 V nominal (0.63 V at SS
+and 0.77 V at FF), with no power switch. Each register file is taken to draw
+1.5 mW beyond what its typical Liberty gives. This is an estimate, and the
+power and drop figures inherit it. Power is found at TT with the activity of
+the bench's workload run, which has no cell delays, so glitch power is left
+out.
+
+.. table:: Power (func_hs, TT, run r10)
+
+   ==============  =================================================
+   Part            Power
+   ==============  =================================================
+   Block           59.5 mW
+   Register files  50.6 mW, of which 38.6 from Liberty, 12.0 assumed
+   Standard cells  8.9 mW
+   ==============  =================================================
+
+The static drop is found from ideal supplies on the 16 M9 stripes. It is the
+drop inside the block, and the drop of the chip grid down to the stripes
+comes on top of it. A chip budget must leave the block 0.9% a rail, and the
+block's specification allows it up to 3%.
+
+.. table:: Static drop (TT, run r10)
+
+   ===========  ==============================================
+   Figure       Value
+   ===========  ==============================================
+   VDD          0.77% (5.4 mV), at replay bank 1
+   VSS          0.88% (6.2 mV), at replay bank 3
+   Limit        3% each rail
+   ===========  ==============================================
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views to ``build/handoff/`` from the routed
+layout and checks them against it (run r10). The views and their uses are
+listed below.
+
+.. table:: Hand-off views
+
+   ====================  ================================  ================================================
+   View                  File                              Use
+   ====================  ================================  ================================================
+   GDS                   bindweed_iqs.gds                  chip merge, DRC and LVS. The register files are
+                                                           empty cells and need their own layout.
+   Abstract LEF          bindweed_iqs.lef                  chip floorplan and routing
+   Netlist               bindweed_iqs.v                    chip timing with the SPEF and gate-level
+                                                           simulation. Taps and fillers are left out.
+   Parasitics            bindweed_iqs.spef                 flat chip timing. The kit has one RC set, so
+                                                           the file serves SS, TT and FF.
+   Constraints           func_hs.sdc, func_ls.sdc,         budgets and exceptions of the block in each mode
+                         shift.sdc
+   Pin file              bindweed_iqs.pins                 pin positions for floorplan and bus planning
+   Timing models         bindweed_iqs_func_hs_SS.lib and   chip timing with the block as one cell, in each
+                         the same for func_hs and func_ls  gear at SS, TT and FF
+                         at SS, TT and FF
+   Routed database       bindweed_iqs.odb                  changes with the same router
+   DEF                   bindweed_iqs.def                  the routed layout for flat extraction and views
+   Run records           runs/                             the source of the layout figures in these notes
+   ====================  ================================  ================================================
+
+Each timing model was written in a timer session of its own mode and
+corner, from the mode's constraints without the input drivers, and is held
+to the routed timing of that mode and corner within 2 ps or 1% on 48 arcs
+(clock to output, setup and hold at the PHY, front-end and APB ports, and
+the forwarded clock). In run r10 the largest difference was 1.25 ps. The
+forwarded clock is a combinational arc from ``lclk_hs`` (``lclk_ls``) to
+``phy_clk``, behind which the chip defines ``phy_clk`` as a generated clock
+on the instance's pin and times the PHY against it. The models carry no
+derates, which move the checked arcs by up to 21.7 ps at SS, and give one
+clock-to-output arc a port, up to 22.0 ps above the routed minimum, so
+hold at the PHY from the models alone is optimistic. The pin windows of
+section 3.2 come from the routed timing with derates. The SDCs read the
+sign-off's helpers for the budgets counted from the mean clock arrival, so
+they are read where the sign-off is installed.
+
+9. Known weaknesses and estimates
+=================================
+
+The points below are open or rest on estimates. A figure that is given in an
+earlier section is referred to by its section.
+
+.. table:: Known weaknesses
+
+   =====================  ===========================================================  ===========================
+   Weakness               Consequence                                                  Figure
+   =====================  ===========================================================  ===========================
+   Register-file views    Typical timing views only, derated by 10% early and late,    every figure through them
+                          and black boxes for DRC and LVS. DRC and LVS of the chip
+                          need their real layout.
+   Register-file power    1.5 mW a macro beyond its Liberty is assumed, and the        section 7
+                          static drop rests on it.
+   DRC sample             The sign-off's DRC checks 40 of the die's 198 windows a      default draw, run r10
+                          run, and a window that no draw reached is unchecked.
+   LVS                    The kit has no LVS deck. Metal and vias were traced to the   run r10
+                          cells' pins, and no device was extracted.
+   Mutant survivors       26 of 30 mutants and 19 of 20 in control logic are caught,   run r10
+                          and the survivors are explained in the design
+                          specification, section 13.
+   Restart epoch flop     No reset by design. Restart frames carry an unknown bit 0    \-
+                          in four-state simulation until the flop is given a
+                          power-up value.
+   Link clock duty cycle  The narrowest phy_clk phase is below the 500 ps that the     section 2.3
+                          gear mux keeps. No limit applies to it.
+   Skew at clock gates    Counting the clock gates' own pins, the dfe_clk spread is    159.5 ps at SS, run r10
+                          far above the skew of section 2.4.
+   Resampler placement    No placement region is used. Carrier 3's resampler sits in   run r07
+                          the link third, and a try with carrier bands routed worse.
+   Timing models          No derates, and one clock-to-output arc a port (section 8).  section 8
+   Abstract strip         The abstract's obstructions start 0.229 um above the south   section 1.1
+                          edge. The chip must keep its routing out of the whole
+                          outline.
+   Equivalence            Compared with scan_en and test_mode low only, and without    1,648 of 27,880 points on
+                          scan_out. Some compare points rest on random cycles.         random cycles, run r10
+   Capture                Capture in test mode is not timed (section 6).               \-
+   =====================  ===========================================================  ===========================
