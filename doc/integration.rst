@@ -40,7 +40,7 @@ frozen. Its figures and those of the abstract LEF are listed below.
    Margin, core to outline  2.16 um on every side                              r10
    Register files           8 of 8.36 x 33.6 um, in a row on the south edge    r10
    Cells and macros         10,681 um2, 61% of the core                        r10
-   Abstract obstructions    M1 to M9 and the Vt layers, y = 0.229 um to north  r10
+   Abstract obstructions    M1 to M9 and the Vt layers, the whole outline      r10
    =======================  =================================================  =====
 
 1.2 Pins
@@ -81,10 +81,7 @@ Signals are routed on M2 to M7 and the clock trees on M4 to M7. M1 carries
 only the cells' own shapes and rails, and M8 and M9 carry only the supply
 mesh. The abstract LEF (CLASS BLOCK) obstructs every metal layer, and the
 threshold-voltage layers, over the outline, so the chip routes nothing
-across the block and reaches it only at its pins. The abstract leaves a
-strip 0.229 um high along the south edge outside its obstructions (section
-1.1). The block has no shape there, but the chip should still keep its
-routing out of the whole outline.
+across the block and reaches it only at its pins.
 
 1.4 Supply mesh
 ---------------
@@ -509,9 +506,6 @@ earlier section is referred to by its section.
    Resampler placement    No placement region is used. Carrier 3's resampler sits in   run r07
                           the link third, and a try with carrier bands routed worse.
    Timing models          No derates, and one clock-to-output arc a port (section 8).  section 8
-   Abstract strip         The abstract's obstructions start 0.229 um above the south   section 1.1
-                          edge. The chip must keep its routing out of the whole
-                          outline.
    Equivalence            Compared with scan_en and test_mode low only, and without    1,648 of 27,880 points on
                           scan_out. Some compare points rest on random cycles.         random cycles, run r10
    Capture                Capture in test mode is not timed (section 6).               \-

@@ -233,10 +233,10 @@ HANDOFF_COPIES := \
   $(foreach mode,$(HANDOFF_MODES),sdc=$(HANDOFF_DIR)/$(mode).sdc=constraints/$(mode).sdc) \
   $(foreach run,$(HANDOFF_RUNS),runs=$(HANDOFF_DIR)/runs/$(notdir $(run))=$(run))
 
-# handoff_check.py MODELS FIGURES REPORT
+# handoff_check.py MODELS FIGURES REPORT [ABSTRACT]
 handoff_check = python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(HANDOFF_DIR)/$(HANDOFF_TOP).def \
   --copies $(HANDOFF_COPIES) \
-  --lef $(HANDOFF_DIR)/$(HANDOFF_TOP).lef --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
+  --lef $(or $(4),$(HANDOFF_DIR)/$(HANDOFF_TOP).lef) --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
   --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins --liberty $(1) \
   --mode-sdc $(foreach mode,$(HANDOFF_MODELS),$(mode)=constraints/$(mode).sdc) \
   --figures $(2) --report $(3) --arcs $(basename $(3))_arcs.rpt
@@ -275,7 +275,8 @@ handoff: $(GDS_STAMP)
 	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_DIR)/work/handoff_check.rpt)
 
 # Faults planted in copies of the built views: a high-gear slow model that
-# is the fast one, a low-gear typical model with every table 10 % up, and
+# is the fast one, a low-gear typical model with every table 10 % up, an
+# abstract whose M5 obstruction leaves a strip along the south edge, and
 # high-gear constraints whose forwarded clock is gone, so that the PHY port
 # delays name nothing. Each must be rejected for its own fault.
 HANDOFF_CASE_DIR := $(BUILD_DIR)/handoff_case
@@ -292,13 +293,17 @@ handoff_case:
 	    print out line; next } { print }' \
 	  $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib || exit 1
 	@sed '/create_generated_clock/d' constraints/func_hs.sdc > $(HANDOFF_CASE_DIR)/func_hs_bad.sdc || exit 1
-	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(if $(filter func_hs_SS func_ls_TT,$(session)),$(HANDOFF_CASE_DIR),$(HANDOFF_DIR))/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_CASE_DIR)/work/handoff_check.rpt) \
+	@awk '/LAYER M5 ;/ { strip = 1 } strip && /RECT/ { sub(/RECT  0 0 /, "RECT  0 0.229 "); strip = 0 } { print }' \
+	  $(HANDOFF_DIR)/$(HANDOFF_TOP).lef > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || exit 1
+	@! cmp -s $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || { echo "handoff_case: the abstract fault was not planted"; exit 1; }
+	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(if $(filter func_hs_SS func_ls_TT,$(session)),$(HANDOFF_CASE_DIR),$(HANDOFF_DIR))/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_CASE_DIR)/work/handoff_check.rpt,$(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef) \
 	  > $(HANDOFF_CASE_DIR)/work/handoff_check.log 2>&1; \
 	 test $$? -eq 1 || { echo "handoff_case: the faulty models passed"; exit 1; }
 	@for fault in "bindweed_iqs_func_hs_SS.lib .*clock to output against routed" \
 	              "bindweed_iqs_func_hs_SS.lib .*setup against routed" \
 	              "bindweed_iqs_func_ls_TT.lib .*clock to output against routed" \
-	              "bindweed_iqs_func_ls_TT.lib .*forwarded clock against routed"; do \
+	              "bindweed_iqs_func_ls_TT.lib .*forwarded clock against routed" \
+	              "bindweed_iqs.lef .*obstructions .*not on M5"; do \
 	  grep -E "$$fault.* FAIL$$" $(HANDOFF_CASE_DIR)/work/handoff_check.rpt > /dev/null \
 	    || { echo "handoff_case: not rejected: $$fault"; exit 1; }; \
 	done
@@ -311,4 +316,4 @@ handoff_case:
 	  || { echo "handoff_case: lost port delays not reported"; exit 1; }
 	@grep -qE "$(HANDOFF_UNMATCHED)" $(HANDOFF_CASE_DIR)/work/func_hs_bad.log \
 	  || { echo "handoff_case: missing clock not warned"; exit 1; }
-	@echo "handoff checks reject the wrong-corner model, the scaled model and the lost port delays"
+	@echo "handoff checks reject the wrong-corner model, the scaled model, the open abstract and the lost port delays"

@@ -52,6 +52,28 @@ if {"layout" in $views} {
   # through the block. The supply pins on M9 stay pins.
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
 
+  # The bloated obstructions start at the lowest shape of each layer, which
+  # left a strip along the south edge open to the chip's router. Each one
+  # is widened to the whole outline.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %.10g %.10g %.10g %.10g ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set lef_file [open $handoff_dir/$top.lef r]
+  set lef_text [read $lef_file]
+  close $lef_file
+  set obs_start [string first "\n  OBS" $lef_text]
+  set obs_end   [string first "\n  END" $lef_text $obs_start]
+  if {$obs_start < 0 || $obs_end < 0} {
+    error "handoff: no obstructions in $handoff_dir/$top.lef"
+  }
+  set obstructions [string range $lef_text $obs_start $obs_end]
+  regsub -all {RECT\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s*;} $obstructions $outline obstructions
+  set lef_text [string replace $lef_text $obs_start $obs_end $obstructions]
+  set lef_file [open $handoff_dir/$top.lef w]
+  puts -nonewline $lef_file $lef_text
+  close $lef_file
+
   # Cells without signal pins are taps and fillers, which the netlist leaves out
   set physical_masters {}
   foreach lib [[ord::get_db] getLibs] {

@@ -310,11 +310,15 @@ def check_lef(report, lef, design, args):
                  f"{listed(design['supplies'])} on {args.supply_layer}"
                  + (f"; wrong: {listed(wrong)}" if wrong else ""))
 
+    # Each metal layer needs one obstruction over the whole outline
     routing = [f"M{index}" for index in range(1, 10)]
-    uncovered = [layer for layer in routing if layer not in lef["obstructions"]]
+    outline = (x_low, y_low, x_high, y_high)
+    uncovered = [layer for layer in routing
+                 if not any(all(abs(a - b) <= tolerance for a, b in zip(rect, outline))
+                            for rect in lef["obstructions"].get(layer, []))]
     report.check(view, file, "obstructions", not uncovered,
-                 f"{len(routing) - len(uncovered)} of {len(routing)} metal layers covered"
-                 + (f"; none on {listed(uncovered)}" if uncovered else ""))
+                 f"{len(routing) - len(uncovered)} of {len(routing)} metal layers covered over the outline"
+                 + (f"; not on {listed(uncovered)}" if uncovered else ""))
 
 
 def check_ports(report, netlist_ports, design, lef, models, pin_file, args):
