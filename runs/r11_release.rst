@@ -1,14 +1,14 @@
 .. ----------------------------------------------------------------------------
-.. r11_release.rst : clean-clone sign-off and release run of release 1.0
+.. r11_release.rst : first clean-clone sign-off and release run
 .. ----------------------------------------------------------------------------
 
-=========================================
-r11: clean-clone sign-off and release run
-=========================================
+=======================
+r11: first release pass
+=======================
 
-Release 1.0 is commit ``468986e``, whose layout inputs are those of
-``0bce8b7`` (run r10). A fresh clone of it, with an empty ``build/``,
-ran ``make signoff``: synthesis and every layout stage to GDS, the whole
+The first release pass was made on commit ``468986e``, whose layout
+inputs are those of ``0bce8b7`` (run r10). A fresh clone of it, with an
+empty ``build/``, ran ``make signoff``: synthesis and every layout stage to GDS, the whole
 sign-off and the project's own checks on the routed netlist, in 20.8
 minutes. The routed DEF was byte for byte that of run r10. The sign-off's
 verdict lines, less their notes:
@@ -100,6 +100,8 @@ locked limits beside it, and passed with no open item:
 
 Both runs drew their 40 of 198 DRC windows and their mutants with the
 default seed, as run r10 did. A CI run of
-``.ci/run`` on a fresh clone of ``27adb74`` (the release and a tool-table
+``.ci/run`` on a fresh clone of ``27adb74`` (this commit and a tool-table
 change) with an empty HOME passed in 8.9 minutes, alongside the
-clean-clone sign-off.
+clean-clone sign-off. The hand-off abstract was corrected after this pass
+(commit ``1de2f48``), so the release pass was made again on the release
+commit.
