@@ -489,7 +489,7 @@ earlier section is referred to by its section.
                           need their real layout.
    Register-file power    1.5 mW a macro beyond its Liberty is assumed, and the        section 7
                           static drop rests on it.
-   DRC sample             The sign-off's DRC checks 40 of the die's 198 windows a      default draw, run r10
+   DRC sample             The sign-off's DRC checks 40 of the die's 198 windows a      six draws passed, run r10
                           run, and a window that no draw reached is unchecked.
    LVS                    The kit has no LVS deck. Metal and vias were traced to the   run r10
                           cells' pins, and no device was extracted.

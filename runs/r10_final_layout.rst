@@ -56,7 +56,8 @@ recorded figure lay within 2% of run r06's. A run of the checks that own
 the figures (``--record --only bench,size,slack,sdc,routing,power,goals``)
 wrote the file again, and the goals, including the die area of the frozen
 outline, passed. The DRC check drew its 40 of 198 windows with the
-default seed.
+default seed, and five more draws on the same layout (``--only drc --seed``
+2 to 6) passed as well.
 
 The own checks passed on the routed netlist: floorplan and scan targets,
 scan shift through all eight chains, four-state reset, the gear switch on

@@ -104,4 +104,4 @@ default seed, as run r10 did. A CI run of
 change) with an empty HOME passed in 8.9 minutes, alongside the
 clean-clone sign-off. The hand-off abstract was corrected after this pass
 (commit ``1de2f48``), so the release pass was made again on the release
-commit.
+commit (run r12).

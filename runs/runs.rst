@@ -26,6 +26,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r09   b3201f2   GDS              +80 (Gray)      0             +20.1   n/a        0     n/a            ``r09_register_file_grid``
    r10   0bce8b7   sign-off pass    +62 (Gray)      0             +17.7   2 edges    0     10,681 (61%)   ``r10_final_layout``
    r11   468986e   release pass     +62 (Gray)      0             +17.7   2 edges    0     10,681 (61%)   ``r11_release``
+   r12   fe55cf2   release pass     +62 (Gray)      0             +17.7   2 edges    0     10,681 (61%)   ``r12_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
