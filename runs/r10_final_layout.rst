@@ -83,6 +83,55 @@ the clock targets (run record ``r10_gray_skew`` for the Gray buses).
    Wire length                      303,854 um        305,120 um
    ===============================  ================  ================
 
+The PHY ports are timed against ``phy_clk`` at its pin. The clock targets
+give the worst path of each port group in each functional mode and corner,
+with its slack against the budgets of the mode (ps):
+
+.. table:: Worst PHY paths against phy_clk (run r10)
+
+   =======  ======  ======  ======  ========  ========================================  ========================================
+   Mode     Corner  Group   Check   Slack     From                                      To
+   =======  ======  ======  ======  ========  ========================================  ========================================
+   func_hs  SS      output  setup      392.0  u_tx.phy_tx_data[3]$_DFFE_PP_/QN          phy_tx_data[3]
+   func_hs  SS      output  hold        98.0  u_tx.phy_tx_sop$_DFFE_PP_/QN              phy_tx_sop
+   func_hs  SS      ready   setup      175.8  phy_tx_ready                              u_tx.phy_tx_data[0]$_DFFE_PP_/D
+   func_hs  SS      ready   hold       107.4  phy_tx_ready                              u_tx.abort_pending$_DFFE_PP_/D
+   func_hs  SS      rx      setup      323.4  phy_rx_valid                              u_tracker.rx_valid$_DFF_P_/D
+   func_hs  SS      rx      hold       102.5  phy_rx_symbol[7]                          u_tracker.rx_value[7]$_DFF_P_/D
+   func_hs  FF      output  setup      482.9  u_tx.phy_tx_eop$_DFFE_PP_/QN              phy_tx_eop
+   func_hs  FF      output  hold        45.0  u_tx.phy_tx_sop$_DFFE_PP_/QN              phy_tx_sop
+   func_hs  FF      ready   setup      335.9  phy_tx_ready                              u_tx.phy_tx_data[0]$_DFFE_PP_/D
+   func_hs  FF      ready   hold        50.9  phy_tx_ready                              u_tx.phy_tx_eop$_DFFE_PP_/D
+   func_hs  FF      rx      setup      418.3  phy_rx_valid                              u_tracker.rx_valid$_DFF_P_/D
+   func_hs  FF      rx      hold        42.7  phy_rx_symbol[13]                         u_tracker.rx_kind[0]$_DFF_P_/D
+   func_ls  SS      output  setup      734.0  u_tx.phy_tx_data[3]$_DFFE_PP_/QN          phy_tx_data[3]
+   func_ls  SS      output  hold        98.0  u_tx.phy_tx_sop$_DFFE_PP_/QN              phy_tx_sop
+   func_ls  SS      ready   setup      487.8  phy_tx_ready                              u_tx.phy_tx_data[0]$_DFFE_PP_/D
+   func_ls  SS      ready   hold       107.4  phy_tx_ready                              u_tx.abort_pending$_DFFE_PP_/D
+   func_ls  SS      rx      setup      635.4  phy_rx_valid                              u_tracker.rx_valid$_DFF_P_/D
+   func_ls  SS      rx      hold       102.5  phy_rx_symbol[7]                          u_tracker.rx_value[7]$_DFF_P_/D
+   func_ls  FF      output  setup      825.0  u_tx.phy_tx_eop$_DFFE_PP_/QN              phy_tx_eop
+   func_ls  FF      output  hold        45.0  u_tx.phy_tx_sop$_DFFE_PP_/QN              phy_tx_sop
+   func_ls  FF      ready   setup      647.9  phy_tx_ready                              u_tx.phy_tx_data[0]$_DFFE_PP_/D
+   func_ls  FF      ready   hold        50.9  phy_tx_ready                              u_tx.phy_tx_eop$_DFFE_PP_/D
+   func_ls  FF      rx      setup      730.3  phy_rx_valid                              u_tracker.rx_valid$_DFF_P_/D
+   func_ls  FF      rx      hold        42.7  phy_rx_symbol[13]                         u_tracker.rx_kind[0]$_DFF_P_/D
+   =======  ======  ======  ======  ========  ========================================  ========================================
+
+``phy_clk`` reaches the driver of its pin after the mean arrival of the
+link registers, as the table below gives (ps, from the clock port).
+
+.. table:: phy_clk arrival against the link registers (run r10)
+
+   =======  ======  =============  =============  ==========
+   Mode     Corner  phy_clk late   phy_clk early  Mean lclk
+   =======  ======  =============  =============  ==========
+   func_hs  SS              239.3          205.1       195.8
+   func_hs  FF              144.4          124.8       119.6
+   func_ls  SS              236.8          202.3       193.2
+   func_ls  FF              142.7          123.0       117.9
+   =======  ======  =============  =============  ==========
+
 The worst setup path is the 300 ps bound on FIFO 3's Gray write count,
 which is placement-dependent, and hold is worst at FF on the front-end
 input ``fe_c1_i[2]``.
