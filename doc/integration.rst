@@ -167,9 +167,10 @@ below come from simulations of the routed netlist without cell delays.
 
 The routed tree has unequal rise and fall delays, so the running clock loses
 duty cycle on its way to the pin. The PHY must accept the high and low times
-below, measured at the ``phy_clk`` pin for a source with a 50% duty cycle.
+below, measured at the buffer that drives the ``phy_clk`` pin for a source
+with a 50% duty cycle.
 
-.. table:: phy_clk high and low times at the pin (ps, run r10)
+.. table:: phy_clk high and low times (ps, run r10)
 
    ====  =====  =====  =====
    Gear  Phase  SS     FF

@@ -8,16 +8,15 @@ r11: first release pass
 
 The first release pass was made on commit ``468986e``, whose layout
 inputs are those of ``0bce8b7`` (run r10). A fresh clone of it, with an
-empty ``build/``, ran ``make signoff``: synthesis and every layout stage to GDS, the whole
-sign-off and the project's own checks on the routed netlist, in 20.8
-minutes. The routed DEF was byte for byte that of run r10. The sign-off's
-verdict lines, less their notes:
+empty ``build/``, ran ``make signoff``: synthesis and every layout stage
+to GDS, the whole sign-off and the project's own checks on the routed
+netlist, in 20.8 minutes. The routed DEF was byte for byte that of run r10. The sign-off's
+verdict lines, less their notes and the lock check's, which did not apply:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 45 s
    PASS  size         2 of 2 items passed, 46 s
