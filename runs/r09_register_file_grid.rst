@@ -39,12 +39,12 @@ without the denser M8 shows what each change gains.
    Macro grid, M8 at 10.8    0.77%, 5.4 mV, bank 1 (139.5, 19.1)       0.88%, 6.2 mV, bank 3 (165.2, 18.7)
    ========================  ========================================  ========================================
 
-The largest current in one via fell from 1.87 to 0.88 mA, and on M8 from
-5.0 to 2.56 mA. The worst VDD point is now bank 1, which has no M9 VDD
-strap above it, and the worst VSS point stays at bank 3. On this grid the
-grid, routing, DRC and LVS checks passed, DRC on the default draw of windows
-and a second one (seed 7), which between them reached the macro row, and the router
-ended with no violation.
+The largest current in one via fell from 1.87 to 0.88 mA, and on M8 from 5.0
+to 2.56 mA. The worst VDD point is now bank 1, which has no M9 VDD strap
+above it, and the worst VSS point stays at bank 3. On this grid the grid,
+routing, DRC and LVS checks passed, DRC on the default draw of windows and a
+second one (seed 7), which between them reached the macro row, and the
+router ended with no violation.
 
 These tries were made on the placement of r06. The final layout, with
 the PHY and clock changes of run r08, is signed off in run r10.

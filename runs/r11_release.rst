@@ -6,12 +6,13 @@
 r11: first release pass
 =======================
 
-The first release pass was made on commit ``468986e``, whose layout
-inputs are those of ``0bce8b7`` (run r10). A fresh clone of it, with an
-empty ``build/``, ran ``make signoff``: synthesis and every layout stage
-to GDS, the whole sign-off and the project's own checks on the routed
-netlist, in 20.8 minutes. The routed DEF was byte for byte that of run r10. The sign-off's
-verdict lines, less their notes and the lock check's, which did not apply:
+The first release pass was made on commit ``468986e``, whose layout inputs
+are those of ``0bce8b7`` (run r10). A fresh clone of it, with an empty
+``build/``, ran ``make signoff``: synthesis and every layout stage to GDS,
+the whole sign-off and the project's own checks on the routed netlist, in
+20.8 minutes. The routed DEF was byte for byte that of run r10. The sign-
+off's verdict lines, less their notes and the lock check's, which did not
+apply:
 
 .. code-block:: text
 
