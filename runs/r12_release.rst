@@ -106,3 +106,6 @@ compared arc), and ``make handoff_case`` rejected each planted fault.
 Both sign-off runs drew their 40 of 198 DRC windows and their mutants with
 the default seed. Five other draws of DRC windows passed on the same
 layout (run r10).
+
+``.ci/run`` on a fresh clone of the release commit, with an empty HOME,
+passed in 5.7 minutes.
