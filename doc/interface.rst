@@ -265,7 +265,8 @@ The rules below apply while the link is not restarting.
 The timeout timer counts ``phy_clk`` cycles while the window is ahead of
 front (frames sent and not acknowledged). It restarts on every ACK or NAK
 that frees a frame and on every rewind. When it reaches ``TIMEOUT`` it
-causes a timeout. ``REPLAYS`` counts the NAKs that act and the timeouts.
+causes a timeout. ``REPLAYS`` counts the NAKs that act and the timeouts,
+each field saturating (section 8.2).
 
 With ``phy_tx_ready`` high, the first replayed beat is in the output register
 (``phy_tx_valid`` high) after the seventh ``phy_clk`` edge, counting the edge
@@ -405,12 +406,26 @@ reads 0x0000_000F.
 ``DROP`` counts the packets of a carrier dropped for lack of FIFO room,
 including those that start while the FIFO is flushed by a reset of the link
 domain. A packet discarded open, by a disable or a flush, is not counted.
-The counter wraps at 65536 and is cleared by dfe reset.
+The counter is cleared by dfe reset and saturates as the event counters
+rule below says.
 
 ``FRAMES`` counts data frames closed since link reset. Aborted frames,
 replays and restart frames are not counted. ``REPLAYS`` and ``CREDIT`` are
 described in section 6. All three are cleared by link reset, and ``CREDIT``
-takes the RSTACK value when the restart ends.
+takes the RSTACK value when the restart ends. ``FRAMES`` wraps from
+0xFFFF_FFFF to 0.
+
+Event counters (the change of release 1.1). Each ``DROP`` counter and both
+``REPLAYS`` fields (NAKs taken, timeouts) saturate: an event that finds its
+counter at 0xFFFF leaves it at 0xFFFF, and the counter stays there until the
+reset that clears it (dfe reset for ``DROP``, link reset for ``REPLAYS``).
+Below 0xFFFF every event still adds one in the cycle it is counted, so a
+counter reads the number of its events since reset, or 0xFFFF once 65,535 or
+more have occurred. Each counter saturates on its own: a full NAK count does
+not stop the timeout count, or the other way round, and a full ``DROP`` of
+one carrier does not touch the others. ``FRAMES`` keeps wrapping. Reset
+values, domains and read timing are those of release 1.0, which wraps every
+one of these counters from 0xFFFF to 0.
 
 ``COEF`` holds the signed coefficient of phase p (0 to 15) and tap k (0 to 7)
 of every resampler. A tap k at or above ``TAPS`` reads zero and ignores
