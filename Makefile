@@ -18,6 +18,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
 include checks/clocks/clocks.mk
+include eco/eco.mk
 
 .PHONY: help sim model ci signoff early clean
 
