@@ -56,28 +56,32 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off checks of the first step, widened as the testbench matures
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+# The ECO's patched design and bench, without its layout
+CI_ECO_CHECKS     := lock,design,bench
 
 # Steps in order, stopping at the first failure. The sign-off exits 0 on
 # PASS, OPEN and PARTIAL, and its last verdict line is checked as well.
 ci:
 	@set -eo pipefail
 	signoff_gate() {
-	  local log=$$1.log status=0 verdict
-	  shift
+	  local log=$$1.log config=$$2 status=0 verdict
+	  shift 2
 	  mkdir -p $(BUILD)/signoff
-	  signoff run $(SIGNOFF_CFG) "$$@" 2>&1 | tee $$log || status=$$?
+	  signoff run $$config "$$@" 2>&1 | tee $$log || status=$$?
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2)
 	  if [ $$status -ne 0 ] || ! [[ $$verdict =~ ^(PASS|PARTIAL|OPEN)$$ ]]; then
 	    echo "ci: sign-off exit $$status, verdict '$$verdict'"; exit 1
 	  fi
 	}
 
-	signoff_gate $(BUILD)/signoff/ci --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	signoff_gate $(BUILD)/signoff/ci $(SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco_src
+	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) place
 	$(MAKE) ci_checks ci_checks_case
 	$(MAKE) check_floorplan check_floorplan_case
 	$(MAKE) equiv
-	signoff_gate $(BUILD)/signoff/early --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff_gate $(BUILD)/signoff/early $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -86,16 +90,23 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
-# the routed netlist. Every step runs, and the target fails if any failed.
-OWN_CHECKS := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+# the routed netlist, for release 1.0 and then for the release 1.1 ECO on
+# its layout. Every step runs, and the target fails if any failed or if a
+# sign-off ends other than SIGNOFF PASS.
+OWN_CHECKS      := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+ECO_SIGNOFF_CFG := signoff/$(TOP)_eco.toml
 
-signoff: gds
+signoff: gds eco
 	@status=0
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log || status=1
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || { echo "signoff: release 1.0 is not signed off"; status=1; }
 	for check in $(OWN_CHECKS); do
 	  $(MAKE) $$check CHECK_LAYOUT_DEF=$(FINAL_DEF) || { echo "signoff: $$check failed"; status=1; }
 	done
+	signoff run $(ECO_SIGNOFF_CFG) --out $(BUILD)/signoff/eco 2>&1 | tee $(BUILD)/signoff/eco.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco.log || { echo "signoff: the ECO is not signed off"; status=1; }
+	$(MAKE) eco_checks || { echo "signoff: own checks on the ECO netlist failed"; status=1; }
 	exit $$status
 
 clean:

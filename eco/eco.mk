@@ -131,7 +131,7 @@ ECO_CHECK_VARS   := BUILD_DIR=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl \
 
 .PHONY: eco_checks eco_check_floorplan
 eco_check_floorplan: $(ECO_GDS_STAMP)
-	@python3 flow/check_floorplan.py --def $(ECO_FINAL_DEF) --chains $(SCAN_CHAINS)
+	@python3 flow/check_floorplan.py --def $(ECO_PNR_DIR)/eco_placed.def --chains $(SCAN_CHAINS)
 
 eco_checks: $(ECO_GDS_STAMP)
 	@status=0
@@ -141,4 +141,24 @@ eco_checks: $(ECO_GDS_STAMP)
 	for check in check_scan_shift check_reset_xprop check_gear_switch check_clock_targets; do
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "eco_checks: $$check failed"; status=1; }
 	done
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ----------------------------------------------------------------------------
+# The release 1.0 hand-off runs on the ECO's folder, whose pnr/ holds the
+# ECO layout under the same names. The views that an integration reads for
+# placement and constraints must equal release 1.0's.
+ECO_HANDOFF_DIR  := $(ECO_DIR)/handoff
+ECO_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins func_hs.sdc func_ls.sdc shift.sdc
+
+.PHONY: eco_handoff
+eco_handoff: $(ECO_GDS_STAMP)
+	@$(MAKE) --no-print-directory handoff || exit 1
+	@$(MAKE) --no-print-directory handoff BUILD_DIR=$(ECO_DIR) GDS_STAMP=$(ECO_GDS_STAMP) HANDOFF_DIR=$(ECO_HANDOFF_DIR) || exit 1
+	@status=0; \
+	for view in $(ECO_SAME_VIEWS); do \
+	  if cmp -s $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view; then echo "PASS  $$view equals release 1.0's"; \
+	  else echo "FAIL  $$view differs from release 1.0's"; status=1; fi; \
+	done; \
 	exit $$status
