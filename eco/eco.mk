@@ -47,6 +47,21 @@ eco_src: $(ECO_SRC_STAMP)
 eco_synth: $(ECO_SYNTH_STAMP)
 
 # ----------------------------------------------------------------------------
+# Released layout
+# ----------------------------------------------------------------------------
+# The ECO starts only from the release 1.0 layout: the rebuilt routed DEF
+# must be byte for byte that of run r10.
+RELEASED_DEF     ?= $(FINAL_DEF)
+RELEASED_SHA256  := 895f3061d0af52fda144c2e4092e8ae952c173114bd4010adb06de7c0b596e40
+
+.PHONY: check_released_def
+check_released_def:
+	@test -s $(RELEASED_DEF) || { echo "FAIL  no released layout $(RELEASED_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(RELEASED_DEF) | cut -d' ' -f1); \
+	 if [ "$$sum" = "$(RELEASED_SHA256)" ]; then echo "PASS  $(RELEASED_DEF) is the release 1.0 layout"; \
+	 else echo "FAIL  $(RELEASED_DEF) is not the release 1.0 layout (sha256 $$sum)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Patch: changed registers, copied cones and dead gates
 # ----------------------------------------------------------------------------
 ECO_DIFF_DIR     := $(ECO_DIR)/diff
@@ -58,6 +73,7 @@ ECO_DIFF_HASH    := $(call flow_content_hash,$(ECO_SYNTH_HASH)$(13_finish_HASH),
 ECO_DIFF_STAMP   := $(STAMP_DIR)/eco_diff.$(ECO_DIFF_HASH)
 
 $(ECO_DIFF_STAMP): $(ECO_SYNTH_STAMP) $(13_finish_STAMP)
+	@$(MAKE) --no-print-directory check_released_def || exit 1
 	@rm -f $(STAMP_DIR)/eco_diff.* $(STAMP_DIR)/eco_[0-9]_*
 	@mkdir -p $(ECO_DIFF_DIR) || exit 1
 	@echo "stage eco_diff"
