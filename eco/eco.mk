@@ -162,16 +162,19 @@ eco_checks: $(ECO_GDS_STAMP)
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO layout
 # ----------------------------------------------------------------------------
-# The release 1.0 hand-off runs on the ECO's folder, whose pnr/ holds the
-# ECO layout under the same names. The views that an integration reads for
-# placement and constraints must equal release 1.0's.
+# The release 1.0 hand-off runs again with the ECO layout in place of the
+# released one. Its GDS stamp is the ECO's, held with -o, so that nothing of
+# the release is remade into the ECO's names. The views that an integration
+# reads for placement and constraints must equal release 1.0's.
 ECO_HANDOFF_DIR  := $(ECO_DIR)/handoff
 ECO_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins func_hs.sdc func_ls.sdc shift.sdc
+ECO_HANDOFF_VARS := FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) FINAL_ODB=$(ECO_PNR_DIR)/final.odb \
+  FINAL_SPEF=$(ECO_PNR_DIR)/final.spef HANDOFF_DIR=$(ECO_HANDOFF_DIR) GDS_STAMP=$(ECO_GDS_STAMP)
 
 .PHONY: eco_handoff
 eco_handoff: $(ECO_GDS_STAMP)
 	@$(MAKE) --no-print-directory handoff || exit 1
-	@$(MAKE) --no-print-directory handoff BUILD_DIR=$(ECO_DIR) GDS_STAMP=$(ECO_GDS_STAMP) HANDOFF_DIR=$(ECO_HANDOFF_DIR) || exit 1
+	@$(MAKE) --no-print-directory -o $(ECO_GDS_STAMP) handoff $(ECO_HANDOFF_VARS) || exit 1
 	@status=0; \
 	for view in $(ECO_SAME_VIEWS); do \
 	  if cmp -s $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view; then echo "PASS  $$view equals release 1.0's"; \
