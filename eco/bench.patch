@@ -1,0 +1,629 @@
+# ----------------------------------------------------------------------------
+# bench.patch : release 1.1 saturating DROP and REPLAYS counters, bench side
+# ----------------------------------------------------------------------------
+# Applied with patch -p1 to a copy of the release 1.0 sources (tb/, model/).
+# model/iqs_model.py gains event_counter() and frames_counter(). The registers
+# run becomes "+test=registers +saturate": with +saturate it runs its 1.0 body
+# unchanged and then takes carrier 0's DROP and both REPLAYS fields past
+# 0xFFFF through the ports; without it the bench behaves as in release 1.0.
+# design.json "bench.plusargs" must carry the same "+test=registers +saturate".
+diff -ruN a/model/iqs_model.py b/model/iqs_model.py
+--- a/model/iqs_model.py
++++ b/model/iqs_model.py
+@@ -170,6 +170,41 @@
+ 
+ 
+ # ----------------------------------------------------------------------------
++# Event counters
++# ----------------------------------------------------------------------------
++
++COUNTER_LIMIT = 0xFFFF
++
++
++def event_counter(events, release="1.1"):
++    """Reading of a 16-bit event counter (DROP, or either field of REPLAYS)
++    after `events` events since the reset that clears it.
++
++    Release 1.1 saturates at 0xFFFF (interface specification, section 8.2);
++    release 1.0 wrapped from 0xFFFF to 0. The testbench has its own copy of
++    the 1.1 rule (event_counter in tb/iqs_tb.sv).
++
++    >>> [event_counter(n) for n in (0, 65534, 65535, 65536, 65541)]
++    [0, 65534, 65535, 65535, 65535]
++    >>> event_counter(65541, release="1.0")
++    5
++    """
++    if release == "1.0":
++        return events & COUNTER_LIMIT
++    return min(events, COUNTER_LIMIT)
++
++
++def frames_counter(frames):
++    """Reading of FRAMES after `frames` data frames closed since link reset.
++    It is 32 bits wide and wraps in every release.
++
++    >>> frames_counter(2**32 + 3)
++    3
++    """
++    return frames & 0xFFFF_FFFF
++
++
++# ----------------------------------------------------------------------------
+ # Coefficient table
+ # ----------------------------------------------------------------------------
+ 
+diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
+--- a/tb/iqs_frontend.sv
++++ b/tb/iqs_frontend.sv
+@@ -19,6 +19,7 @@
+   int length [4] = '{0, 0, 0, 0};
+   int sent   [4] = '{0, 0, 0, 0};
+   int limit  [4] = '{0, 0, 0, 0};
++  int wrap   [4] = '{0, 0, 0, 0};   // loop length in samples, 0 for no loop
+   int period [4] = '{4, 4, 4, 4};
+   int wait_cycles [4] = '{0, 0, 0, 0};
+   bit running [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+@@ -38,6 +39,7 @@
+     length[carrier]  = int'(stream_table[5 * index + 2]);
+     sent[carrier]    = 0;
+     limit[carrier]   = length[carrier];
++    wrap[carrier]    = 0;
+     running[carrier] = 1'b0;
+     $readmemh($sformatf("tests/cases/s%0d_smp.hex", index), samples,
+               carrier * STREAM_SAMPLES, carrier * STREAM_SAMPLES + length[carrier] - 1);
+@@ -55,7 +57,26 @@
+   endfunction
+ 
+   function automatic void stop_at(input int carrier, input int samples_total);
+-    limit[carrier] = samples_total < length[carrier] ? samples_total : length[carrier];
++    limit[carrier] = samples_total < length[carrier] || wrap[carrier] > 0 ? samples_total : length[carrier];
++  endfunction
++
++  // Loops the loaded stream over its first `samples` samples from now on;
++  // stop_at then counts samples over every pass.
++  function automatic void loop(input int carrier, input int samples);
++    wrap[carrier] = samples;
++  endfunction
++
++  // Longest prefix of the loaded stream, a multiple of `multiple` samples,
++  // that ends with eight zero samples, or 0 if there is none. At a step of
++  // 0x1000 such a prefix leaves the resampler in its reset state, so the
++  // stream can loop over it.
++  function automatic int zero_tail_prefix(input int carrier, input int multiple);
++    for (int p = length[carrier] - length[carrier] % multiple; p >= 8; p -= multiple) begin
++      bit zero = 1'b1;
++      for (int k = p - 8; k < p; k++) if (samples[carrier * STREAM_SAMPLES + k] != '0) zero = 1'b0;
++      if (zero) return p;
++    end
++    return 0;
+   endfunction
+ 
+   always @(posedge dfe_clk) begin
+@@ -69,8 +90,9 @@
+         end else wait_cycles[c]--;
+       end
+       if (send) begin
+-        fe_i[c]     <= samples[c * STREAM_SAMPLES + sent[c]][31:16];
+-        fe_q[c]     <= samples[c * STREAM_SAMPLES + sent[c]][15:0];
++        automatic int index = wrap[c] > 0 ? sent[c] % wrap[c] : sent[c];
++        fe_i[c]     <= samples[c * STREAM_SAMPLES + index][31:16];
++        fe_q[c]     <= samples[c * STREAM_SAMPLES + index][15:0];
+         fe_valid[c] <= 1'b1;
+         sent[c]++;
+       end else begin
+diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
+--- a/tb/iqs_modem.sv
++++ b/tb/iqs_modem.sv
+@@ -58,6 +58,14 @@
+   bit  measure_naks   = 1'b1;
+   int  taps           = 6;
+ 
++  // Symbol burst: burst_symbol in each of the next burst_count cycles, ahead
++  // of every other symbol. With ack_at_replay set, the modem ACKs a frame at
++  // once when the replay_starts-th copy of an accepted frame starts.
++  logic [15:0] burst_symbol  = '0;
++  int          burst_count   = 0;
++  int          replay_starts = 0;
++  int          ack_at_replay = 0;
++
+   // ==========================================================================
+   // State and counters
+   // ==========================================================================
+@@ -131,6 +139,8 @@
+   int          sb_mode    [4] = '{0, 0, 0, 0};
+   int          sb_count   [4] = '{-1, -1, -1, -1};
+   int          sb_frames  [4] = '{0, 0, 0, 0};
++  int          sb_period  [4] = '{0, 0, 0, 0};   // packets a stream loop, 0 for no loop
++  int          sb_loop    [4] = '{0, 0, 0, 0};   // samples a stream loop
+ 
+   bit trace = 1'b0;
+ 
+@@ -212,6 +222,7 @@
+     sb_next[carrier]     = 0;
+     sb_received[carrier] = 0;
+     sb_skipped[carrier]  = 0;
++    sb_period[carrier]   = 0;
+     if (stream < 0) return;
+     sb_blocks[carrier]  = int'(stream_table[5 * stream + 1]);
+     sb_packets[carrier] = int'(stream_table[5 * stream + 3]);
+@@ -226,17 +237,36 @@
+     if (sb_stream[carrier] >= 0) sb_mode[carrier] = SB_RESYNC;
+   endfunction
+ 
++  // The front end can loop a stream over a prefix of loop_samples samples
++  // that closes sb_period packets and leaves the resampler in its reset
++  // state, so that every pass repeats the packets of the first.
++  function automatic void loop_stream(input int carrier, input int loop_samples);
++    sb_period[carrier] = 0;
++    sb_period[carrier] = closed_packets(carrier, loop_samples);
++    sb_loop[carrier]   = loop_samples;
++  endfunction
++
+   // Packets of the stream closed by the first `samples` input samples
+   function automatic int closed_packets(input int carrier, input int samples);
+     int count = 0;
++    int loops = 0;
++    if (sb_period[carrier] > 0) begin
++      loops   = samples / sb_loop[carrier];
++      samples = samples % sb_loop[carrier];
++    end
+     while (count < sb_packets[carrier] && int'(sb_need[carrier * STREAM_PKTS + count]) <= samples)
+       count++;
+-    return count;
++    return loops * sb_period[carrier] + count;
++  endfunction
++
++  // Last packet index plus one that a frame can match
++  function automatic int packet_limit(input int carrier, input int first);
++    return sb_period[carrier] > 0 ? first + sb_period[carrier] : sb_packets[carrier];
+   endfunction
+ 
+   function automatic bit payload_matches(input int carrier, input int packet);
+     int p    = payload_beats(sb_blocks[carrier]);
+-    int base = carrier * STREAM_BEATS + packet * p;
++    int base = carrier * STREAM_BEATS + (sb_period[carrier] > 0 ? packet % sb_period[carrier] : packet) * p;
+     for (int j = 0; j < p; j++)
+       if (frame[2 + j] !== sb_beats[base + j]) return 1'b0;
+     return 1'b1;
+@@ -259,7 +289,7 @@
+     sb_frames[carrier]++;
+ 
+     first = sb_next[carrier];
+-    for (int k = first; k < sb_packets[carrier]; k++) begin
++    for (int k = first; k < packet_limit(carrier, first); k++) begin
+       if (payload_matches(carrier, k)) begin
+         found = k;
+         break;
+@@ -267,7 +297,7 @@
+       if (sb_mode[carrier] == SB_EXACT) break;
+     end
+     if (found < 0 && sb_mode[carrier] == SB_EXACT) begin
+-      for (int k = first + 1; k < sb_packets[carrier]; k++)
++      for (int k = first + 1; k < packet_limit(carrier, first); k++)
+         if (payload_matches(carrier, k)) begin
+           fail($sformatf("carrier %0d: packets %0d to %0d of stream %0d missing, next received is %0d",
+                          carrier, first, k - 1, sb_stream[carrier], k));
+@@ -278,14 +308,14 @@
+     end
+     if (found < 0) begin
+       int p = payload_beats(sb_blocks[carrier]);
+-      int base = carrier * STREAM_BEATS + first * p;
++      int base = carrier * STREAM_BEATS + (sb_period[carrier] > 0 ? first % sb_period[carrier] : first) * p;
+       for (int j = 0; j < p; j++)
+-        if (first < sb_packets[carrier] && frame[2 + j] !== sb_beats[base + j]) begin
++        if (first < packet_limit(carrier, first) && frame[2 + j] !== sb_beats[base + j]) begin
+           fail($sformatf("carrier %0d packet %0d of stream %0d: payload beat %0d is %h, expected %h",
+                          carrier, first, sb_stream[carrier], j, frame[2 + j], sb_beats[base + j]));
+           break;
+         end
+-      if (first >= sb_packets[carrier])
++      if (first >= packet_limit(carrier, first))
+         fail($sformatf("carrier %0d: packet beyond the end of stream %0d", carrier, sb_stream[carrier]));
+       sb_next[carrier] = first + 1;
+       return;
+@@ -452,6 +482,14 @@
+       in_frame  = 1'b1;
+       frame_len = 0;
+       if (tx_data[15:14] == 2'b01 && tx_data[7:0] == expected) expected_seen = 1'b1;
++      if (tx_data[15:14] == 2'b01 && link_up && 8'(tx_data[7:0] - expected) >= 8'd128) begin
++        replay_starts++;
++        if (ack_at_replay > 0 && replay_starts == ack_at_replay) begin
++          burst_symbol  = SYM_ACK | 16'(tx_data[7:0]);
++          burst_count   = 1;
++          ack_at_replay = 0;
++        end
++      end
+       if (nak_armed && tx_data[15:14] == 2'b01 && tx_data[7:0] == nak_seq) begin
+         int latency = int'(cycle - nak_cycle - 1);
+         nak_armed = 1'b0;
+@@ -524,7 +562,11 @@
+       end
+ 
+       // return symbol
+-      if (hold) begin
++      if (burst_count > 0) begin
++        rx_symbol <= burst_symbol;
++        rx_valid  <= 1'b1;
++        burst_count--;
++      end else if (hold) begin
+         rx_symbol <= hold_symbol;
+         rx_valid  <= 1'b1;
+       end else if ((!queue_hold || release_count > 0 || release_rstack) && queue_head != queue_tail
+diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
+--- a/tb/iqs_tb.sv
++++ b/tb/iqs_tb.sv
+@@ -1775,10 +1775,350 @@
+     $display("FIGURE bchange_rounds %0d", bchange_rounds);
+   endtask
+ 
++  // ==========================================================================
++  // registers +saturate: event counters past their limit (release 1.1)
++  // ==========================================================================
++
++  // Release 1.1 (interface specification, section 8.2): each DROP counter and
++  // both REPLAYS fields saturate at 0xFFFF, each on its own, and FRAMES wraps.
++  // The run takes carrier 0 past 65,535 dropped packets and the link past
++  // 65,535 NAKs taken and 65,535 timeouts, all through the ports, and reads
++  // the counters below, at and past the limit. The link side runs while the
++  // front end fills the DROP count of carrier 0, which sets the length.
++  //
++  // The expected readings come from the event counts that the bench causes,
++  // through event_counter(), the bench's copy of event_counter() in
++  // model/iqs_model.py. A reading below 0xFFFF is the exact count.
++
++  localparam int          SAT_STREAM  = 5;        // B = 1 at step 0x1000: a packet every 8 samples
++  localparam int          SAT_T_FAST  = 2;        // TIMEOUT for the bulk of the timeouts
++  localparam int          SAT_T_COUNT = 32;       // TIMEOUT while the modem counts every timeout
++  localparam int          SAT_DROPS   = 65_279;   // carrier 0 packets while the link side runs
++  localparam logic [15:0] SAT_LIMIT   = 16'hFFFF;
++
++  function automatic logic [15:0] event_counter(input longint events);
++    return events >= longint'(SAT_LIMIT) ? SAT_LIMIT : 16'(events);
++  endfunction
++
++  int sat_reads = 0;
++
++  task automatic sat_read(input logic [11:0] address, output logic [31:0] data);
++    reg_read(address, data);
++    sat_reads++;
++  endtask
++
++  task automatic expect_replays(input longint timeouts, input longint naks, input string what);
++    logic [31:0] data;
++    logic [31:0] expected = {event_counter(timeouts), event_counter(naks)};
++    sat_read(REG_REPLAYS, data);
++    $display("%0t saturate: REPLAYS %h after %0d timeouts and %0d NAKs taken (%s)", $realtime, data, timeouts,
++             naks, what);
++    if (data !== expected)
++      fail($sformatf("%s: REPLAYS reads %h, expected %h after %0d timeouts and %0d NAKs taken", what, data, expected,
++                     timeouts, naks));
++  endtask
++
++  task automatic expect_drops(input longint drops [4], input string what);
++    logic [31:0] data [4];
++    for (int c = 0; c < 4; c++) begin
++      sat_read(REG_DROP + 12'(4 * c), data[c]);
++      if (data[c] !== {16'h0, event_counter(drops[c])})
++        fail($sformatf("%s: DROP %0d reads %h, expected %h after %0d drops", what, c, data[c],
++                       event_counter(drops[c]), drops[c]));
++    end
++    $display("%0t saturate: DROP %h %h %h %h after %0d %0d %0d %0d drops (%s)", $realtime, data[0][15:0],
++             data[1][15:0], data[2][15:0], data[3][15:0], drops[0], drops[1], drops[2], drops[3], what);
++  endtask
++
++  // Link at rest: no credit left and no frame sent and unacknowledged, so the
++  // timer is stopped, front equals back and NAK(back) frees nothing
++  task automatic sat_at_rest(input string what);
++    logic [31:0] data;
++    link_cycles(12);
++    sat_read(REG_CREDIT, data);
++    if (data[13:0] != 14'h0) fail($sformatf("%s: CREDIT reads %h, link not at rest", what, data));
++  endtask
++
++  // Puts a symbol on the pins in each of `count` cycles, and waits until the
++  // last one has acted (the third edge, section 6.1)
++  task automatic sat_symbols(input logic [15:0] symbol, input int count);
++    @(posedge phy_clk);
++    #0.1;
++    u_modem.burst_symbol = symbol;
++    u_modem.burst_count  = count;
++    wait (u_modem.burst_count == 0);
++    link_cycles(4);
++  endtask
++
++  // NAK(back): in the range front..back, so it acts and counts (section 6.3)
++  task automatic sat_naks(input int count, inout longint naks);
++    sat_symbols(SYM_NAK | 16'(u_modem.expected), count);
++    naks += count;
++  endtask
++
++  // One frame on one released credit, held unacknowledged so that the timer
++  // runs, and ACKed by the modem as soon as its copy number `replays` starts.
++  // At TIMEOUT = SAT_T_COUNT the frame is sent whole before each timeout, and
++  // the ACK acts long before the next one, so exactly `replays` timeouts occur.
++  task automatic sat_outstanding(input int replays, inout longint timeouts, input string what);
++    int accepted_before = u_modem.accepted;
++    int waited = 0;
++    if (replays < 1) begin
++      fail($sformatf("%s: %0d timeouts to go", what, replays));
++      return;
++    end
++    u_modem.ack_hold      = 1'b1;
++    u_modem.replay_starts = 0;
++    u_modem.ack_at_replay = replays;
++    release_credit();
++    wait_count(u_modem.accepted, accepted_before + 1, $sformatf("%s: frame on the released credit", what));
++    while (u_modem.ack_at_replay != 0 && waited < 100 * (replays + 10)) begin
++      link_cycles(1);
++      waited++;
++    end
++    if (u_modem.ack_at_replay != 0) fail($sformatf("%s: %0d of %0d replays seen", what, u_modem.replay_starts, replays));
++    sat_at_rest(what);
++    if (u_modem.replay_starts != replays)
++      fail($sformatf("%s: %0d replays for %0d timeouts", what, u_modem.replay_starts, replays));
++    timeouts += replays;
++  endtask
++
++  task automatic sat_timeout_value(input int value);
++    timeout_value = 32'(value);
++    reg_write(REG_TIMEOUT, timeout_value);
++  endtask
++
++  // Timeouts at SAT_T_FAST, read while they run, until the count is a little
++  // below `target`. At that TIMEOUT each timeout rewinds the window before
++  // the frame reaches the pins, so the frame is sent only once TIMEOUT is
++  // SAT_T_COUNT again, and the modem ACKs it at its first replay. The count
++  // is then read at rest. The NAK field must not move.
++  task automatic sat_timeouts_near(input int target, input longint naks, inout longint timeouts);
++    logic [31:0] data;
++    realtime last_time;
++    longint last_count = timeouts;
++    real rate = 0.0;
++    int waited = 0;
++    sat_timeout_value(SAT_T_FAST);
++    u_modem.ack_hold      = 1'b1;
++    u_modem.ack_at_replay = 0;
++    release_credit();
++    last_time = $realtime;
++    forever begin
++      real wait_ns;
++      sat_read(REG_REPLAYS, data);
++      if (data[15:0] !== event_counter(naks))
++        fail($sformatf("NAK field reads %h while timeouts run, expected %h", data[15:0], event_counter(naks)));
++      if (longint'(data[31:16]) < last_count) begin
++        fail($sformatf("timeout count fell from %0d to %0d", last_count, data[31:16]));
++        break;
++      end
++      if (int'(data[31:16]) >= target - 200) break;
++      if ($realtime > last_time) rate = real'(longint'(data[31:16]) - last_count) / ($realtime - last_time);
++      last_count = longint'(data[31:16]);
++      last_time  = $realtime;
++      // half the time left at the last rate, at most 20 us
++      wait_ns = rate > 0.0 ? 0.5 * real'(target - 200 - int'(data[31:16])) / rate : 1000.0;
++      #(wait_ns < 100.0 ? 100.0 : wait_ns > 20000.0 ? 20000.0 : wait_ns);
++    end
++    u_modem.replay_starts = 0;
++    u_modem.ack_at_replay = 1;
++    sat_timeout_value(SAT_T_COUNT);
++    while (u_modem.ack_at_replay != 0 && waited < 2000) begin
++      link_cycles(1);
++      waited++;
++    end
++    if (u_modem.ack_at_replay != 0) fail("timeouts: no replay at the longer TIMEOUT");
++    sat_at_rest("timeouts stopped");
++    sat_read(REG_REPLAYS, data);
++    timeouts = longint'(data[31:16]);
++    if (int'(data[31:16]) >= target || int'(data[31:16]) < target - 1000)
++      fail($sformatf("timeouts stopped at %0d, not a little below %0d", data[31:16], target));
++    if (data[15:0] !== event_counter(naks))
++      fail($sformatf("NAK field reads %h after the timeouts, expected %h", data[15:0], event_counter(naks)));
++  endtask
++
++  task automatic run_saturate();
++    logic [31:0] data;
++    longint naks;
++    longint timeouts;
++    longint drops [4];
++    longint total_naks = 0;
++    longint total_timeouts = 0;
++    longint total_drops;
++    longint drops_1;
++    logic [15:0] drop_before;
++    int loop_samples;
++    int accesses_before = u_apb.accesses;
++    realtime start = $realtime;
++
++    phase("saturate: set-up");
++    u_modem.full_credit  = 1;
++    u_modem.return_delay = 4;
++    u_modem.drop_pct     = 0;
++    u_modem.measure_naks = 1'b0;
++    u_modem.credit_hold  = 1'b1;
++    u_modem.ack_hold     = 1'b0;
++    sat_timeout_value(4096);
++    pulse_link_reset(40.0);
++    wait_link_up(20000);
++    write_coefficients(stream_phases(SAT_STREAM));
++    assign_stream(0, SAT_STREAM, u_modem.SB_DROPS);
++    assign_stream(1, SAT_STREAM, u_modem.SB_DROPS);
++    loop_samples = u_fe.zero_tail_prefix(0, 8 * stream_blocks(SAT_STREAM));
++    if (loop_samples == 0) fail("no loop point in the saturation stream");
++    u_fe.loop(0, loop_samples);
++    u_modem.loop_stream(0, loop_samples);
++    ctrl_value = 32'h003;
++    write_config();
++    // the registers run has cleared DROP with its dfe reset and sent no sample
++    for (int c = 0; c < 4; c++) drops[c] = 0;
++    expect_drops(drops, "set-up");
++    read_drop_base();
++
++    // Carrier 0 takes one sample a cycle, looping over its stream, while the
++    // link side runs. The credit from the restart carries one frame, and then
++    // none is returned, so the FIFO fills and every later packet is dropped.
++    u_fe.stop_at(0, 8 * SAT_DROPS);
++    u_fe.go(0, 1);
++    wait_count(u_modem.accepted, 1, "first frame after the restart");
++    sat_at_rest("set-up");
++
++    // NAK count first: it saturates while no timeout can occur, and the
++    // timeouts must then count with the NAK field full
++    phase("saturate: NAKs taken past the limit");
++    naks     = 0;
++    timeouts = 0;
++    expect_replays(timeouts, naks, "after link reset");
++    sat_naks(65534, naks);
++    expect_replays(timeouts, naks, "NAKs just below the limit");
++    sat_symbols(SYM_NAK | 16'(u_modem.expected + 8'd1), 3);
++    sat_symbols(SYM_NAK | 16'(u_modem.expected - 8'd1), 3);
++    expect_replays(timeouts, naks, "NAKs outside front..back, not counted");
++    sat_naks(1, naks);
++    expect_replays(timeouts, naks, "NAKs at the limit");
++    sat_naks(6, naks);
++    expect_replays(timeouts, naks, "NAKs past the limit");
++
++    phase("saturate: timeouts counted with the NAK field full");
++    sat_timeout_value(SAT_T_COUNT);
++    sat_outstanding(3, timeouts, "timeouts with the NAK field full");
++    expect_replays(timeouts, naks, "timeouts with the NAK field full");
++    total_naks     += naks;
++    total_timeouts += timeouts;
++    sat_read(REG_FRAMES, data);
++    if (data != 32'(u_modem.accepted)) fail($sformatf("FRAMES reads %0d, %0d frames closed", data, u_modem.accepted));
++
++    // A link reset clears REPLAYS and leaves DROP counting on
++    phase("saturate: link reset clears REPLAYS");
++    u_modem.ack_hold = 1'b0;
++    sat_timeout_value(4096);
++    sat_read(REG_DROP, data);
++    drop_before = data[15:0];
++    pulse_link_reset(40.0);
++    wait_link_up(20000);
++    wait_count(u_modem.accepted, 1, "first frame after the restart");
++    sat_at_rest("after link reset");
++    naks     = 0;
++    timeouts = 0;
++    expect_replays(timeouts, naks, "after link reset");
++    sat_read(REG_DROP, data);
++    if (data[15:0] <= drop_before)
++      fail($sformatf("DROP 0 reads %0d after the link reset, %0d before", data[15:0], drop_before));
++
++    // Timeout count next: it saturates with the NAK field at zero, and NAKs
++    // must then count with the timeout field full
++    phase("saturate: timeouts past the limit");
++    sat_timeouts_near(16'hFFFE, naks, timeouts);
++    expect_replays(timeouts, naks, "timeouts stopped below the limit");
++    sat_timeout_value(SAT_T_COUNT);
++    sat_outstanding(16'hFFFE - int'(timeouts), timeouts, "timeouts up to 0xFFFE");
++    expect_replays(timeouts, naks, "timeouts just below the limit");
++    sat_outstanding(1, timeouts, "timeouts at the limit");
++    expect_replays(timeouts, naks, "timeouts at the limit");
++    sat_outstanding(5, timeouts, "timeouts past the limit");
++    expect_replays(timeouts, naks, "timeouts past the limit");
++
++    phase("saturate: NAKs counted with the timeout field full");
++    sat_naks(5, naks);
++    expect_replays(timeouts, naks, "NAKs with the timeout field full");
++    total_naks     += naks;
++    total_timeouts += timeouts;
++
++    // DROP: the link is at rest and no credit returns, so every packet that
++    // closes now finds its FIFO full and is dropped
++    phase("saturate: DROP of carrier 0 past the limit");
++    wait_samples_done(0);
++    u_fe.stop_at(0, u_fe.sent[0] + 8 * 16);
++    u_fe.stop_at(1, 8 * 64);
++    u_fe.go(1, 1);
++    wait_samples_done(0);
++    wait_samples_done(1);
++    dfe_cycles(40);
++    for (int c = 0; c < 4; c++) begin
++      sat_read(REG_DROP + 12'(4 * c), data);
++      drops[c] = longint'(data[15:0]);
++    end
++    $display("%0t saturate: DROP %0d %0d %0d %0d before the last steps", $realtime, drops[0], drops[1], drops[2],
++             drops[3]);
++    if (drops[1] == drop_base[1]) fail("carrier 1 dropped nothing behind the full FIFO");
++    // at least the FIFO's packets and the frames sent were not dropped
++    if (drops[0] >= 64'hFFFE || drops[0] < 64'(SAT_DROPS - 1000)) begin
++      fail($sformatf("DROP 0 reads %0d before the last steps, expected a little below 0xFFFE", drops[0]));
++    end else begin
++      u_fe.stop_at(0, u_fe.sent[0] + 8 * int'(64'hFFFE - drops[0]));
++      drops[0] = 64'hFFFE;
++      wait_samples_done(0);
++      dfe_cycles(40);
++      expect_drops(drops, "carrier 0 just below the limit");
++      u_fe.stop_at(0, u_fe.sent[0] + 8);
++      drops[0]++;
++      wait_samples_done(0);
++      dfe_cycles(40);
++      expect_drops(drops, "carrier 0 at the limit");
++      phase("saturate: carrier 0 past the limit, carrier 1 still counting");
++      u_fe.stop_at(0, u_fe.sent[0] + 8 * 6);
++      u_fe.stop_at(1, u_fe.sent[1] + 8 * 40);
++      drops[0] += 6;
++      drops[1] += 40;
++      wait_samples_done(0);
++      wait_samples_done(1);
++      dfe_cycles(40);
++      expect_drops(drops, "carrier 0 past the limit");
++    end
++    total_drops = drops[0];
++    drops_1     = drops[1] - drop_base[1];
++
++    // Every frame still arrives bit exact, FRAMES counts the frames closed,
++    // and each counter keeps its value until its own reset clears it
++    phase("saturate: drain, FRAMES and the clearing resets");
++    sat_timeout_value(4096);
++    u_modem.ack_hold    = 1'b0;
++    u_modem.credit_hold = 1'b0;
++    account(1, 1'b0);
++    quiesce(4'b0011);
++    if (u_modem.sb_received[0] == 0) fail("no packet of carrier 0 received");
++    expect_replays(timeouts, naks, "after the drain");
++    #0.7;
++    dfe_rst_n = 1'b0;
++    #50.0;
++    dfe_rst_n = 1'b1;
++    poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
++    for (int c = 0; c < 4; c++) drops[c] = 0;
++    expect_drops(drops, "after dfe reset");
++    expect_replays(timeouts, naks, "after dfe reset");
++
++    $display("saturate: %0d NAKs taken, %0d timeouts, %0d drops on carrier 0 and %0d on carrier 1 caused in %0.1f us",
++             total_naks, total_timeouts, total_drops, drops_1, ($realtime - start) / 1000.0);
++    $display("saturate: %0d APB accesses, %0d of them counter reads", u_apb.accesses - accesses_before, sat_reads);
++  endtask
++
+   initial begin
+     automatic int seed = 1;
+     automatic int limit_us = 400;
++    automatic bit saturate = $test$plusargs("saturate");
+     void'($value$plusargs("test=%s", test_name));
++    if (saturate) limit_us = 1600;
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("limit_us=%d", limit_us));
+     void'($urandom(seed));
+@@ -1796,7 +2136,10 @@
+       "lowgear":   run_lowgear();
+       "gearswitch": run_gearswitch();
+       "resets":    run_resets();
+-      "registers": run_registers();
++      "registers": begin
++        run_registers();
++        if (saturate) run_saturate();
++      end
+       "replay":    run_replay();
+       "blocks":    run_blocks();
+       "protocol":  run_protocol();
+diff -ruN a/tb/runs.txt b/tb/runs.txt
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -5,7 +5,7 @@
+ +test=lowgear
+ +test=gearswitch
+ +test=resets
+-+test=registers
+++test=registers +saturate
+ +test=replay
+ +test=blocks
+ +test=protocol
