@@ -181,3 +181,17 @@ eco_handoff: $(ECO_GDS_STAMP)
 	  else echo "FAIL  $$view differs from release 1.0's"; status=1; fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+# Added cells in red and removed cells in blue over the ECO's routing
+ECO_PICTURE      := doc/layout_eco.png
+
+.PHONY: eco_picture
+eco_picture: $(ECO_GDS_STAMP)
+	@$(GDS_PYTHON) eco/eco_picture.py --gds $(ECO_FINAL_GDS) --record $(ECO_PNR_DIR)/eco_place.rpt \
+	  --released-def $(FINAL_DEF) --out $(ECO_PICTURE) > $(ECO_PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
+	@rm -f $(ECO_PICTURE).gds
+	@cat $(ECO_PNR_DIR)/picture.log
