@@ -19,7 +19,10 @@ The ports, frames, protocol and registers are given in the interface
 specification (*Bindweed-IQS interface specification*), and the architecture
 in the design specification (*Bindweed-IQS multi-carrier I/Q serializer*).
 Every figure from a layout run stands in a table that names the run. Run
-r10 signed off the layout of release 1.0 (commit ``0bce8b7``).
+r10 signed off the layout of release 1.0 (commit ``0bce8b7``). Release 1.1
+changes the event counters by an ECO on that layout (run r13, section 10);
+the figures of sections 1 to 9 hold for both releases unless section 10
+says otherwise.
 
 1. Instantiation and placement
 ==============================
@@ -511,3 +514,49 @@ earlier section is referred to by its section.
                           scan_out. Some compare points rest on random cycles.         random cycles, run r10
    Capture                Capture in test mode is not timed (section 6).               \-
    =====================  ===========================================================  ===========================
+
+10. Release 1.1
+===============
+
+10.1 Register change
+--------------------
+
+In release 1.1 each ``DROP`` counter and both ``REPLAYS`` fields saturate
+at 0xFFFF, where release 1.0 wraps them to 0 (interface specification,
+section 8.2). ``FRAMES`` keeps wrapping. Reset values, domains and APB read
+timing are unchanged, so software that reads the counters needs no change
+other than treating 0xFFFF as "65,535 or more".
+
+10.2 Layout and views
+---------------------
+
+The change was made as an ECO on the routed layout of release 1.0: 450
+cells were added and 289 removed, no released cell moved, and ports, pins,
+outline, placement and clock tree are unchanged (run r13). The views below
+were written again from the ECO layout by ``make eco_handoff`` and checked
+against it as in section 8. The views that an integration reads for
+floorplan and constraints were compared with release 1.0's and are
+identical.
+
+.. table:: Hand-off views of release 1.1
+
+   ====================  ==========  ==========================================================
+   View                  Changed     Note
+   ====================  ==========  ==========================================================
+   Abstract LEF          no          byte for byte that of release 1.0
+   Pin file              no          byte for byte that of release 1.0
+   Constraints           no          the three SDCs of release 1.0
+   GDS                   yes         new cells and wires beside the six counters
+   Routed database, DEF  yes         the ECO layout
+   Netlist               yes         cells ``eco_cell_*`` and repair cells added
+   Parasitics            yes         1,127 nets rerouted
+   Timing models         yes         written again; held to the ECO's routed timing as in
+                                     section 8
+   Run records           yes         run r13 added
+   ====================  ==========  ==========================================================
+
+The block's timing at its pins is that of release 1.0: the PHY pin windows
+of section 3.2 and the clock insertion of section 2.4 came out the same in
+run r13, within 0.3 ps. Inside the block the worst setup slack at SS is
++56.9 ps (a NAK counter bit) and the worst hold slack at FF +15.8 ps, both
+met (run r13).
