@@ -19,3 +19,23 @@ bindweed_iqs,setup_slack_ns,0.06221
 bindweed_iqs,synth_cells,50134
 bindweed_iqs,timed_endpoints,54913
 bindweed_iqs,wire_length_um,305125
+bindweed_iqs_eco,bench_bchange_rounds,288
+bindweed_iqs_eco,bench_link_beats_per_kcycle,1000
+bindweed_iqs_eco,bench_nak_replay_cycles,7
+bindweed_iqs_eco,bench_nak_replay_cycles_stress,7
+bindweed_iqs_eco,bench_phy_clk_max_low_ps,6530
+bindweed_iqs_eco,bench_phy_clk_min_high_ps,500
+bindweed_iqs_eco,bench_phy_clk_min_low_ps,500
+bindweed_iqs_eco,cell_area_um2,8398.28
+bindweed_iqs_eco,core_area_um2,17469.1
+bindweed_iqs_eco,die_area_um2,18661.4
+bindweed_iqs_eco,excepted_endpoints,1982
+bindweed_iqs_eco,exceptions,59
+bindweed_iqs_eco,hold_slack_ns,0.015763
+bindweed_iqs_eco,max_delays_ns,19.9345
+bindweed_iqs_eco,period_ns,1
+bindweed_iqs_eco,power_mw,59.4626
+bindweed_iqs_eco,setup_slack_ns,0.056864
+bindweed_iqs_eco,synth_cells,50279
+bindweed_iqs_eco,timed_endpoints,54913
+bindweed_iqs_eco,wire_length_um,310171
