@@ -1,16 +1,14 @@
 # ----------------------------------------------------------------------------
-# bench.patch : release 1.1 saturating DROP and REPLAYS counters, bench side
+# bench.patch : release 1.1 saturating counters, testbench side
 # ----------------------------------------------------------------------------
-# Applied with patch -p1 to a copy of the release 1.0 sources (tb/, model/).
-# model/iqs_model.py gains event_counter() and frames_counter(). The registers
-# run becomes "+test=registers +saturate": with +saturate it runs its 1.0 body
-# unchanged and then takes carrier 0's DROP and both REPLAYS fields past
-# 0xFFFF through the ports; without it the bench behaves as in release 1.0.
-# design.json "bench.plusargs" must carry the same "+test=registers +saturate".
+# Applied with patch -p1 to the release 1.0 tb/ and model/. The registers run
+# takes the saturation phase only with +saturate, so design.json must list it
+# as "+test=registers +saturate". Without +saturate the testbench is that of
+# release 1.0.
 diff -ruN a/model/iqs_model.py b/model/iqs_model.py
 --- a/model/iqs_model.py
 +++ b/model/iqs_model.py
-@@ -170,6 +170,41 @@
+@@ -170,6 +170,37 @@
  
  
  # ----------------------------------------------------------------------------
@@ -21,12 +19,9 @@ diff -ruN a/model/iqs_model.py b/model/iqs_model.py
 +
 +
 +def event_counter(events, release="1.1"):
-+    """Reading of a 16-bit event counter (DROP, or either field of REPLAYS)
-+    after `events` events since the reset that clears it.
++    """DROP or a REPLAYS field after `events` events since its reset.
 +
-+    Release 1.1 saturates at 0xFFFF (interface specification, section 8.2);
-+    release 1.0 wrapped from 0xFFFF to 0. The testbench has its own copy of
-+    the 1.1 rule (event_counter in tb/iqs_tb.sv).
++    Release 1.1 saturates at 0xFFFF, release 1.0 wraps to 0.
 +
 +    >>> [event_counter(n) for n in (0, 65534, 65535, 65536, 65541)]
 +    [0, 65534, 65535, 65535, 65535]
@@ -39,8 +34,7 @@ diff -ruN a/model/iqs_model.py b/model/iqs_model.py
 +
 +
 +def frames_counter(frames):
-+    """Reading of FRAMES after `frames` data frames closed since link reset.
-+    It is 32 bits wide and wraps in every release.
++    """FRAMES after `frames` data frames closed since link reset, wrapping.
 +
 +    >>> frames_counter(2**32 + 3)
 +    3
@@ -59,7 +53,7 @@ diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
    int length [4] = '{0, 0, 0, 0};
    int sent   [4] = '{0, 0, 0, 0};
    int limit  [4] = '{0, 0, 0, 0};
-+  int wrap   [4] = '{0, 0, 0, 0};   // loop length in samples, 0 for no loop
++  int wrap   [4] = '{0, 0, 0, 0};   // loop length, 0 for none
    int period [4] = '{4, 4, 4, 4};
    int wait_cycles [4] = '{0, 0, 0, 0};
    bit running [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -71,7 +65,7 @@ diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
      running[carrier] = 1'b0;
      $readmemh($sformatf("tests/cases/s%0d_smp.hex", index), samples,
                carrier * STREAM_SAMPLES, carrier * STREAM_SAMPLES + length[carrier] - 1);
-@@ -55,7 +57,26 @@
+@@ -55,7 +57,24 @@
    endfunction
  
    function automatic void stop_at(input int carrier, input int samples_total);
@@ -79,15 +73,13 @@ diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
 +    limit[carrier] = samples_total < length[carrier] || wrap[carrier] > 0 ? samples_total : length[carrier];
 +  endfunction
 +
-+  // Loops the loaded stream over its first `samples` samples from now on;
-+  // stop_at then counts samples over every pass.
++  // Stream loop over a prefix. stop_at then counts the samples of every pass.
 +  function automatic void loop(input int carrier, input int samples);
 +    wrap[carrier] = samples;
 +  endfunction
 +
-+  // Longest prefix of the loaded stream, a multiple of `multiple` samples,
-+  // that ends with eight zero samples, or 0 if there is none. At a step of
-+  // 0x1000 such a prefix leaves the resampler in its reset state, so the
++  // Longest prefix, in whole multiples, that ends in eight zero samples (0 if
++  // none). At step 0x1000 it leaves the resampler as after reset, so the
 +  // stream can loop over it.
 +  function automatic int zero_tail_prefix(input int carrier, input int multiple);
 +    for (int p = length[carrier] - length[carrier] % multiple; p >= 8; p -= multiple) begin
@@ -99,7 +91,7 @@ diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
    endfunction
  
    always @(posedge dfe_clk) begin
-@@ -69,8 +90,9 @@
+@@ -69,8 +88,9 @@
          end else wait_cycles[c]--;
        end
        if (send) begin
@@ -114,13 +106,12 @@ diff -ruN a/tb/iqs_frontend.sv b/tb/iqs_frontend.sv
 diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
 --- a/tb/iqs_modem.sv
 +++ b/tb/iqs_modem.sv
-@@ -58,6 +58,14 @@
+@@ -58,6 +58,13 @@
    bit  measure_naks   = 1'b1;
    int  taps           = 6;
  
-+  // Symbol burst: burst_symbol in each of the next burst_count cycles, ahead
-+  // of every other symbol. With ack_at_replay set, the modem ACKs a frame at
-+  // once when the replay_starts-th copy of an accepted frame starts.
++  // Symbol burst ahead of every other symbol. A nonzero ack_at_replay ACKs
++  // the frame as soon as that replay of it starts.
 +  logic [15:0] burst_symbol  = '0;
 +  int          burst_count   = 0;
 +  int          replay_starts = 0;
@@ -129,16 +120,16 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
    // ==========================================================================
    // State and counters
    // ==========================================================================
-@@ -131,6 +139,8 @@
+@@ -131,6 +138,8 @@
    int          sb_mode    [4] = '{0, 0, 0, 0};
    int          sb_count   [4] = '{-1, -1, -1, -1};
    int          sb_frames  [4] = '{0, 0, 0, 0};
-+  int          sb_period  [4] = '{0, 0, 0, 0};   // packets a stream loop, 0 for no loop
-+  int          sb_loop    [4] = '{0, 0, 0, 0};   // samples a stream loop
++  int          sb_period  [4] = '{0, 0, 0, 0};   // packets a loop, 0 for none
++  int          sb_loop    [4] = '{0, 0, 0, 0};   // samples a loop
  
    bit trace = 1'b0;
  
-@@ -212,6 +222,7 @@
+@@ -212,6 +221,7 @@
      sb_next[carrier]     = 0;
      sb_received[carrier] = 0;
      sb_skipped[carrier]  = 0;
@@ -146,13 +137,11 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      if (stream < 0) return;
      sb_blocks[carrier]  = int'(stream_table[5 * stream + 1]);
      sb_packets[carrier] = int'(stream_table[5 * stream + 3]);
-@@ -226,17 +237,36 @@
+@@ -226,17 +236,34 @@
      if (sb_stream[carrier] >= 0) sb_mode[carrier] = SB_RESYNC;
    endfunction
  
-+  // The front end can loop a stream over a prefix of loop_samples samples
-+  // that closes sb_period packets and leaves the resampler in its reset
-+  // state, so that every pass repeats the packets of the first.
++  // Looped stream, every pass repeating the packets of the first
 +  function automatic void loop_stream(input int carrier, input int loop_samples);
 +    sb_period[carrier] = 0;
 +    sb_period[carrier] = closed_packets(carrier, loop_samples);
@@ -173,7 +162,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
 +    return loops * sb_period[carrier] + count;
 +  endfunction
 +
-+  // Last packet index plus one that a frame can match
++  // End of the packets a frame can match
 +  function automatic int packet_limit(input int carrier, input int first);
 +    return sb_period[carrier] > 0 ? first + sb_period[carrier] : sb_packets[carrier];
    endfunction
@@ -185,7 +174,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      for (int j = 0; j < p; j++)
        if (frame[2 + j] !== sb_beats[base + j]) return 1'b0;
      return 1'b1;
-@@ -259,7 +289,7 @@
+@@ -259,7 +286,7 @@
      sb_frames[carrier]++;
  
      first = sb_next[carrier];
@@ -194,7 +183,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (payload_matches(carrier, k)) begin
          found = k;
          break;
-@@ -267,7 +297,7 @@
+@@ -267,7 +294,7 @@
        if (sb_mode[carrier] == SB_EXACT) break;
      end
      if (found < 0 && sb_mode[carrier] == SB_EXACT) begin
@@ -203,7 +192,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          if (payload_matches(carrier, k)) begin
            fail($sformatf("carrier %0d: packets %0d to %0d of stream %0d missing, next received is %0d",
                           carrier, first, k - 1, sb_stream[carrier], k));
-@@ -278,14 +308,14 @@
+@@ -278,14 +305,14 @@
      end
      if (found < 0) begin
        int p = payload_beats(sb_blocks[carrier]);
@@ -221,7 +210,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          fail($sformatf("carrier %0d: packet beyond the end of stream %0d", carrier, sb_stream[carrier]));
        sb_next[carrier] = first + 1;
        return;
-@@ -452,6 +482,14 @@
+@@ -452,6 +479,14 @@
        in_frame  = 1'b1;
        frame_len = 0;
        if (tx_data[15:14] == 2'b01 && tx_data[7:0] == expected) expected_seen = 1'b1;
@@ -236,7 +225,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (nak_armed && tx_data[15:14] == 2'b01 && tx_data[7:0] == nak_seq) begin
          int latency = int'(cycle - nak_cycle - 1);
          nak_armed = 1'b0;
-@@ -524,7 +562,11 @@
+@@ -524,7 +559,11 @@
        end
  
        // return symbol
@@ -252,31 +241,21 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
 diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 --- a/tb/iqs_tb.sv
 +++ b/tb/iqs_tb.sv
-@@ -1775,10 +1775,350 @@
+@@ -1775,10 +1775,351 @@
      $display("FIGURE bchange_rounds %0d", bchange_rounds);
    endtask
  
 +  // ==========================================================================
-+  // registers +saturate: event counters past their limit (release 1.1)
++  // registers +saturate: event counters past their limit
 +  // ==========================================================================
 +
-+  // Release 1.1 (interface specification, section 8.2): each DROP counter and
-+  // both REPLAYS fields saturate at 0xFFFF, each on its own, and FRAMES wraps.
-+  // The run takes carrier 0 past 65,535 dropped packets and the link past
-+  // 65,535 NAKs taken and 65,535 timeouts, all through the ports, and reads
-+  // the counters below, at and past the limit. The link side runs while the
-+  // front end fills the DROP count of carrier 0, which sets the length.
-+  //
-+  // The expected readings come from the event counts that the bench causes,
-+  // through event_counter(), the bench's copy of event_counter() in
-+  // model/iqs_model.py. A reading below 0xFFFF is the exact count.
-+
-+  localparam int          SAT_STREAM  = 5;        // B = 1 at step 0x1000: a packet every 8 samples
-+  localparam int          SAT_T_FAST  = 2;        // TIMEOUT for the bulk of the timeouts
-+  localparam int          SAT_T_COUNT = 32;       // TIMEOUT while the modem counts every timeout
-+  localparam int          SAT_DROPS   = 65_279;   // carrier 0 packets while the link side runs
++  localparam int          SAT_STREAM  = 5;        // B = 1 at step 0x1000, a packet every 8 samples
++  localparam int          SAT_T_FAST  = 2;        // TIMEOUT, bulk timeouts
++  localparam int          SAT_T_COUNT = 32;       // TIMEOUT, counted timeouts
++  localparam int          SAT_DROPS   = 65_279;   // packets a carrier in the bulk
 +  localparam logic [15:0] SAT_LIMIT   = 16'hFFFF;
 +
++  // Same rule as event_counter() in the model
 +  function automatic logic [15:0] event_counter(input longint events);
 +    return events >= longint'(SAT_LIMIT) ? SAT_LIMIT : 16'(events);
 +  endfunction
@@ -311,8 +290,8 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +             data[1][15:0], data[2][15:0], data[3][15:0], drops[0], drops[1], drops[2], drops[3], what);
 +  endtask
 +
-+  // Link at rest: no credit left and no frame sent and unacknowledged, so the
-+  // timer is stopped, front equals back and NAK(back) frees nothing
++  // No credit and no frame unacknowledged, so the timer is stopped and a NAK
++  // of back frees nothing
 +  task automatic sat_at_rest(input string what);
 +    logic [31:0] data;
 +    link_cycles(12);
@@ -320,8 +299,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    if (data[13:0] != 14'h0) fail($sformatf("%s: CREDIT reads %h, link not at rest", what, data));
 +  endtask
 +
-+  // Puts a symbol on the pins in each of `count` cycles, and waits until the
-+  // last one has acted (the third edge, section 6.1)
++  // Symbol burst on the pins
 +  task automatic sat_symbols(input logic [15:0] symbol, input int count);
 +    @(posedge phy_clk);
 +    #0.1;
@@ -331,16 +309,15 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    link_cycles(4);
 +  endtask
 +
-+  // NAK(back): in the range front..back, so it acts and counts (section 6.3)
++  // NAK of back lies in front..back, so it is taken and counted
 +  task automatic sat_naks(input int count, inout longint naks);
 +    sat_symbols(SYM_NAK | 16'(u_modem.expected), count);
 +    naks += count;
 +  endtask
 +
-+  // One frame on one released credit, held unacknowledged so that the timer
-+  // runs, and ACKed by the modem as soon as its copy number `replays` starts.
-+  // At TIMEOUT = SAT_T_COUNT the frame is sent whole before each timeout, and
-+  // the ACK acts long before the next one, so exactly `replays` timeouts occur.
++  // One frame held unacknowledged, then ACKed as its copy `replays` starts.
++  // At SAT_T_COUNT every copy is sent whole and the ACK acts well before the
++  // next timeout, so exactly `replays` timeouts occur.
 +  task automatic sat_outstanding(input int replays, inout longint timeouts, input string what);
 +    int accepted_before = u_modem.accepted;
 +    int waited = 0;
@@ -369,11 +346,9 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    reg_write(REG_TIMEOUT, timeout_value);
 +  endtask
 +
-+  // Timeouts at SAT_T_FAST, read while they run, until the count is a little
-+  // below `target`. At that TIMEOUT each timeout rewinds the window before
-+  // the frame reaches the pins, so the frame is sent only once TIMEOUT is
-+  // SAT_T_COUNT again, and the modem ACKs it at its first replay. The count
-+  // is then read at rest. The NAK field must not move.
++  // Fast timeouts up to a little below `target`, with the NAK field still.
++  // At SAT_T_FAST the window rewinds before the frame reaches the pins, so
++  // the frame is sent, and ACKed at its first replay, only at SAT_T_COUNT.
 +  task automatic sat_timeouts_near(input int target, input longint naks, inout longint timeouts);
 +    logic [31:0] data;
 +    realtime last_time;
@@ -398,10 +373,12 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +      if ($realtime > last_time) rate = real'(longint'(data[31:16]) - last_count) / ($realtime - last_time);
 +      last_count = longint'(data[31:16]);
 +      last_time  = $realtime;
-+      // half the time left at the last rate, at most 20 us
++
++      // half the time left, 0.1 to 20 us
 +      wait_ns = rate > 0.0 ? 0.5 * real'(target - 200 - int'(data[31:16])) / rate : 1000.0;
 +      #(wait_ns < 100.0 ? 100.0 : wait_ns > 20000.0 ? 20000.0 : wait_ns);
 +    end
++
 +    u_modem.replay_starts = 0;
 +    u_modem.ack_at_replay = 1;
 +    sat_timeout_value(SAT_T_COUNT);
@@ -411,6 +388,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    end
 +    if (u_modem.ack_at_replay != 0) fail("timeouts: no replay at the longer TIMEOUT");
 +    sat_at_rest("timeouts stopped");
++
 +    sat_read(REG_REPLAYS, data);
 +    timeouts = longint'(data[31:16]);
 +    if (int'(data[31:16]) >= target || int'(data[31:16]) < target - 1000)
@@ -419,16 +397,28 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +      fail($sformatf("NAK field reads %h after the timeouts, expected %h", data[15:0], event_counter(naks)));
 +  endtask
 +
++  // Further packets on every carrier at once, each one dropped
++  task automatic sat_drop_steps(input int count [4], inout longint drops [4], input string what);
++    for (int c = 0; c < 4; c++) begin
++      u_fe.stop_at(c, u_fe.sent[c] + 8 * count[c]);
++      drops[c] += count[c];
++    end
++    for (int c = 0; c < 4; c++) wait_samples_done(c);
++    dfe_cycles(40);
++    expect_drops(drops, what);
++  endtask
++
 +  task automatic run_saturate();
 +    logic [31:0] data;
 +    longint naks;
 +    longint timeouts;
 +    longint drops [4];
++    int count [4];
 +    longint total_naks = 0;
 +    longint total_timeouts = 0;
-+    longint total_drops;
-+    longint drops_1;
-+    logic [15:0] drop_before;
++    longint drops_total [4];
++    logic [15:0] drop_before [4];
++    int received_before [4];
 +    int loop_samples;
 +    int accesses_before = u_apb.accesses;
 +    realtime start = $realtime;
@@ -444,29 +434,31 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    pulse_link_reset(40.0);
 +    wait_link_up(20000);
 +    write_coefficients(stream_phases(SAT_STREAM));
-+    assign_stream(0, SAT_STREAM, u_modem.SB_DROPS);
-+    assign_stream(1, SAT_STREAM, u_modem.SB_DROPS);
++    for (int c = 0; c < 4; c++) assign_stream(c, SAT_STREAM, u_modem.SB_DROPS);
 +    loop_samples = u_fe.zero_tail_prefix(0, 8 * stream_blocks(SAT_STREAM));
 +    if (loop_samples == 0) fail("no loop point in the saturation stream");
-+    u_fe.loop(0, loop_samples);
-+    u_modem.loop_stream(0, loop_samples);
-+    ctrl_value = 32'h003;
++    for (int c = 0; c < 4; c++) begin
++      u_fe.loop(c, loop_samples);
++      u_modem.loop_stream(c, loop_samples);
++    end
++    ctrl_value = 32'h00F;
 +    write_config();
-+    // the registers run has cleared DROP with its dfe reset and sent no sample
++
++    // cleared by the dfe reset of the registers run
 +    for (int c = 0; c < 4; c++) drops[c] = 0;
 +    expect_drops(drops, "set-up");
-+    read_drop_base();
 +
-+    // Carrier 0 takes one sample a cycle, looping over its stream, while the
-+    // link side runs. The credit from the restart carries one frame, and then
-+    // none is returned, so the FIFO fills and every later packet is dropped.
-+    u_fe.stop_at(0, 8 * SAT_DROPS);
-+    u_fe.go(0, 1);
++    // Every carrier takes a sample a cycle while the link side runs. The
++    // credit from the restart carries one frame and no more returns, so the
++    // FIFOs fill and every later packet is dropped.
++    for (int c = 0; c < 4; c++) begin
++      u_fe.stop_at(c, 8 * SAT_DROPS);
++      u_fe.go(c, 1);
++    end
 +    wait_count(u_modem.accepted, 1, "first frame after the restart");
 +    sat_at_rest("set-up");
 +
-+    // NAK count first: it saturates while no timeout can occur, and the
-+    // timeouts must then count with the NAK field full
++    // NAKs first, so the timeouts later count with the NAK field full
 +    phase("saturate: NAKs taken past the limit");
 +    naks     = 0;
 +    timeouts = 0;
@@ -490,12 +482,13 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    sat_read(REG_FRAMES, data);
 +    if (data != 32'(u_modem.accepted)) fail($sformatf("FRAMES reads %0d, %0d frames closed", data, u_modem.accepted));
 +
-+    // A link reset clears REPLAYS and leaves DROP counting on
 +    phase("saturate: link reset clears REPLAYS");
 +    u_modem.ack_hold = 1'b0;
 +    sat_timeout_value(4096);
-+    sat_read(REG_DROP, data);
-+    drop_before = data[15:0];
++    for (int c = 0; c < 4; c++) begin
++      sat_read(REG_DROP + 12'(4 * c), data);
++      drop_before[c] = data[15:0];
++    end
 +    pulse_link_reset(40.0);
 +    wait_link_up(20000);
 +    wait_count(u_modem.accepted, 1, "first frame after the restart");
@@ -503,12 +496,13 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    naks     = 0;
 +    timeouts = 0;
 +    expect_replays(timeouts, naks, "after link reset");
-+    sat_read(REG_DROP, data);
-+    if (data[15:0] <= drop_before)
-+      fail($sformatf("DROP 0 reads %0d after the link reset, %0d before", data[15:0], drop_before));
++    for (int c = 0; c < 4; c++) begin
++      sat_read(REG_DROP + 12'(4 * c), data);
++      if (data[15:0] <= drop_before[c])
++        fail($sformatf("DROP %0d reads %0d after the link reset, %0d before", c, data[15:0], drop_before[c]));
++    end
 +
-+    // Timeout count next: it saturates with the NAK field at zero, and NAKs
-+    // must then count with the timeout field full
++    // Timeouts next, so the NAKs later count with the timeout field full
 +    phase("saturate: timeouts past the limit");
 +    sat_timeouts_near(16'hFFFE, naks, timeouts);
 +    expect_replays(timeouts, naks, "timeouts stopped below the limit");
@@ -526,60 +520,55 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    total_naks     += naks;
 +    total_timeouts += timeouts;
 +
-+    // DROP: the link is at rest and no credit returns, so every packet that
-+    // closes now finds its FIFO full and is dropped
-+    phase("saturate: DROP of carrier 0 past the limit");
-+    wait_samples_done(0);
-+    u_fe.stop_at(0, u_fe.sent[0] + 8 * 16);
-+    u_fe.stop_at(1, 8 * 64);
-+    u_fe.go(1, 1);
-+    wait_samples_done(0);
-+    wait_samples_done(1);
++    // The link is at rest, so every packet closed from here on is dropped
++    phase("saturate: DROP of every carrier past the limit");
++    for (int c = 0; c < 4; c++) wait_samples_done(c);
 +    dfe_cycles(40);
 +    for (int c = 0; c < 4; c++) begin
 +      sat_read(REG_DROP + 12'(4 * c), data);
 +      drops[c] = longint'(data[15:0]);
++      count[c] = 65534 - c - int'(data[15:0]);
 +    end
-+    $display("%0t saturate: DROP %0d %0d %0d %0d before the last steps", $realtime, drops[0], drops[1], drops[2],
-+             drops[3]);
-+    if (drops[1] == drop_base[1]) fail("carrier 1 dropped nothing behind the full FIFO");
-+    // at least the FIFO's packets and the frames sent were not dropped
-+    if (drops[0] >= 64'hFFFE || drops[0] < 64'(SAT_DROPS - 1000)) begin
-+      fail($sformatf("DROP 0 reads %0d before the last steps, expected a little below 0xFFFE", drops[0]));
-+    end else begin
-+      u_fe.stop_at(0, u_fe.sent[0] + 8 * int'(64'hFFFE - drops[0]));
-+      drops[0] = 64'hFFFE;
-+      wait_samples_done(0);
-+      dfe_cycles(40);
-+      expect_drops(drops, "carrier 0 just below the limit");
-+      u_fe.stop_at(0, u_fe.sent[0] + 8);
-+      drops[0]++;
-+      wait_samples_done(0);
-+      dfe_cycles(40);
-+      expect_drops(drops, "carrier 0 at the limit");
-+      phase("saturate: carrier 0 past the limit, carrier 1 still counting");
-+      u_fe.stop_at(0, u_fe.sent[0] + 8 * 6);
-+      u_fe.stop_at(1, u_fe.sent[1] + 8 * 40);
-+      drops[0] += 6;
-+      drops[1] += 40;
-+      wait_samples_done(0);
-+      wait_samples_done(1);
-+      dfe_cycles(40);
-+      expect_drops(drops, "carrier 0 past the limit");
-+    end
-+    total_drops = drops[0];
-+    drops_1     = drops[1] - drop_base[1];
++    $display("%0t saturate: DROP %0d %0d %0d %0d after the bulk", $realtime, drops[0], drops[1], drops[2], drops[3]);
 +
-+    // Every frame still arrives bit exact, FRAMES counts the frames closed,
-+    // and each counter keeps its value until its own reset clears it
++    // The FIFO packets and the frames sent were not dropped
++    if (drops[0] < 64'(SAT_DROPS - 1000) || drops[1] < 64'(SAT_DROPS - 1000) || drops[2] < 64'(SAT_DROPS - 1000)
++        || drops[3] < 64'(SAT_DROPS - 1000) || count[0] < 1 || count[1] < 1 || count[2] < 1 || count[3] < 1) begin
++      fail("DROP after the bulk, expected a little below 0xFFFB on every carrier");
++    end else begin
++      // Carrier c lags c drops behind carrier 0, so every carrier is read
++      // at 0xFFFE, 0xFFFF and past it while the others are at other counts
++      sat_drop_steps(count, drops, "0xFFFE to 0xFFFB");
++      count = '{1, 1, 1, 1};
++      for (int step = 1; step <= 4; step++) begin
++        phase($sformatf("saturate: DROP of carrier %0d at the limit", step - 1));
++        sat_drop_steps(count, drops, $sformatf("carrier %0d at the limit", step - 1));
++      end
++      count = '{6, 6, 6, 6};
++      sat_drop_steps(count, drops, "every carrier past the limit");
++    end
++
++    // Every frame still arrives bit exact. The link reset lost one full FIFO
++    // on each carrier, uncounted, which is as many packets as the drain sends.
 +    phase("saturate: drain, FRAMES and the clearing resets");
++    for (int c = 0; c < 4; c++) received_before[c] = u_modem.sb_received[c];
 +    sat_timeout_value(4096);
 +    u_modem.ack_hold    = 1'b0;
 +    u_modem.credit_hold = 1'b0;
-+    account(1, 1'b0);
-+    quiesce(4'b0011);
-+    if (u_modem.sb_received[0] == 0) fail("no packet of carrier 0 received");
++    quiesce(4'b1111);
++    for (int c = 0; c < 4; c++) begin
++      int closed  = u_modem.closed_packets(c, u_fe.sent[c]);
++      int drained = u_modem.sb_received[c] - received_before[c];
++      $display("carrier %0d: %0d packets closed, %0d received, %0d of them in the drain", c, closed,
++               u_modem.sb_received[c], drained);
++      if (drained == 0) fail($sformatf("carrier %0d: no packet received in the drain", c));
++      if (longint'(closed - u_modem.sb_received[c] - drained) != drops[c])
++        fail($sformatf("carrier %0d: %0d packets closed, %0d received, %0d lost at the link reset, but %0d drops caused",
++                       c, closed, u_modem.sb_received[c], drained, drops[c]));
++    end
 +    expect_replays(timeouts, naks, "after the drain");
++
++    drops_total = drops;
 +    #0.7;
 +    dfe_rst_n = 1'b0;
 +    #50.0;
@@ -589,8 +578,9 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    expect_drops(drops, "after dfe reset");
 +    expect_replays(timeouts, naks, "after dfe reset");
 +
-+    $display("saturate: %0d NAKs taken, %0d timeouts, %0d drops on carrier 0 and %0d on carrier 1 caused in %0.1f us",
-+             total_naks, total_timeouts, total_drops, drops_1, ($realtime - start) / 1000.0);
++    $display("saturate: %0d NAKs taken, %0d timeouts, %0d %0d %0d %0d drops caused in %0.1f us", total_naks,
++             total_timeouts, drops_total[0], drops_total[1], drops_total[2], drops_total[3],
++             ($realtime - start) / 1000.0);
 +    $display("saturate: %0d APB accesses, %0d of them counter reads", u_apb.accesses - accesses_before, sat_reads);
 +  endtask
 +
@@ -603,7 +593,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("limit_us=%d", limit_us));
      void'($urandom(seed));
-@@ -1796,7 +2136,10 @@
+@@ -1796,7 +2137,10 @@
        "lowgear":   run_lowgear();
        "gearswitch": run_gearswitch();
        "resets":    run_resets();
