@@ -667,10 +667,11 @@ name (``test=NAME``), and the runs are listed below.
                and PSLVERR in each domain's reset. A second read of the whole
                coefficient table, with random PWDATA on the reads, checks that a
                read has no side effect. In the release 1.1 bench the run is
-               ``test=registers,saturate``: it then takes carrier 0 past 65,536
-               dropped packets and the link past 65,535 NAKs and 65,535
-               timeouts, reads ``DROP`` and ``REPLAYS`` below, at and past
-               0xFFFF, and checks the other counters, ``FRAMES`` and every frame.
+               ``test=registers,saturate``: it then takes all four carriers past
+               65,536 dropped packets and the link past 65,535 NAKs and
+               65,535 timeouts, reads ``DROP`` and ``REPLAYS`` below, at and
+               past 0xFFFF, and checks the other counters, ``FRAMES`` and
+               every frame.
    replay      NAK during a replay, timeout during a replay, credit at zero, ACKs
                of frames not in the ring, and a NAK at the largest round trip in
                each gear and after each switch.

@@ -172,6 +172,22 @@ saturation compares. The twelve hand mutants of the changed lines, among
 them each compare at 0xFFFE, each saturation removed and each field
 stopping the other, all fail the registers run with its saturation phase.
 
+Review draws after run r14 (``--seed``) found more. At seed 3 a mutant of
+the changed logic survived: bit 7 inverted in carrier 1's saturation
+compare, which the phase never reached, since it took only carrier 0 to
+its limit. The phase now takes all four carriers past the limit (commit
+``1087db0``); the seed-3 draw then passed with that mutant caught, hand
+mutants that break only carrier 1, 2 or 3 fail the run, and the default
+draw is unchanged. At seed 2 the draw caught 24 of 30 mutants, below the
+bar of 85%, with six survivors in logic that release 1.1 does not change
+(framer flush and holdoff, the pclk test mux, the dfe reset synchronizer,
+the replay ring's write base and front flag). They are open weaknesses of
+the release 1.0 bench, not of the change.
+
+Eight further draws of DRC windows (seeds 2 to 9) passed on the ECO
+layout. With the default draw they reached 149 of the die's 198 windows,
+and 407 of the 450 added cells lie in a window that some draw checked.
+
 5. Own checks
 =============
 
@@ -234,10 +250,10 @@ The worst setup path is now a NAK counter bit (``nak_count[1]`` to
   well as the ECO's. It is run on a placed view of the ECO without fillers
   and wires, the form in which it judged release 1.0.
 
-Not checked: a ``FRAMES`` wrap (2^32 frames), a second carrier at its own
-limit, and scan shift through the new cells beyond the chain flush. The
-DRC of the sign-off samples 40 of 198 windows, so a window holding new
-cells may not have been drawn.
+Not checked: a ``FRAMES`` wrap (2^32 frames), and scan shift through the
+new cells beyond the chain flush. The DRC of the sign-off samples 40 of
+198 windows a run; 43 of the added cells lie in windows that no draw
+reached.
 
 ``make eco_picture`` marks the added cells (red) and the removed ones
 (blue) over the ECO's routing in ``doc/layout_eco.png``.

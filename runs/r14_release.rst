@@ -6,7 +6,10 @@
 r14: release 1.1, clean-clone sign-off of both releases
 ==========================================================
 
-Release 1.1 is commit ``34be202``. A fresh clone of it, with an empty
+This run was made on commit ``34be202``, first declared release 1.1. A
+review draw of the mutants after it found a survivor in the changed logic
+(run r13, section 4), so the release was made again on a later commit
+after the bench was extended (run r15). A fresh clone of it, with an empty
 ``build/`` and the locked limits beside it, ran ``make signoff`` in 33.2
 minutes with exit status 0: synthesis and every layout stage of release
 1.0 to GDS, the release 1.0 sign-off and own checks, then the patched
