@@ -176,9 +176,11 @@ Review draws after run r14 (``--seed``) found more. At seed 3 a mutant of
 the changed logic survived: bit 7 inverted in carrier 1's saturation
 compare, which the phase never reached, since it took only carrier 0 to
 its limit. The phase now takes all four carriers past the limit (commit
-``1087db0``); the seed-3 draw then passed with that mutant caught, hand
-mutants that break only carrier 1, 2 or 3 fail the run, and the default
-draw is unchanged. At seed 2 the draw caught 24 of 30 mutants, below the
+``1087db0``); the seed-3 draw then caught 28 of 30 with that mutant among
+them, and the default draw is unchanged. Fifteen hand mutants fail the
+extended run: the twelve above and three that break only carrier 1
+(compare bit 7 inverted), carrier 2 (saturating at 0xFFFE) or carrier 3 (no
+saturation). At seed 2 the draw caught 24 of 30 mutants, below the
 bar of 85%, with six survivors in logic that release 1.1 does not change
 (framer flush and holdoff, the pclk test mux, the dfe reset synchronizer,
 the replay ring's write base and front flag). They are open weaknesses of

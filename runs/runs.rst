@@ -29,6 +29,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r12   fe55cf2   release pass     +62 (Gray)      0             +17.7   2 edges    0     10,681 (61%)   ``r12_release``
    r13   2bc2674   ECO sign-off     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r13_eco``
    r14   34be202   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r14_release``
+   r15   12895f3   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r15_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -39,8 +40,9 @@ ideal clocks. r08 gives the sign-off's timing checks on the layout of its
 commit and r09 the flow's own routed timing, since neither was signed off
 whole. r10 also has the records ``r10_gear_switch`` and ``r10_gray_skew``.
 r13 is the release 1.1 ECO on the layout of r10, routed incrementally, so
-it has no global-route overflow of its own, and r14 its clean-clone
-sign-off together with release 1.0 (whose figures r14 repeated).
+it has no global-route overflow of its own. r14 and r15 are its
+clean-clone sign-offs together with release 1.0, whose figures they
+repeated; r14's commit was withdrawn as a release and r15's is release 1.1.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
