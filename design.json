@@ -87,16 +87,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lowgear",
-      "+test=gearswitch",
-      "+test=resets",
+      "+test=gearswitch +testmode",
+      "+test=resets +corners",
       "+test=registers",
       "+test=replay",
       "+test=blocks",
-      "+test=protocol",
+      "+test=protocol +symbols",
       "+test=replay +seed=2",
       "+test=blocks +seed=3",
       "+test=lowgear +seed=4",
-      "+test=bchange"
+      "+test=bchange +busy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -120,7 +120,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
    // ==========================================================================
    // State and counters
    // ==========================================================================
-@@ -131,6 +138,8 @@
+@@ -142,6 +149,8 @@
    int          sb_mode    [4] = '{0, 0, 0, 0};
    int          sb_count   [4] = '{-1, -1, -1, -1};
    int          sb_frames  [4] = '{0, 0, 0, 0};
@@ -129,7 +129,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
  
    bit trace = 1'b0;
  
-@@ -212,6 +221,7 @@
+@@ -223,6 +232,7 @@
      sb_next[carrier]     = 0;
      sb_received[carrier] = 0;
      sb_skipped[carrier]  = 0;
@@ -137,7 +137,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      if (stream < 0) return;
      sb_blocks[carrier]  = int'(stream_table[5 * stream + 1]);
      sb_packets[carrier] = int'(stream_table[5 * stream + 3]);
-@@ -226,17 +236,34 @@
+@@ -237,17 +247,34 @@
      if (sb_stream[carrier] >= 0) sb_mode[carrier] = SB_RESYNC;
    endfunction
  
@@ -174,7 +174,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      for (int j = 0; j < p; j++)
        if (frame[2 + j] !== sb_beats[base + j]) return 1'b0;
      return 1'b1;
-@@ -259,7 +286,7 @@
+@@ -270,7 +297,7 @@
      sb_frames[carrier]++;
  
      first = sb_next[carrier];
@@ -183,7 +183,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (payload_matches(carrier, k)) begin
          found = k;
          break;
-@@ -267,7 +294,7 @@
+@@ -278,7 +305,7 @@
        if (sb_mode[carrier] == SB_EXACT) break;
      end
      if (found < 0 && sb_mode[carrier] == SB_EXACT) begin
@@ -192,7 +192,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          if (payload_matches(carrier, k)) begin
            fail($sformatf("carrier %0d: packets %0d to %0d of stream %0d missing, next received is %0d",
                           carrier, first, k - 1, sb_stream[carrier], k));
-@@ -278,14 +305,14 @@
+@@ -289,14 +316,14 @@
      end
      if (found < 0) begin
        int p = payload_beats(sb_blocks[carrier]);
@@ -210,7 +210,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          fail($sformatf("carrier %0d: packet beyond the end of stream %0d", carrier, sb_stream[carrier]));
        sb_next[carrier] = first + 1;
        return;
-@@ -452,6 +479,14 @@
+@@ -473,6 +500,14 @@
        in_frame  = 1'b1;
        frame_len = 0;
        if (tx_data[15:14] == 2'b01 && tx_data[7:0] == expected) expected_seen = 1'b1;
@@ -225,7 +225,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (nak_armed && tx_data[15:14] == 2'b01 && tx_data[7:0] == nak_seq) begin
          int latency = int'(cycle - nak_cycle - 1);
          nak_armed = 1'b0;
-@@ -524,7 +559,11 @@
+@@ -545,7 +580,11 @@
        end
  
        // return symbol
@@ -241,7 +241,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
 diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 --- a/tb/iqs_tb.sv
 +++ b/tb/iqs_tb.sv
-@@ -1775,10 +1775,351 @@
+@@ -2327,10 +2327,351 @@
      $display("FIGURE bchange_rounds %0d", bchange_rounds);
    endtask
  
@@ -593,7 +593,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("limit_us=%d", limit_us));
      void'($urandom(seed));
-@@ -1796,7 +2137,10 @@
+@@ -2348,7 +2689,10 @@
        "lowgear":   run_lowgear();
        "gearswitch": run_gearswitch();
        "resets":    run_resets();
@@ -610,10 +610,10 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -5,7 +5,7 @@
  +test=lowgear
- +test=gearswitch
- +test=resets
+ +test=gearswitch +testmode
+ +test=resets +corners
 -+test=registers
 ++test=registers +saturate
  +test=replay
  +test=blocks
- +test=protocol
+ +test=protocol +symbols

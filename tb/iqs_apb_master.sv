@@ -125,4 +125,18 @@ module iqs_apb_master (
     pwrite  = 1'b0;
   endtask
 
+  // Drives a setup phase at once and withdraws it after the next edge, as a
+  // master under reset may do. The slave samples it at that edge alone.
+  task automatic withdrawn_setup(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = wdata;
+    @(posedge pclk);
+    #1;
+    psel   = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
 endmodule

@@ -116,6 +116,17 @@ module iqs_modem (
   longint      nak_cycle = 0;
   logic [7:0]  nak_seq   = '0;
 
+  // Carrier order of the frames taken in sequence, round robin while every
+  // carrier has a packet waiting
+  bit          order_check  = 1'b0;
+  int          order_last   = -1;
+  int          order_breaks = 0;
+
+  // Start cycles of every copy of one data frame
+  bit          copy_watch = 1'b0;
+  logic [7:0]  copy_seq   = '0;
+  longint      copy_cycle [$];
+
   // stream table
   logic [31:0] stream_table [STREAMS * 5];
 
@@ -391,6 +402,15 @@ module iqs_modem (
       expected_seen = 1'b0;
       accepted++;
       accepted_total++;
+      if (order_check) begin
+        if (order_last >= 0 && carrier != (order_last + 1) % 4) begin
+          order_breaks++;
+          if (order_breaks == 1)
+            $display("%0t modem: frame seq %0d of carrier %0d follows one of carrier %0d", $realtime, seq, carrier,
+                     order_last);
+        end
+        order_last = carrier;
+      end
       if (!ack_hold) begin
         push(SYM_ACK | 16'(seq));
         acks_sent++;
@@ -447,6 +467,7 @@ module iqs_modem (
       return;
     end
     if (tx_sop) begin
+      if (copy_watch && tx_data[15:14] == 2'b01 && tx_data[7:0] == copy_seq) copy_cycle.push_back(cycle);
       if (in_frame && !cut_allowed)
         fail($sformatf("sop inside a frame after %0d beats", frame_len));
       in_frame  = 1'b1;

@@ -74,6 +74,7 @@ module iqs_tb;
   logic             dfe_rst_n  = 1'b1;
   logic             link_rst_n = 1'b1;
   logic             presetn    = 1'b1;
+  logic             test_mode  = 1'b0;
 
   logic [3:0][15:0] fe_i;
   logic [3:0][15:0] fe_q;
@@ -134,7 +135,7 @@ module iqs_tb;
     .apb_pslverr   (apb_pslverr),
     .scan_clk      (scan_clk),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .dfe_clk       (dfe_clk),
@@ -167,8 +168,13 @@ module iqs_tb;
     .rx_valid  (phy_rx_valid)
   );
 
+  // The master follows the clock of the pclk domain, scan_clk in test mode
+  logic apb_clock;
+
+  assign apb_clock = test_mode ? scan_clk : pclk;
+
   iqs_apb_master u_apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .presetn (presetn),
     .psel    (apb_psel),
     .penable (apb_penable),
@@ -738,6 +744,7 @@ module iqs_tb;
   task automatic run_gearswitch();
     u_modem.drop_pct = 5;
     bring_up(24);
+    if ($test$plusargs("testmode")) run_test_mode();
     assign_stream(0, 0, u_modem.SB_EXACT);
     assign_stream(1, 9, u_modem.SB_EXACT);
     ctrl_value = 32'h003;
@@ -1099,6 +1106,7 @@ module iqs_tb;
     expect_reg(REG_STATUS, 32'h0000_000F);
     reset_link_open_packets();
     reset_presetn_then_link();
+    if ($test$plusargs("corners")) run_corners();
   endtask
 
   // ==========================================================================
@@ -1443,7 +1451,17 @@ module iqs_tb;
     write_config();
     read_drop_base();
     for (int c = 0; c < 4; c++) u_fe.go(c, 1);
-    link_cycles(7000);
+    link_cycles(1500);
+
+    // every FIFO now holds whole packets, so the framer serves the carriers
+    // strictly in turn
+    u_modem.order_last   = -1;
+    u_modem.order_breaks = 0;
+    u_modem.order_check  = 1'b1;
+    link_cycles(5500);
+    u_modem.order_check  = 1'b0;
+    if (u_modem.order_breaks != 0)
+      fail($sformatf("%0d frames out of round-robin order with every FIFO full", u_modem.order_breaks));
     drain_streams(1'b0);
     for (int c = 0; c < 4; c++) begin
       reg_read(REG_DROP + 12'(4 * c), data);
@@ -1597,6 +1615,539 @@ module iqs_tb;
     u_fe.go(0, 6);
     link_cycles(3000);
     quiesce(4'b0001);
+    if ($test$plusargs("symbols")) run_symbols();
+  endtask
+
+  // ==========================================================================
+  // protocol +symbols: symbols on consecutive cycles, timeout to the cycle
+  // ==========================================================================
+
+  // Two symbols pushed together leave the modem on consecutive cycles
+  task automatic symbol_pair(input logic [15:0] first, input logic [15:0] second);
+    u_modem.inject(first);
+    u_modem.inject(second);
+    link_cycles(u_modem.return_delay + 12);
+  endtask
+
+  task automatic expect_sent(input int low, input int high, input string what);
+    logic [31:0] data;
+    reg_read(REG_CREDIT, data);
+    if (int'(data[13:8]) < low || int'(data[13:8]) > high)
+      fail($sformatf("%s: CREDIT[13:8] reads %0d frames sent and unacknowledged, expected %0d to %0d", what,
+                     data[13:8], low, high));
+  endtask
+
+  task automatic expect_nak_count(input int count, input string what);
+    logic [31:0] data;
+    reg_read(REG_REPLAYS, data);
+    if (int'(data[15:0]) != count) fail($sformatf("%s: REPLAYS counts %0d NAKs, expected %0d", what, data[15:0], count));
+  endtask
+
+  // The next `count` packets of carrier 0, each taken by the modem
+  task automatic send_packets(input int count);
+    int accepted_before = u_modem.accepted;
+    int closed = u_modem.closed_packets(0, u_fe.sent[0]);
+    u_fe.stop_at(0, int'(u_modem.sb_need[closed + count - 1]));
+    u_fe.go(0, 1);
+    wait_count(u_modem.accepted, accepted_before + count, $sformatf("%0d frames taken", count));
+  endtask
+
+  // Link cycles from the first start of a frame held unacknowledged to the
+  // start of its replay after the timeout
+  task automatic replay_period(input logic [15:0] timeout, output longint period);
+    int waited = 0;
+    reg_write(REG_TIMEOUT, {16'h0, timeout});
+    u_modem.ack_hold   = 1'b1;
+    u_modem.copy_seq   = u_modem.expected;
+    u_modem.copy_watch = 1'b1;
+    u_modem.copy_cycle.delete();
+    send_packets(1);
+    while (u_modem.copy_cycle.size() < 2 && waited < int'(timeout) + 1000) begin
+      link_cycles(10);
+      waited += 10;
+    end
+    u_modem.copy_watch = 1'b0;
+    period = u_modem.copy_cycle.size() < 2 ? -1 : u_modem.copy_cycle[1] - u_modem.copy_cycle[0];
+    u_modem.ack_hold = 1'b0;
+    u_modem.inject(SYM_ACK | 16'(u_modem.copy_seq));
+    link_cycles(50);
+  endtask
+
+  task automatic run_symbols();
+    logic [31:0] data;
+    logic [7:0]  front;
+    int          naks;
+    longint      period [2];
+    logic [15:0] timeouts [2] = '{16'h5555, 16'h2AAA};
+
+    // Four frames sent and held unacknowledged, front to front + 3
+    phase("symbols: a second symbol right behind an ACK (cases L2 and L10)");
+    u_modem.drop_pct     = 0;
+    u_modem.return_delay = 4;
+    timeout_value = 32'd30000;
+    reg_write(REG_TIMEOUT, timeout_value);
+    assign_stream(0, 9, u_modem.SB_EXACT);
+    ctrl_value = 32'h001;
+    write_config();
+    reg_read(REG_REPLAYS, data);
+    naks = int'(data[15:0]);
+    u_modem.ack_hold = 1'b1;
+    front = u_modem.expected;
+    send_packets(4);
+    link_cycles(20);
+    expect_sent(4, 4, "four frames held");
+
+    // The NAK names the frame that the ACK ahead of it frees, which is then
+    // outside front..back, so it is ignored and not counted
+    symbol_pair(SYM_ACK | 16'(front), SYM_NAK | 16'(front));
+    u_modem.naks_injected--;
+    expect_nak_count(naks, "NAK of the frame freed in the cycle before");
+    expect_sent(3, 3, "ACK, then a NAK outside the ring");
+
+    symbol_pair(SYM_ACK | 16'(front + 8'd1), SYM_ACK | 16'(front + 8'd9));
+    expect_sent(2, 2, "ACK, then an ACK of a frame not in the ring");
+
+    symbol_pair(SYM_ACK | 16'(front + 8'd2), SYM_NAK | 16'(front + 8'd3));
+    naks++;
+    link_cycles(200);
+    expect_nak_count(naks, "NAK of the front that the ACK ahead of it left");
+    expect_sent(1, 1, "frame replayed after that NAK");
+
+    // The PHY stalls, so the reader stops inside the first replayed frame.
+    // The ACK frees frames that the rewind made unsent, and the window must
+    // move up to the new front.
+    phase("symbols: ACK of frames not sent since a rewind (case L11)");
+    send_packets(4);
+    link_cycles(20);
+    expect_sent(5, 5, "five frames held");
+    u_modem.stall = 600;
+    link_cycles(4);
+    symbol_pair(SYM_NAK | 16'(front + 8'd3), SYM_ACK | 16'(front + 8'd6));
+    naks++;
+    expect_sent(0, 1, "ACK behind a rewind while the PHY stalls");
+    while (u_modem.stall > 0) link_cycles(10);
+    u_modem.ack_hold = 1'b0;
+    u_modem.inject(SYM_ACK | 16'(front + 8'd7));
+    check_quiet_link();
+    expect_nak_count(naks, "after the rewinds");
+
+    // The replay period is TIMEOUT plus a fixed pipeline delay. The two
+    // values differ in every bit, so each bit of the timer reload counts.
+    phase("symbols: replay timeout to the cycle");
+    for (int t = 0; t < 2; t++) replay_period(timeouts[t], period[t]);
+    $display("replay period %0d cycles at TIMEOUT %0d, %0d cycles at TIMEOUT %0d", period[0], timeouts[0],
+             period[1], timeouts[1]);
+    if (period[0] - period[1] != longint'(timeouts[0]) - longint'(timeouts[1])
+        || period[1] - longint'(timeouts[1]) < 1 || period[1] - longint'(timeouts[1]) > 40)
+      fail($sformatf("replay after %0d and %0d cycles at TIMEOUT %0d and %0d", period[0], period[1], timeouts[0],
+                     timeouts[1]));
+    timeout_value = 32'd4096;
+    reg_write(REG_TIMEOUT, timeout_value);
+    quiesce(4'b0001);
+    expect_nak_count(naks, "after the timeouts");
+  endtask
+
+  // ==========================================================================
+  // resets +corners: resets and bridge handshakes at their edges
+  // ==========================================================================
+
+  // presetn rises in mid-cycle, so its synchronizer releases at the second
+  // edge after it and the domain works from the third. A write whose setup
+  // phase is sampled at the first edge alone is withdrawn before then and
+  // must leave its register at the reset value.
+  task automatic corner_withdrawn_writes();
+    logic [11:0] addresses [7] = '{REG_CTRL, REG_BLOCKS, REG_TIMEOUT, REG_STEP, REG_STEP + 12'h4, REG_STEP + 12'h8,
+                                   REG_STEP + 12'hC};
+    logic [31:0] values    [7] = '{32'h0000_0103, 32'h0000_1234, 32'h0000_0321, 32'h0000_0C00, 32'h0000_0C11,
+                                   32'h0000_0C22, 32'h0000_0C33};
+    logic [31:0] resets    [7] = '{32'h0, 32'h8888, 32'd4096, 32'h1000, 32'h1000, 32'h1000, 32'h1000};
+
+    phase("corners: writes withdrawn in the last cycle of presetn");
+    for (int r = 0; r < 7; r++) begin
+      @(posedge pclk);
+      #3.0;
+      presetn = 1'b0;
+      pclk_cycles(4);
+      @(posedge pclk);
+      #1.0;
+      fork
+        u_apb.withdrawn_setup(1'b1, addresses[r], values[r]);
+        begin
+          #4.0;
+          presetn = 1'b1;
+        end
+      join
+      for (int k = 0; k < 4; k++) begin
+        @(negedge pclk);
+        if (apb_pready) fail($sformatf("write of %h to %h withdrawn in presetn was answered", values[r], addresses[r]));
+      end
+      expect_reg(addresses[r], resets[r]);
+    end
+    ctrl_value    = 32'h0;
+    enabled_now   = 4'h0;
+    blocks_value  = 32'h8888;
+    timeout_value = 32'd4096;
+    for (int c = 0; c < 4; c++) step_value[c] = 32'h1000;
+    check_config();
+  endtask
+
+  // The domain enters reset after the setup phase and before it can answer,
+  // so the read must end with PSLVERR. The bridge is left idle first, so
+  // that the read is the only transfer under way.
+  task automatic corner_access_cut(input bit link, input real delay_ns);
+    logic [31:0] data;
+    bit error;
+    string what = $sformatf("%s read with the %s reset falling %0.1f ns after its setup phase",
+                            link ? "FRAMES" : "DROP", link ? "link" : "dfe", delay_ns);
+    pclk_cycles(20);
+    fork
+      try_read(link ? REG_FRAMES : REG_DROP, data, error);
+      begin
+        @(posedge apb_psel);
+        #(delay_ns);
+        if (link) begin
+          link_rst_n = 1'b0;
+          u_modem.link_reset_started();
+          for (int c = 0; c < 4; c++) u_modem.resync(c);
+        end else dfe_rst_n = 1'b0;
+        #60.0;
+        if (link) link_rst_n = 1'b1;
+        else dfe_rst_n = 1'b1;
+      end
+    join
+    if (!error) fail($sformatf("%s: no PSLVERR", what));
+    if (link) wait_link_up(20000);
+    else poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
+  endtask
+
+  // The bridge resends the configuration when the dfe domain leaves reset,
+  // but an access already waiting then goes first. The dfe reset pin rises
+  // in 2.5 ns steps around the setup phase of a DROP read, over the phases
+  // of the dfe clock. An early release puts the read behind the resent
+  // configuration (9 wait states or more) and a late one ends it with
+  // PSLVERR. Some release in between must let it go first, with the 7 or 8
+  // wait states of a plain bridged access.
+  task automatic corner_first_access();
+    int    served  = 0;
+    int    behind  = 0;
+    int    refused = 0;
+    string text    = "";
+
+    phase("corners: dfe reset released across the setup of a DROP read");
+    for (int k = 0; k < 15; k++) begin
+      real         offset = -20.0 + 2.5 * k;
+      logic [31:0] data;
+      bit          error;
+      int          waits;
+      @(posedge pclk);
+      #3.0;
+      dfe_rst_n = 1'b0;
+      pclk_cycles(4);
+      @(posedge pclk);
+      #2.0;
+      fork
+        begin
+          #20.0;
+          try_read(REG_DROP, data, error);
+          waits = u_apb.latency;
+        end
+        begin
+          #(28.0 + offset);
+          dfe_rst_n = 1'b1;
+        end
+      join
+      poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
+      if (error) refused++;
+      else if (waits <= 8) served++;
+      else behind++;
+      text = {text, $sformatf(" %0d%s", waits, error ? "E" : "")};
+    end
+    $display("DROP reads across the dfe reset release, wait states (E: PSLVERR):%s", text);
+    if (refused == 0 || behind == 0) fail("the dfe reset releases do not straddle the DROP read");
+    else if (served == 0) fail("no DROP read went ahead of the configuration resent after the dfe reset");
+  endtask
+
+  // A CTRL write that meets the configuration the link bridge resends after
+  // a link reset waits for it, and the link domain must then take the write.
+  // Carrier 0 shows idle in STATUS only once both domains have it disabled.
+  task automatic corner_write_behind_resend();
+    phase("corners: CTRL write stepped across the end of a link reset");
+    for (int k = 0; k < 8; k++) begin
+      set_ctrl(32'h001);
+      poll_reg(REG_STATUS, 32'h1, 32'h0, 2000, "carrier 0 enabled");
+      @(posedge pclk);
+      #3.0;
+      link_rst_n = 1'b0;
+      u_modem.link_reset_started();
+      for (int c = 0; c < 4; c++) u_modem.resync(c);
+      pclk_cycles(4);
+      @(posedge pclk);
+      #2.0;
+      fork
+        begin
+          #(10.0 * k);
+          set_ctrl(32'h000);
+        end
+        begin
+          #23.0;
+          link_rst_n = 1'b1;
+        end
+      join
+      poll_reg(REG_STATUS, 32'h1, 32'h1, 2000,
+               $sformatf("carrier 0 idle after a CTRL write %0d cycles into the link release", k));
+      wait_link_up(20000);
+    end
+  endtask
+
+  // A dfe reset aborts the frame of carrier 3 that is being written (case
+  // F3). Credit is withheld, so the frame starts a fixed number of cycles
+  // after the one CREDIT symbol, and the reset falls at a stepped offset from
+  // it. The frame must arrive whole or not at all, and every later frame
+  // exact.
+  localparam int ABORT_STREAM = 1;       // B = 8 at step 0x1000, phase 0 only, no zero packet
+  localparam int ABORT_FIRST  = 4;
+  localparam int ABORT_STEP   = 3;
+  localparam int ABORT_ROUNDS = 12;
+
+  task automatic corner_aborts();
+    int delivered = 0;
+    int lost = 0;
+
+    phase("corners: dfe reset while a frame of carrier 3 is written");
+    u_modem.full_credit = 1;
+    u_modem.credit_hold = 1'b1;
+    pulse_link_reset(40.0);
+    wait_link_up(20000);
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      int offset = ABORT_FIRST + ABORT_STEP * round;
+      write_coefficients(stream_phases(ABORT_STREAM));
+      assign_stream(3, ABORT_STREAM, u_modem.SB_DROPS);
+      if (round == 0) begin
+        ctrl_value = 32'h008;
+        write_config();
+      end
+      expect_reg(REG_CREDIT, 32'h1, 32'hFF);
+
+      // packet 0 goes on the one credit, packet 1 waits in the FIFO
+      u_fe.stop_at(3, int'(u_modem.sb_need[3 * u_modem.STREAM_PKTS + 1]));
+      u_fe.go(3, 1);
+      wait_samples_done(3);
+      wait_packets(3, 1, $sformatf("abort round %0d: first packet", round));
+      dfe_cycles(40);
+
+      @(posedge phy_clk);
+      fork
+        release_credit();
+        begin
+          link_cycles(offset);
+          #0.3;
+          dfe_rst_n = 1'b0;
+          #50.0;
+          dfe_rst_n = 1'b1;
+        end
+      join
+      poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
+      link_cycles(200);
+      if (u_modem.sb_received[3] > 1) delivered++;
+      else lost++;
+
+      // the credit of a frame sent comes back, one is left in every case
+      release_credit();
+      link_cycles(u_modem.return_delay + 10);
+      expect_reg(REG_CREDIT, 32'h1, 32'hFF);
+    end
+    $display("dfe reset across the last frame: %0d frames delivered, %0d lost", delivered, lost);
+    if (delivered == 0 || lost == 0) fail("the dfe resets do not straddle the close of the frame");
+
+    // one more round with no reset, which must arrive exact
+    write_coefficients(stream_phases(ABORT_STREAM));
+    assign_stream(3, ABORT_STREAM, u_modem.SB_EXACT);
+    u_modem.credit_hold = 1'b0;
+    u_fe.stop_at(3, int'(u_modem.sb_need[3 * u_modem.STREAM_PKTS + 3]));
+    u_fe.go(3, 1);
+    wait_samples_done(3);
+    wait_packets(3, 4, "packets after the aborts");
+    quiesce(4'b1000);
+  endtask
+
+  // Every carrier runs with B = 4, not the reset value, through a dfe reset
+  // alone and must keep it. Each unit takes B up again in the first cycle
+  // after the reset, when the enables are held low.
+  localparam int KEEP_STREAM = 9;        // B = 4 at step 0x1000, phase 0 only
+
+  task automatic corner_dfe_reset_blocks();
+    phase("corners: B of every carrier kept through a dfe reset");
+    write_coefficients(stream_phases(KEEP_STREAM));
+    for (int c = 0; c < 4; c++) assign_stream(c, KEEP_STREAM, u_modem.SB_EXACT);
+    ctrl_value = 32'h00F;
+    write_config();
+    for (int round = 0; round < 2; round++) begin
+      read_drop_base();
+      for (int c = 0; c < 4; c++) begin
+        u_fe.stop_at(c, int'(u_modem.sb_need[c * u_modem.STREAM_PKTS + 1]));
+        u_fe.go(c, 2);
+      end
+      for (int c = 0; c < 4; c++) wait_samples_done(c);
+      for (int c = 0; c < 4; c++) account(c, 1'b1);
+      if (round == 1) break;
+
+      // the table is cleared by the reset, and the streams start again
+      @(posedge dfe_clk);
+      #0.4;
+      dfe_rst_n = 1'b0;
+      #50.0;
+      dfe_rst_n = 1'b1;
+      poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release");
+      write_coefficients(stream_phases(KEEP_STREAM));
+      for (int c = 0; c < 4; c++) assign_stream(c, KEEP_STREAM, u_modem.SB_EXACT);
+    end
+    quiesce(4'b1111);
+    blocks_value = 32'h8888;
+    reg_write(REG_BLOCKS, blocks_value);
+    poll_reg(REG_STATUS, 32'hF, 32'hF, 20000, "B of 8 back in use");
+  endtask
+
+  task automatic run_corners();
+    corner_withdrawn_writes();
+    phase("corners: bridged reads cut by a domain reset");
+    for (int link = 0; link < 2; link++)
+      for (int k = 0; k < 3; k++) corner_access_cut(link[0], 4.0 + 8.0 * k);
+    corner_first_access();
+    corner_write_behind_resend();
+    corner_dfe_reset_blocks();
+    corner_aborts();
+    expect_reg(REG_STATUS, 32'h0000_000F);
+  endtask
+
+  // ==========================================================================
+  // gearswitch +testmode: registers and bridges on scan_clk
+  // ==========================================================================
+
+  // Every domain runs on scan_clk in test mode, so the APB outputs may change
+  // only at a rising scan_clk edge
+  bit scan_watch = 1'b0;
+
+  initial forever begin
+    logic [33:0] early;
+    @(posedge scan_clk);
+    #1.0;
+    early = {apb_prdata, apb_pready, apb_pslverr};
+    @(negedge scan_clk);
+    #1.0;
+    if (scan_watch && {apb_prdata, apb_pready, apb_pslverr} !== early)
+      fail("APB outputs changed between two rising scan_clk edges in test mode");
+  end
+
+  // A pclk domain without a clock never answers, and the run stops there
+  task automatic scan_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output int waits);
+    bit error;
+    bit aborted;
+    bit done = 1'b0;
+    fork
+      begin
+        u_apb.access(write, address, wdata, rdata, error, aborted);
+        done = 1'b1;
+      end
+      repeat (200) @(posedge scan_clk);
+    join_any
+    disable fork;
+    if (!done) begin
+      fail($sformatf("no answer to the %s of %h in test mode", write ? "write" : "read", address));
+      $finish;
+    end
+    waits = u_apb.latency;
+    if (error) fail($sformatf("PSLVERR on the %s of %h in test mode", write ? "write" : "read", address));
+    if ((write || error) && rdata !== 32'h0) fail($sformatf("prdata %h on the write of %h in test mode", rdata, address));
+  endtask
+
+  // The modem stays off while phy_clk carries scan_clk, and the block is
+  // powered up again after test mode
+  task automatic run_test_mode();
+    logic [31:0] data;
+    int waits;
+
+    phase("test mode: registers and bridges on scan_clk");
+    u_modem.enabled = 1'b0;
+    // scan_clk low, so no test mux output rises as test_mode switches
+    @(negedge scan_clk);
+    #1.0;
+    test_mode  = 1'b1;
+    scan_watch = 1'b1;
+
+    scan_access(1'b0, REG_ID, '0, data, waits);
+    if (data !== ID_BASE + 32'(taps) || waits != 1)
+      fail($sformatf("ID reads %h after %0d wait states in test mode", data, waits));
+    scan_access(1'b1, REG_COEF + 12'h24, 32'h0000_05A5, data, waits);
+    $display("test mode: COEF write after %0d wait states", waits);
+    scan_access(1'b0, REG_COEF + 12'h24, '0, data, waits);
+    if (data !== 32'h0000_05A5) fail($sformatf("COEF entry 9 reads %h in test mode, written 5a5", data));
+    scan_access(1'b0, REG_DROP, '0, data, waits);
+    if (data !== 32'h0) fail($sformatf("DROP reads %h in test mode", data));
+    scan_access(1'b0, REG_FRAMES, '0, data, waits);
+    if (data !== 32'h0) fail($sformatf("FRAMES reads %h in test mode", data));
+    scan_access(1'b1, REG_TIMEOUT, 32'h0000_0321, data, waits);
+    $display("test mode: configuration write after %0d wait states", waits);
+    scan_access(1'b0, REG_TIMEOUT, '0, data, waits);
+    if (data !== 32'h0000_0321) fail($sformatf("TIMEOUT reads %h in test mode, written 321", data));
+
+    // scan_clk high, so no test mux output rises as test_mode switches
+    scan_watch = 1'b0;
+    @(posedge scan_clk);
+    #1.0;
+    test_mode = 1'b0;
+
+    phase("test mode left: power-up resets");
+    u_modem.link_reset_started();
+    dfe_rst_n  = 1'b0;
+    link_rst_n = 1'b0;
+    presetn    = 1'b0;
+    #50.0;
+    presetn = 1'b1;
+    #3.1;
+    dfe_rst_n = 1'b1;
+    #2.2;
+    link_rst_n = 1'b1;
+    u_modem.enabled = 1'b1;
+    pclk_cycles(3);
+    wait_link_up(20000);
+    check_config();
+    expect_reg(REG_STATUS, 32'h0000_000F);
+    expect_reg(REG_COEF + 12'h24, 32'h0);
+    write_coefficients(16'hFFFF);
+  endtask
+
+  // ==========================================================================
+  // bchange +busy: BLOCKS written while carriers keep sending
+  // ==========================================================================
+
+  // Case A7 under traffic. The FIFOs run empty between packets, and both
+  // domains must still keep the old B as long as the carriers stay enabled.
+  task automatic run_busy_blocks();
+    phase("busy: BLOCKS written while carriers 0 and 2 send");
+    assign_stream(0, 0, u_modem.SB_EXACT);
+    assign_stream(2, 1, u_modem.SB_EXACT);
+    ctrl_value = 32'h005;
+    write_config();
+    read_drop_base();
+    for (int c = 0; c < 4; c += 2) begin
+      u_fe.stop_at(c, int'(u_modem.sb_need[c * u_modem.STREAM_PKTS + 5]));
+      u_fe.go(c, 4);
+    end
+    wait_packets(0, 1, "busy: first packet of carrier 0");
+    reg_write(REG_BLOCKS, 32'h0000_4141);
+    expect_reg(REG_BLOCKS, 32'h0000_4141);
+    expect_reg(REG_STATUS, 32'h0, 32'h5);
+    for (int c = 0; c < 4; c += 2) wait_samples_done(c);
+    for (int c = 0; c < 4; c += 2) account(c, 1'b1);
+
+    // the new B is taken up once the carriers are disabled
+    set_ctrl(32'h000);
+    poll_reg(REG_STATUS, 32'h5, 32'h5, 20000, "busy: carriers 0 and 2 idle with the new B");
+    check_quiet_link();
+    blocks_value = 32'h8888;
+    reg_write(REG_BLOCKS, blocks_value);
+    poll_reg(REG_STATUS, 32'hF, 32'hF, 20000, "busy: B of 8 back in use");
   endtask
 
   // ==========================================================================
@@ -1733,6 +2284,7 @@ module iqs_tb;
     u_modem.return_delay = 4;
     u_modem.drop_pct     = 0;
     bring_up(1);
+    if ($test$plusargs("busy")) run_busy_blocks();
     u_modem.junk_bits   = 1'b1;
     u_modem.credit_hold = 1'b1;
     assign_stream(0, streams[current], u_modem.SB_EXACT);
