@@ -13,7 +13,10 @@ ECO_SOURCES      := $(sort $(wildcard rtl/*.sv tb/*.sv tb/runs.txt model/*.py te
 
 ECO_SRC_HASH     := $(call flow_content_hash,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
 ECO_SRC_STAMP    := $(STAMP_DIR)/eco_src.$(ECO_SRC_HASH)
-ECO_SYNTH_HASH   := $(call flow_content_hash,$(ECO_SRC_HASH),$(FLOW_SDC) $(TOOL_FILES))
+# Synthesis reads only the patched RTL, so a change of the bench alone
+# leaves the netlist and the layout standing
+ECO_RTL_HASH     := $(call flow_content_hash,eco_rtl,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch)
+ECO_SYNTH_HASH   := $(call flow_content_hash,$(ECO_RTL_HASH),$(FLOW_SDC) $(TOOL_FILES))
 ECO_SYNTH_STAMP  := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_HASH)
 ECO_NETLIST      := $(ECO_SYNTH_DIR)/bindweed_iqs.v
 
@@ -21,7 +24,7 @@ ECO_NETLIST      := $(ECO_SYNTH_DIR)/bindweed_iqs.v
 # Patched sources
 # ----------------------------------------------------------------------------
 $(ECO_SRC_STAMP):
-	@rm -f $(STAMP_DIR)/eco_*
+	@rm -f $(STAMP_DIR)/eco_src.*
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(STAMP_DIR) || exit 1
 	@cp -r rtl tb model models tests $(ECO_SRC) || exit 1
 	@for patch in $(ECO_PATCHES); do \
@@ -35,8 +38,8 @@ $(ECO_SRC_STAMP):
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the release 1.0 script and constraints
 # ----------------------------------------------------------------------------
-$(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
-	@rm -f $(STAMP_DIR)/eco_synth.* $(STAMP_DIR)/eco_layout.* $(STAMP_DIR)/eco_gds.*
+$(ECO_SYNTH_STAMP): | $(ECO_SRC_STAMP)
+	@rm -f $(STAMP_DIR)/eco_synth.* $(STAMP_DIR)/eco_diff.* $(STAMP_DIR)/eco_[0-9]_* $(STAMP_DIR)/eco_gds.*
 	@mkdir -p $(ECO_SYNTH_DIR) || exit 1
 	@echo "stage eco_synth"
 	@$(SYNTH) $(ECO_SRC)/rtl $(FLOW_SDC) $(ECO_SYNTH_DIR) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
