@@ -19,6 +19,7 @@ include tools/sim.mk
 include checks/checks.mk
 include checks/clocks/clocks.mk
 include eco/eco.mk
+include capture/capture.mk
 
 .PHONY: help sim model ci signoff early clean
 

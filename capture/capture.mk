@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# capture.mk : release 1.2 scan capture hold fix on the release 1.1 layout
+# ----------------------------------------------------------------------------
+# The release 1.1 layout is changed in place of a new one, as release 1.1
+# changed release 1.0's. Stamps follow content, as in the layout flow.
+CAPTURE_DIR       := $(BUILD_DIR)/capture
+CAPTURE_PNR_DIR   := $(CAPTURE_DIR)/pnr
+CAPTURE_SDC       := constraints/capture.sdc
+
+# ----------------------------------------------------------------------------
+# Released layout
+# ----------------------------------------------------------------------------
+# The fix starts only from the release 1.1 layout: the rebuilt ECO DEF must
+# be byte for byte that of run r15.
+ECO_RELEASED_SHA256 := 3500dc05342d2a22634d35c2a5c69659488c995452fc6fef83ab4c570d825b8b
+
+.PHONY: check_eco_def
+check_eco_def:
+	@test -s $(ECO_FINAL_DEF) || { echo "FAIL  no release 1.1 layout $(ECO_FINAL_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(ECO_FINAL_DEF) | cut -d' ' -f1); \
+	 if [ "$$sum" = "$(ECO_RELEASED_SHA256)" ]; then echo "PASS  $(ECO_FINAL_DEF) is the release 1.1 layout"; \
+	 else echo "FAIL  $(ECO_FINAL_DEF) is not the release 1.1 layout (sha256 $$sum)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Layout stages on the release 1.1 database
+# ----------------------------------------------------------------------------
+CAPTURE_STAGES         := capture_1_place capture_2_route capture_3_finish
+script_capture_1_place  := capture/capture_place.tcl
+script_capture_2_route  := capture/capture_route.tcl
+script_capture_3_finish := capture/capture_finish.tcl
+capture_1_place_HASH   := $(call flow_content_hash,$(ECO_GDS_HASH),flow/settings.tcl capture/capture_settings.tcl capture/capture_place.tcl $(CAPTURE_SDC) $(TOOL_FILES))
+capture_2_route_HASH   := $(call flow_content_hash,$(capture_1_place_HASH),capture/capture_route.tcl)
+capture_3_finish_HASH  := $(call flow_content_hash,$(capture_2_route_HASH),capture/capture_finish.tcl)
+capture_1_place_PREVIOUS  := $(ECO_GDS_STAMP)
+capture_2_route_PREVIOUS  := $(STAMP_DIR)/capture_1_place.$(capture_1_place_HASH)
+capture_3_finish_PREVIOUS := $(STAMP_DIR)/capture_2_route.$(capture_2_route_HASH)
+
+define capture_stage_rule
+$(STAMP_DIR)/$(1).$$($(1)_HASH): $$($(1)_PREVIOUS)
+	@$(if $(filter 1,$(2)),$$(MAKE) --no-print-directory check_eco_def || exit 1)
+	@rm -f $$(foreach stage,$$(wordlist $(2),9,$$(CAPTURE_STAGES)),$$(STAMP_DIR)/$$(stage).*) $$(STAMP_DIR)/capture_gds.*
+	@mkdir -p $$(CAPTURE_PNR_DIR) || exit 1
+	@echo "stage $(1)"
+	@$$(PNR) $$(script_$(1)) > $$(CAPTURE_PNR_DIR)/$(1).log 2>&1 || { tail -20 $$(CAPTURE_PNR_DIR)/$(1).log; exit 1; }
+	@touch $$@
+endef
+$(eval $(call capture_stage_rule,capture_1_place,1))
+$(eval $(call capture_stage_rule,capture_2_route,2))
+$(eval $(call capture_stage_rule,capture_3_finish,3))
+
+CAPTURE_FINAL_DEF := $(CAPTURE_PNR_DIR)/final.def
+CAPTURE_FINAL_GDS := $(CAPTURE_PNR_DIR)/final.gds
+CAPTURE_GDS_HASH  := $(call flow_content_hash,$(capture_3_finish_HASH),flow/gds.py $(TOOL_FILES))
+CAPTURE_GDS_STAMP := $(STAMP_DIR)/capture_gds.$(CAPTURE_GDS_HASH)
+
+$(CAPTURE_GDS_STAMP): $(STAMP_DIR)/capture_3_finish.$(capture_3_finish_HASH)
+	@rm -f $(STAMP_DIR)/capture_gds.* $(CAPTURE_FINAL_GDS)
+	@echo "stage capture_gds"
+	@$(GDS_PYTHON) flow/gds.py --def $(CAPTURE_FINAL_DEF) --top bindweed_iqs \
+	  --tech $(ASAP7_DIR)/KLayout/asap7.lyt --layers $(ASAP7_DIR)/KLayout/asap7.lyp \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavor,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
+	    --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef --allow-empty 'fakeregfile_128x64' \
+	  --out $(CAPTURE_FINAL_GDS) --picture $(CAPTURE_PNR_DIR)/routed.png > $(CAPTURE_PNR_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(CAPTURE_PNR_DIR)/gds.log; exit 1; }
+	@touch $@
+
+.PHONY: capture
+capture: $(CAPTURE_GDS_STAMP)
+
+# ----------------------------------------------------------------------------
+# Paths by clock tree, before and after the fix
+# ----------------------------------------------------------------------------
+# One timer session a mode and corner, side by side
+CAPTURE_CLASS_RUNS := capture_FF capture_SS func_hs_SS func_ls_SS func_hs_FF func_ls_FF shift_FF
+
+# $(1) DEF, $(2) output folder
+capture_classes_run = mkdir -p $(2) && rm -f $(2)/*; \
+	pids=""; \
+	for run in $(CAPTURE_CLASS_RUNS); do \
+	  CAPTURE_MODE=$${run%_*} CAPTURE_CORNER=$${run\#\#*_} CAPTURE_DEF=$(1) CAPTURE_SPEF=$(basename $(1)).spef \
+	    CAPTURE_REPORT=$(2)/$$run openroad -no_init -exit capture/capture_classes.tcl > $(2)/$$run.log 2>&1 & \
+	  pids="$$pids $$!:$$run"; \
+	done; \
+	status=0; \
+	for item in $$pids; do \
+	  wait $${item%%:*} || { echo "capture_classes: $${item\#*:} session failed"; tail -5 $(2)/$${item\#*:}.log; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: capture_classes_before capture_classes
+capture_classes_before: $(ECO_GDS_STAMP)
+	@$(call capture_classes_run,$(ECO_FINAL_DEF),$(CAPTURE_DIR)/before)
+
+capture_classes: $(CAPTURE_GDS_STAMP)
+	@$(call capture_classes_run,$(CAPTURE_FINAL_DEF),$(CAPTURE_DIR)/after)
