@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-MODES = ("func_hs", "func_ls", "shift")
+MODES = ("func_hs", "func_ls", "shift", "capture")
 CORNERS = ("SS", "FF")
 FIFOS = ("u_fifo0", "u_fifo1", "u_fifo2", "u_fifo3")
 
@@ -16,6 +16,7 @@ DOMAIN_CLOCKS = {
     "func_hs": {"link": "lclk_hs", "dfe": "dfe_clk", "pclk": "pclk"},
     "func_ls": {"link": "lclk_ls", "dfe": "dfe_clk", "pclk": "pclk"},
     "shift": {"link": "scan_clk", "dfe": "scan_clk", "pclk": "scan_clk", "scan_clk": "scan_clk"},
+    "capture": {"link": "scan_clk", "dfe": "scan_clk", "pclk": "scan_clk", "scan_clk": "scan_clk"},
 }
 GEAR_TREES = {"gear_hs": "lclk_hs", "gear_ls": "lclk_ls"}
 GRAY_CLOCKS = {
@@ -121,11 +122,12 @@ def main():
     parser.add_argument("--slvt-percent", type=float, required=True)
     parser.add_argument("--pulse-ps", type=float, required=True)
     parser.add_argument("--gear-logs", nargs="*", default=[], help="gear-switch simulation logs, for their narrowest pulse")
+    parser.add_argument("--modes", nargs="+", default=list(MODES[:3]), choices=MODES)
     args = parser.parse_args()
 
     verdict = Verdict()
     results = {}
-    for mode in MODES:
+    for mode in args.modes:
         for corner in CORNERS:
             path = os.path.join(args.figures, f"{mode}_{corner}.figures")
             figures = read_figures(path, mode, corner, verdict)
@@ -140,7 +142,7 @@ def main():
     table.append("the clock-gate pins, and at SS the latest late against the earliest early arrival (derates added).")
     table.append(f"{'Mode':<8} {'Domain':<9} {'Clock':<9} {'Regs':>5} {'Macros':>6} {'Gates':>5} "
                  f"{'SS':>6} {'FF':>6} {'SS+gates':>8} {'FF+gates':>8} {'SS late-early':>13} {'Limit':>5}  Result")
-    for mode in MODES:
+    for mode in args.modes:
         expected = dict(DOMAIN_CLOCKS[mode])
         expected.update(GEAR_TREES)
         for domain, clock in expected.items():
@@ -238,7 +240,7 @@ def main():
     # Threshold flavours
     counts = {figures["flavors"] for figures in results.values() if figures["flavors"] is not None}
     table.append("SLVT share: standard cells by threshold flavour; taps and fill not counted")
-    if len(counts) != 1 or len(results) != len(MODES) * len(CORNERS):
+    if len(counts) != 1 or len(results) != len(args.modes) * len(CORNERS):
         verdict.error(f"flavours: {len(counts)} different counts over {len(results)} sessions")
     else:
         regular, low, super_low, physical = counts.pop()

@@ -158,8 +158,8 @@ proc pulse_widths {pin parity clock} {
 # ----------------------------------------------------------------------------
 # Domains
 # ----------------------------------------------------------------------------
-# Each domain is the tree below its test mux. In shift every tree carries
-# scan_clk, which is judged over all three trees as well.
+# Each domain is the tree below its test mux. In shift and capture every
+# tree carries scan_clk, which is judged over all three trees as well.
 set domain_roots [dict create \
   link u_clocks.u_link_test_mux.u_mux/Y \
   dfe  u_clocks.u_dfe_test_mux.u_mux/Y \
@@ -177,7 +177,7 @@ dict for {domain root} $domain_roots {
 dict for {domain port} $gear_roots {
   dict set domain_sinks $domain [clock_sinks [get_nets $port] 1]
 }
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set all_trees {}
   foreach domain [dict keys $domain_roots] {
     lappend all_trees {*}[dict get $domain_sinks $domain]
@@ -245,7 +245,7 @@ close $sinks_out
 # Link clock pulse widths
 # ----------------------------------------------------------------------------
 # Narrowest high and low pulses over the link tree's sinks, and at phy_clk
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
   set narrowest_high 1e30
   set narrowest_low  1e30
   set clock ""
@@ -278,7 +278,7 @@ if {$mode ne "shift"} {
 # Worst slack of each PHY port group, with the forwarded clock's arrival at
 # its driver and the mean arrival of the link registers. The pin windows in
 # the report follow from the slacks and the mode's budgets.
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
   set link_clock [expr {$mode eq "func_hs" ? "lclk_hs" : "lclk_ls"}]
   set phy_groups [dict create \
     output [get_ports {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid}] \
@@ -310,7 +310,7 @@ if {$mode ne "shift"} {
 # Each bus is found from its synchronizer, so that whatever synthesis kept
 # of the pointer is measured. The spread runs from the earliest early
 # arrival to the latest late arrival at the first-stage D pins.
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
   foreach {bus sync} {write_count u_write_count_sync read_pointer u_read_pointer_sync} {
     set by_fifo {}
     foreach inst [get_cells -quiet u_fifo*.$sync.stage1*] {

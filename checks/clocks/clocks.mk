@@ -7,7 +7,7 @@ CLOCK_REPORT            := $(CLOCK_BUILD_ROOT)/checks/clock_targets.rpt
 CLOCK_DEF               ?= $(or $(FINAL_DEF),build/pnr/final.def)
 CLOCK_SPEF              ?= $(basename $(CLOCK_DEF)).spef
 CLOCK_STA               := openroad -no_init -exit
-CLOCK_MODES             := func_hs func_ls shift
+CLOCK_MODES             ?= func_hs func_ls shift
 CLOCK_CORNERS           := SS FF
 
 # Limits, each of which the environment can tighten
@@ -25,7 +25,8 @@ CLOCK_GEAR_LOGS          = $(filter-out %/case/sim.log,$(wildcard $(CLOCK_BUILD_
 clock_targets_judge = python3 checks/clocks/clock_targets.py --figures $(1) --report $(2) \
   --skew-ps $(CLOCK_SKEW_PS) --link-insertion-ps $(CLOCK_LINK_INSERTION_PS) \
   --dfe-insertion-ps $(CLOCK_DFE_INSERTION_PS) --gray-ps $(CLOCK_GRAY_PS) \
-  --slvt-percent $(CLOCK_SLVT_PERCENT) --pulse-ps $(CLOCK_PULSE_PS) $(3) --gear-logs $(CLOCK_GEAR_LOGS)
+  --slvt-percent $(CLOCK_SLVT_PERCENT) --pulse-ps $(CLOCK_PULSE_PS) $(3) --gear-logs $(CLOCK_GEAR_LOGS) \
+  --modes $(CLOCK_MODES)
 
 .PHONY: check_clock_targets check_clock_targets_case
 
