@@ -57,7 +57,8 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off checks of the first step, widened as the testbench matures
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-# The ECO's patched design and bench, without its layout
+# The ECO's patched design and bench, without its layout, for release 1.1
+# and for release 1.2, which adds the capture mode
 CI_ECO_CHECKS     := lock,design,bench
 
 # Steps in order, stopping at the first failure. The sign-off exits 0 on
@@ -78,6 +79,7 @@ ci:
 	signoff_gate $(BUILD)/signoff/ci $(SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) eco_src
 	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
+	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_capture
 	$(MAKE) place
 	$(MAKE) ci_checks ci_checks_case
 	$(MAKE) check_floorplan check_floorplan_case
@@ -91,13 +93,14 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
-# the routed netlist, for release 1.0 and then for the release 1.1 ECO on
-# its layout. Every step runs, and the target fails if any failed or if a
-# sign-off ends other than SIGNOFF PASS.
-OWN_CHECKS      := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
-ECO_SIGNOFF_CFG := signoff/$(TOP)_eco.toml
+# the routed netlist, for release 1.0, for the release 1.1 ECO on its layout
+# and for the release 1.2 capture fix on that one. Every step runs, and the
+# target fails if any failed or if a sign-off ends other than SIGNOFF PASS.
+OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
+CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 
-signoff: gds eco
+signoff: gds eco capture
 	@status=0
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log
@@ -108,6 +111,9 @@ signoff: gds eco
 	signoff run $(ECO_SIGNOFF_CFG) --out $(BUILD)/signoff/eco 2>&1 | tee $(BUILD)/signoff/eco.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco.log || { echo "signoff: the ECO is not signed off"; status=1; }
 	$(MAKE) eco_checks || { echo "signoff: own checks on the ECO netlist failed"; status=1; }
+	signoff run $(CAPTURE_SIGNOFF_CFG) --out $(BUILD)/signoff/capture 2>&1 | tee $(BUILD)/signoff/capture.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/capture.log || { echo "signoff: release 1.2 is not signed off"; status=1; }
+	$(MAKE) capture_checks || { echo "signoff: own checks on the release 1.2 netlist failed"; status=1; }
 	exit $$status
 
 clean:

@@ -213,7 +213,7 @@ ci_checks_case: $(9_detail_place_STAMP)
 HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
 HANDOFF_TOP       := bindweed_iqs
 HANDOFF_STA       := openroad -no_init -exit
-HANDOFF_MODES     := func_hs func_ls shift
+HANDOFF_MODES     ?= func_hs func_ls shift
 HANDOFF_MODELS    := func_hs func_ls
 HANDOFF_CORNERS   := SS FF TT
 HANDOFF_SESSIONS  := $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
