@@ -95,3 +95,71 @@ capture_classes_before: $(ECO_GDS_STAMP)
 
 capture_classes: $(CAPTURE_GDS_STAMP)
 	@$(call capture_classes_run,$(CAPTURE_FINAL_DEF),$(CAPTURE_DIR)/after)
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 1.2 netlist
+# ----------------------------------------------------------------------------
+# As for release 1.1, in a build folder of their own, with the release 1.1
+# sources, bench and synthesis and the release 1.2 layout. The clock targets
+# add the capture mode.
+CAPTURE_BENCH_LIST := $(CAPTURE_DIR)/checks/iqs_tb.f
+CAPTURE_CHECK_VARS := BUILD_DIR=$(CAPTURE_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_SYNTH_DEPS=$(ECO_NETLIST) \
+  CHECK_LAYOUT_DEF=$(CAPTURE_FINAL_DEF) CHECK_LAYOUT_DEPS=$(CAPTURE_FINAL_DEF) CHECK_CHAINS=$(SCAN_CHAINS) \
+  CHECK_RTL="$(ECO_RTL)" GEAR_BENCH=$(CAPTURE_BENCH_LIST) CLOCK_DEF=$(CAPTURE_FINAL_DEF) \
+  CLOCK_MODES="func_hs func_ls shift capture"
+
+.PHONY: capture_checks capture_check_floorplan
+capture_check_floorplan: $(CAPTURE_GDS_STAMP)
+	@python3 flow/check_floorplan.py --def $(CAPTURE_PNR_DIR)/capture_placed.def --chains $(SCAN_CHAINS)
+
+capture_checks: $(CAPTURE_GDS_STAMP)
+	@status=0
+	mkdir -p $(dir $(CAPTURE_BENCH_LIST))
+	sed 's#^tb/#$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/iqs_tb.f > $(CAPTURE_BENCH_LIST)
+	$(MAKE) --no-print-directory capture_check_floorplan || { echo "capture_checks: check_floorplan failed"; status=1; }
+	for check in check_scan_shift check_reset_xprop check_gear_switch check_clock_targets; do
+	  $(MAKE) --no-print-directory $$check $(CAPTURE_CHECK_VARS) || { echo "capture_checks: $$check failed"; status=1; }
+	done
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.2
+# ----------------------------------------------------------------------------
+# The hand-off runs on the release 1.2 layout with capture.sdc among the
+# constraints. Its GDS stamp is held with -o, as for release 1.1. The views
+# that placement and the functional and shift constraints read must equal
+# release 1.1's.
+CAPTURE_HANDOFF_DIR  := $(CAPTURE_DIR)/handoff
+CAPTURE_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins func_hs.sdc func_ls.sdc shift.sdc
+CAPTURE_HANDOFF_VARS := FINAL_DEF=$(CAPTURE_FINAL_DEF) FINAL_GDS=$(CAPTURE_FINAL_GDS) \
+  FINAL_ODB=$(CAPTURE_PNR_DIR)/final.odb FINAL_SPEF=$(CAPTURE_PNR_DIR)/final.spef \
+  HANDOFF_DIR=$(CAPTURE_HANDOFF_DIR) GDS_STAMP=$(CAPTURE_GDS_STAMP) \
+  HANDOFF_MODES="func_hs func_ls shift capture"
+
+.PHONY: capture_handoff
+capture_handoff: $(CAPTURE_GDS_STAMP)
+	@$(MAKE) --no-print-directory eco_handoff || exit 1
+	@$(MAKE) --no-print-directory -o $(CAPTURE_GDS_STAMP) handoff $(CAPTURE_HANDOFF_VARS) || exit 1
+	@status=0; \
+	for view in $(CAPTURE_SAME_VIEWS); do \
+	  if cmp -s $(ECO_HANDOFF_DIR)/$$view $(CAPTURE_HANDOFF_DIR)/$$view; then echo "PASS  $$view equals release 1.1's"; \
+	  else echo "FAIL  $$view differs from release 1.1's"; status=1; fi; \
+	done; \
+	if cmp -s $(CAPTURE_SDC) $(CAPTURE_HANDOFF_DIR)/capture.sdc; then echo "PASS  capture.sdc is in the hand-off"; \
+	else echo "FAIL  capture.sdc is missing from the hand-off"; status=1; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+# Added delay cells in red over the release 1.2 routing
+CAPTURE_PICTURE := doc/layout_capture.png
+
+.PHONY: capture_picture
+capture_picture: $(CAPTURE_GDS_STAMP)
+	@$(GDS_PYTHON) eco/eco_picture.py --gds $(CAPTURE_FINAL_GDS) --record $(CAPTURE_PNR_DIR)/capture_place.rpt \
+	  --released-def $(ECO_FINAL_DEF) --out $(CAPTURE_PICTURE) > $(CAPTURE_PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(CAPTURE_PNR_DIR)/picture.log; exit 1; }
+	@rm -f $(CAPTURE_PICTURE).gds
+	@cat $(CAPTURE_PNR_DIR)/picture.log
