@@ -13,16 +13,18 @@ link, and it keeps each frame for replay until the modem acknowledges it.
 The block is a flat hard macro in ASAP7 with one supply pair, about 50,000
 cells and eight 128x64 register files. One layout is signed off in three
 modes (high gear ``func_hs``, low gear ``func_ls`` and scan ``shift``) at SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C).
+(0.63 V, 100 C) and FF (0.77 V, 0 C), and release 1.2 adds scan
+``capture`` as a fourth.
 
 The ports, frames, protocol and registers are given in the interface
 specification (*Bindweed-IQS interface specification*), and the architecture
 in the design specification (*Bindweed-IQS multi-carrier I/Q serializer*).
 Every figure from a layout run stands in a table that names the run. Run
 r10 signed off the layout of release 1.0 (commit ``0bce8b7``). Release 1.1
-changes the event counters by an ECO on that layout (run r13, section 10);
-the figures of sections 1 to 9 hold for both releases unless section 10
-says otherwise.
+changes the event counters by an ECO on that layout (run r13, section 10),
+and release 1.2 signs off scan capture on the release 1.1 layout with a
+small hold fix (run r16, section 11). The figures of sections 1 to 9 hold
+for all three releases unless section 10 or 11 says otherwise.
 
 1. Instantiation and placement
 ==============================
@@ -392,10 +394,41 @@ During test the chip must hold the following:
 * The PHY and the APB master kept from acting on ``phy_clk``, ``phy_tx_*``
   and ``apb_*``, which toggle with ``scan_clk`` and the chains' contents.
 
-The functional inputs are ignored in shift, and the gear clocks may run or
-stop. After test the chip lowers ``test_mode`` and applies the three resets
-as at power-up. Only shift is constrained, and capture has no mode of its
-own in the sign-off.
+The functional inputs are ignored in shift. After test the chip lowers
+``test_mode`` and applies the three resets as at power-up.
+
+Capture is a mode of its own from release 1.2 on (``capture.sdc``). The
+tester lowers ``scan_en``, gives one ``scan_clk`` pulse and raises
+``scan_en`` again before the next shift, each change at least 5,000 ps from
+a ``scan_clk`` edge, with ``test_mode`` high and static throughout. Every
+scan flop then loads its functional input, and the synchronizer stages, the
+reset synchronizers and both ports of each register file take the same
+pulse (design specification, section 4). At the pins capture has the
+budgets of shift, for every port: the tester drives the front-end, PHY,
+APB and scan inputs valid within 5,000 ps of the ``scan_clk`` edge and
+holds them to the edge, and strobes every output, ``phy_tx_*``, ``apb_*``
+and ``scan_out`` alike, with 5,000 ps of setup and none of hold. The
+figures below are those of the signed-off layout.
+
+.. table:: Capture timing of release 1.2 (run r16)
+
+   ====================================  ==========  ==========
+   Figure                                SS          FF
+   ====================================  ==========  ==========
+   Worst setup slack                     621.9 ps    775.7 ps
+   Worst hold slack                      37.7 ps     5.2 ps
+   scan_clk insertion, link tree (mean)  292.4 ps    185.9 ps
+   scan_clk insertion, dfe tree (mean)   281.6 ps    172.4 ps
+   scan_clk insertion, pclk tree (mean)  294.5 ps    180.5 ps
+   ====================================  ==========  ==========
+
+The gear clocks must be stopped, low, during shift and capture. The gear
+select is a scan flop, so a running gear clock would start a gear switch
+on shifted data, and the gear-in-use synchronizer stage on ``scan_clk``
+would capture a changing value. The gear-mux flops are not scanned, and a
+pattern generator should treat their outputs as unknown after test starts.
+Capture at the functional clocks is not possible, since ``test_mode``
+puts every domain on ``scan_clk``.
 
 7. Power
 ========
@@ -512,7 +545,9 @@ earlier section is referred to by its section.
    Timing models          No derates, and one clock-to-output arc a port (section 8).  section 8
    Equivalence            Compared with scan_en and test_mode low only, and without    1,648 of 27,880 points on
                           scan_out. Some compare points rest on random cycles.         random cycles, run r10
-   Capture                Capture in test mode is not timed (section 6).               \-
+   Capture                Timed from release 1.2 on (section 6). Releases 1.0 and 1.1  section 6
+                          leave it untimed, and their PHY receive registers miss
+                          capture hold at FF by up to 4.0 ps.
    =====================  ===========================================================  ===========================
 
 10. Release 1.1
@@ -560,3 +595,47 @@ of section 3.2 and the clock insertion of section 2.4 came out the same in
 run r13, within 0.3 ps. Inside the block the worst setup slack at SS is
 +56.9 ps (a NAK counter bit) and the worst hold slack at FF +15.8 ps, both
 met (run r13).
+
+11. Release 1.2
+===============
+
+11.1 Capture mode
+-----------------
+
+Release 1.2 adds the scan capture mode to the sign-off (section 6). The
+functions, registers and ports are those of release 1.1.
+
+11.2 Layout and views
+---------------------
+
+Timed on the release 1.1 layout, capture missed hold at FF on six PHY
+receive registers of the link tracker, fed straight from ``phy_rx_symbol``,
+by up to 4.0 ps (run r16). Every crossing between the dfe, link and pclk
+trees met hold by 24 ps or more. The fix was made as an ECO on the routed
+layout of release 1.1: eleven BUFx2 delay cells, one before each receive
+register with less than 5 ps of capture hold, placed beside the register.
+No released cell moved, 22 nets were rerouted, and ports, pins, outline,
+placement and clock trees are unchanged. ``make capture_handoff`` wrote and
+checked the views below from that layout.
+
+.. table:: Hand-off views of release 1.2
+
+   ====================  ==========  ==========================================================
+   View                  Changed     Note
+   ====================  ==========  ==========================================================
+   Abstract LEF          no          byte for byte that of release 1.1
+   Pin file              no          byte for byte that of release 1.1
+   Constraints           added       ``capture.sdc``; the three SDCs of release 1.1 unchanged
+   GDS                   yes         eleven delay cells and their wires beside the tracker
+   Routed database, DEF  yes         the release 1.2 layout
+   Netlist               yes         cells ``capture_hold_*`` added
+   Parasitics            yes         22 nets rerouted
+   Timing models         yes         written again; held to the routed timing as in section 8
+   Run records           yes         run r16 added
+   ====================  ==========  ==========================================================
+
+The delay cells add about 30 ps at SS to the PHY receive inputs inside the
+block. Their worst setup slack in high gear went from 323.3 ps to 297.7 ps,
+and the receive budgets of section 3 are unchanged. The worst
+setup and hold slack of the functional modes are those of release 1.1
+(+56.9 ps at SS, +15.8 ps at FF, run r16).

@@ -149,7 +149,8 @@ restart that follows a link reset has ended (section 9.6).
 4. Modes
 ========
 
-All three modes use one layout and one clock tree.
+All four modes use one layout and one clock tree. The capture mode is
+signed off from release 1.2 on.
 
 .. table:: Modes
 
@@ -159,10 +160,42 @@ All three modes use one layout and one clock tree.
    func_hs  test_mode 0, scan_en 0, low gate shut   lclk_hs, lclk_ls (mux flops), dfe_clk, pclk
    func_ls  test_mode 0, scan_en 0, high gate shut  lclk_ls, lclk_hs (mux flops), dfe_clk, pclk
    shift    test_mode 1, scan_en 1                  scan_clk, lclk_hs and lclk_ls (mux flops)
+   capture  test_mode 1, scan_en 0                  scan_clk, lclk_hs and lclk_ls (mux flops)
    =======  ======================================  ==============================================
 
 In test mode every reset synchronizer output is held inactive, so scan shift
 and capture are not disturbed by the reset pins.
+
+In capture the tester gives one ``scan_clk`` pulse with ``scan_en`` low. The
+test muxes put the link, dfe and pclk trees on ``scan_clk``, so every scan
+flop loads its functional input on that pulse. The synchronizer stages and
+the reset synchronizers are not scanned, but they hang on the same trees
+and take the same pulse. Each stage then loads the value of the other
+domain's register, which is no longer asynchronous, so the crossings of
+section 3 are ordinary ``scan_clk`` paths from one tree to another and are
+timed for setup and hold with no exception. The reset synchronizer outputs
+stay released whatever their stages hold.
+
+Both ports of every register file take ``scan_clk`` as well, the FIFO write
+port from the dfe tree and its read port from the link tree. A write enabled
+by the scanned write registers stores its word on the pulse, and a read
+enabled by the scanned read registers loads the word stored before the
+pulse. The macro has no timing arc between its ports.
+
+The gear-mux flops are not scanned and stay on ``lclk_hs`` and
+``lclk_ls``. The link tree takes ``scan_clk`` after the gear mux, so the
+gear clocks reach no scanned register. The gear select (``CTRL[8]``) is a
+scan flop, so shift loads it with chain data. A gear clock that runs then
+starts a gear switch, and the gear-in-use synchronizer stage on
+``scan_clk`` captures a value that changes asynchronously. The gear clocks
+must therefore be stopped during shift and capture, or that stage must be
+treated as unknown by the pattern generator. The gear select and the gear
+in use cross between the gear clocks and ``scan_clk`` through two-flop
+synchronizers, and these crossings are bounded as in the functional modes.
+
+Capture at the functional clocks is not offered. The test muxes select
+``scan_clk`` for every domain whenever ``test_mode`` is high, so no
+functional clock reaches a scanned register in test mode.
 
 5. Resets
 =========
@@ -955,3 +988,28 @@ latch.
    ========  ======  =====================
 
 scan_en drives a buffer tree of four levels with at most 32 loads a net.
+
+In capture (section 4) the three trees carry ``scan_clk`` from their test
+muxes, and paths between them are timed like any other. The trees were
+built for their functional clocks, and their ``scan_clk`` insertion differs
+by little, as the table shows (run r16, FF, mean over each tree's register
+and register-file clock pins).
+
+.. table:: scan_clk insertion in test mode
+
+   ==========  =====  ==========  ==========
+   Tree        Sinks  Mean (FF)   Mean (SS)
+   ==========  =====  ==========  ==========
+   link        1,907  185.9 ps    292.4 ps
+   dfe_clk     6,518  172.4 ps    281.6 ps
+   pclk        465    180.5 ps    294.5 ps
+   ==========  =====  ==========  ==========
+
+Every crossing of section 3 meets hold in capture by 24 ps or more at FF.
+The only misses on the release 1.1 layout were the PHY receive registers
+of the link tracker, fed straight from their pins. The tester's inputs are
+counted from the mean ``scan_clk`` arrival over all trees, which the large
+dfe tree pulls below the link tree's, so the link registers are clocked
+about 10 ps after the input may change. Release 1.2 puts one BUFx2 delay
+cell before each of the eleven that had less than 5 ps of hold, beside its
+register.
