@@ -684,7 +684,12 @@ name (``test=NAME``), and the runs are listed below.
                Ready drops, NAKs and CRC errors, and no packet dropped.
    gearswitch  Three switches each way under traffic, with a PHY stall or heavy
                ready drops at the switch. Checks the phy_clk period in each gear,
-               the narrowest pulses and the longest low time at a switch.
+               the narrowest pulses and the longest low time at a switch. With
+               ``testmode`` it first runs the APB slave and both register
+               bridges on ``scan_clk`` (ID, a COEF write and read-back, DROP,
+               FRAMES and a configuration write), checks that the APB outputs
+               change only at rising ``scan_clk`` edges, and applies the three
+               resets as at power-up.
    resets      Each reset alone in mid-traffic: ``presetn`` during a ``CTRL``
                write, held through the reset by the master and dropped by it,
                dfe reset at random instants while the framer is busy, and link
@@ -694,7 +699,17 @@ name (``test=NAME``), and the runs are listed below.
                with a packet open on every carrier checks that the flush
                discards the open packets without counting them in ``DROP``.
                ``presetn`` and then a link reset with carriers 0 and 1 still
-               running checks that their ``STATUS`` idle bits stay clear.
+               running checks that their ``STATUS`` idle bits stay clear. With
+               ``corners`` it adds writes withdrawn in the last cycle of
+               ``presetn``, each configuration register once; DROP and FRAMES
+               reads cut by their domain's reset 4, 12 and 20 ns after the
+               setup phase, which must end with PSLVERR; the dfe reset
+               released in 2.5 ns steps around a DROP read, where a read
+               waiting at the release must go ahead of the resent
+               configuration; a CTRL write stepped across the end of a link
+               reset, which the link domain must take; every carrier at B = 4
+               through a dfe reset; and a dfe reset stepped across the writing
+               of a carrier 3 frame, which must arrive whole or not at all.
    registers   Reset values, every field, invalid B, address bits 1:0, read-only
                and unmapped addresses, every ``COEF`` entry, credit saturation
                and PSLVERR in each domain's reset. A second read of the whole
@@ -712,15 +727,22 @@ name (``test=NAME``), and the runs are listed below.
                of a packet, and FIFO overflow behind a PHY stall. All four
                carriers at one sample a cycle with B = 2 overflow their FIFOs,
                and ``DROP`` must stay exact past 64 and every payload received
-               exact. All four are then disabled while taking samples and
+               exact, and the frames must serve the four carriers strictly in
+               turn. All four are then disabled while taking samples and
                enabled again on a fresh stream.
    protocol    The directed cases of the model counterexamples CE1 to CE5
-               (interface specification, section 11.4).
+               (interface specification, section 11.4). With ``symbols`` it
+               adds a symbol on the cycle after an ACK, an ACK of frames made
+               unsent by a rewind while the PHY stalls, and the replay period
+               at TIMEOUT 0x5555 and 0x2AAA, which must differ by exactly the
+               difference of the two values.
    bchange     Change of B on carrier 0 at every link cycle of the last frame
                with the old B, for B = 8 to 1, 1 to 4 and 4 to 8, with the
                disable before or after the ``BLOCKS`` write (288 rounds).
                Checks every packet bit exact and that ``STATUS[0]`` stays clear
-               while the last old packet waits.
+               while the last old packet waits. With ``busy`` it first writes
+               ``BLOCKS`` while carriers 0 and 2 send, with empty FIFOs between
+               packets, and every packet must keep the old B.
    ==========  ===================================================================
 
 The replay, blocks and lowgear runs are also repeated with other seeds.
@@ -784,6 +806,43 @@ it passes.
                                          cycle of the last old-B frame and passes on
                                          both designs.
    ====================================  ==================================================
+
+Draws of other mutants (``--seed`` 2 to 6) were run as a review of the
+bench, and their survivors were given the directed phases above (run r17).
+Each draw then catches at least 28 of 30 and 17 of 20. The survivors below
+remain without a test or a proof. The reasons are an analysis of the
+mutated line against this specification, not a proof, and each stays open.
+
+.. table:: Survivors of the review draws, open
+
+   ========================================  ================================================
+   Mutant                                    Why the ports do not show it (analysis)
+   ========================================  ================================================
+   dfe reset synchronizer, stage 2 not       The dfe domain enters reset one dfe_clk edge
+   reset                                     later. It drives no port, and only a reset with
+                                             dfe_clk stopped would be lost.
+   gear reset synchronizer, stage 2 not      The handover flag takes ``presetn`` one lclk_hs
+   reset                                     edge later.
+   framer holdoff counts 2 to 0              A frame may start one cycle earlier after a
+                                             close, which does not reach the link.
+   ring open-frame flag stuck at 0           No frame starts while one is open.
+   framer read state not cleared by link     A read under way runs out while the reset lasts.
+   reset
+   ring read start ignores a rewind          The rewind clears that read, and the next start
+                                             reloads what it loaded.
+   framer tail loaded at stream index W      The CRC is never ready at W. Simulated over every
+                                             B of the bench, not proved.
+   CRC lead-beat count loaded without valid  The count is constant over a frame.
+   dfe bridge deferred flag never set        As the deferred flag above.
+   packer 0 takes up B in the first          The open packet is discarded in that cycle.
+   inactive cycle with a packet open
+   link bridge snapshot reloaded every       The link takes a request within three link
+   cycle                                     cycles, before the registers can change.
+   dfe bridge write data loaded without a    The request synchronizer leaves a cycle without
+   take                                      a take after the data change.
+   link bridge takes again while             The same command is taken again until the
+   acknowledging                             request falls.
+   ========================================  ================================================
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the

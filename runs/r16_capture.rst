@@ -11,7 +11,7 @@ sign-off and fixes what it showed on the routed layout of release 1.1 (run
 r13) by a scripted ECO (``capture/``). The sources, bench and synthesis are
 release 1.1's. The rebuilt release 1.1 DEF had the SHA-256 of run r15
 (``3500dc05...``), which ``check_eco_def`` requires before the fix starts.
-The figures come from the scripts of commit ``c0dfac2``, timed by
+The figures come from the scripts of commit ``52c2af6``, timed by
 ``signoff/bindweed_iqs_capture.toml`` and by ``capture/capture_classes.tcl``
 (``make capture_classes_before`` and ``make capture_classes``), which
 reports paths by launching and capturing clock tree, one session a mode

@@ -30,7 +30,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r13   2bc2674   ECO sign-off     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r13_eco``
    r14   34be202   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r14_release``
    r15   12895f3   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r15_release``
-   r16   c0dfac2   capture fix      +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r16_capture``
+   r16   52c2af6   capture fix      +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r16_capture``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -45,7 +45,9 @@ it has no global-route overflow of its own. r14 and r15 are its
 clean-clone sign-offs together with release 1.0, whose figures they
 repeated; r14's commit was withdrawn as a release and r15's is release 1.1.
 r16 is the release 1.2 capture fix on the layout of r13, whose hold column
-is the capture mode's at FF (the functional modes keep +15.8).
+is the capture mode's at FF (the functional modes keep +15.8). r17 reviews
+the bench with other draws of the mutants and has no layout of its own,
+so it has no row.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
