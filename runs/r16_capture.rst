@@ -132,7 +132,9 @@ global route. One cell an endpoint was enough: a second round found no
 endpoint still short. The second stage routes the nets without wires (0
 violations), and the third checks the grid, writes DEF and SPEF and a
 placed view for the floorplan check. Every delay cell lies within 0.9 um
-of its register (``build/capture/pnr/capture_place.rpt``).
+of its register (``build/capture/pnr/capture_place.rpt``). No delay cell
+sits on a Gray bus or in a crossing's path, so the Gray pointer skew and the
+crossings' bounds are those of release 1.1.
 
 4. Sign-off
 ===========

@@ -150,3 +150,70 @@ Only the default draw of the release 1.0 configuration was run. Gate-level
 simulation of the new phases ran only in the whole sign-offs of the release
 run (r18). The CTRL write sweep across the link reset release has no check
 of its own that it reaches its timing window, unlike the other sweeps.
+
+6. Every survivor
+=================
+
+The survivors of each draw before and after, with the line each mutates,
+as the sign-off's ``mutants.csv`` gives them (draw, run, number, set,
+change; paths within the patched source copy)::
+
+   default  before     1 all      rtl/iqs_replay_ring.sv:328: '!rst_n || rewind' stuck at 0, in the logic of u_ring.bank_read_enable
+   default  before     7 all      rtl/iqs_reg_bridge.sv:102: u_dfe_bridge.deferred stuck at 0 in 'if (acknowledge_seen) begin', in the logic of u_dfe_bridge.deferred
+   default  before    14 all      rtl/iqs_clock_gate.sv:11: u_coef.g_row[0].u_gate.clk inverted at pin CLK of u_coef.g_row[3].u_gate.u_icg
+   default  before    26 all      rtl/iqs_packer.sv:34: u_packer0.blocks_applied[0] stuck at 0 in '4'd7: return 5'd17;', in the logic of u_packer0.room (Yosys's $eq, pin A, bit 0 of 4)
+   default  before    98 control  rtl/iqs_framer.sv:406: 'frame_carrier == 2'(c)' stuck at 0 in 'frame_active && frame_carrier == 2'(c)', in the logic of u_framer.link_idle
+   default  after      1 all      rtl/iqs_replay_ring.sv:328: '!rst_n || rewind' stuck at 0, in the logic of u_ring.bank_read_enable
+   default  after      7 all      rtl/iqs_reg_bridge.sv:102: u_dfe_bridge.deferred stuck at 0 in 'if (acknowledge_seen) begin', in the logic of u_dfe_bridge.deferred
+   default  after     14 all      rtl/iqs_clock_gate.sv:11: u_coef.g_row[0].u_gate.clk inverted at pin CLK of u_coef.g_row[3].u_gate.u_icg
+   default  after     26 all      rtl/iqs_packer.sv:34: u_packer0.blocks_applied[0] stuck at 0 in '4'd7: return 5'd17;', in the logic of u_packer0.room (Yosys's $eq, pin A, bit 0 of 4)
+   default  after     98 control  rtl/iqs_framer.sv:406: 'frame_carrier == 2'(c)' stuck at 0 in 'frame_active && frame_carrier == 2'(c)', in the logic of u_framer.link_idle
+   seed 2   before     2 all      rtl/iqs_framer.sv:340: u_framer.fifo_flush[3] stuck at 0 in 'fifo_flush[frame_carrier]', in the logic of u_framer.aborting (Yosys's $bmux, pin A, bit 3 of 4)
+   seed 2   before    16 all      rtl/iqs_clock_mux.sv:19: u_clocks.u_dfe_test_mux.clk1 inverted at pin B1 of u_clocks.u_pclk_test_mux.u_mux
+   seed 2   before    19 all      rtl/iqs_reset_sync.sv:15: u_clocks.u_dfe_reset.stage2 is never reset
+   seed 2   before    23 all      rtl/iqs_framer.sv:184: bit 0 of 'holdoff - 2'd1' inverted, in the logic of u_framer.holdoff (Yosys's $sub, pin Y, bit 0 of 2)
+   seed 2   before    28 all      rtl/iqs_replay_ring.sv:59: u_ring.write_base[1] stuck at 1 in 'write_pointer <= write_base;', in the logic of u_ring.write_pointer (Yosys's $mux, pin B, bit 1 of 9)
+   seed 2   before    29 all      rtl/iqs_replay_ring.sv:200: u_framer.u_crc.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_ring.front_moved
+   seed 2   before    90 control  rtl/iqs_framer.sv:209: '!rst_n' stuck at 0 in '!rst_n || aborting', in the logic of u_framer.read_arrive
+   seed 2   before    94 control  rtl/iqs_replay_ring.sv:253: '!rewind' stuck at 1, in the logic of u_ring.read_start
+   seed 2   before   108 control  rtl/iqs_reset_sync.sv:15: u_clocks.u_gear_reset.stage2 is never reset
+   seed 2   after     19 all      rtl/iqs_reset_sync.sv:15: u_clocks.u_dfe_reset.stage2 is never reset
+   seed 2   after     23 all      rtl/iqs_framer.sv:184: bit 0 of 'holdoff - 2'd1' inverted, in the logic of u_framer.holdoff (Yosys's $sub, pin Y, bit 0 of 2)
+   seed 2   after     90 control  rtl/iqs_framer.sv:209: '!rst_n' stuck at 0 in '!rst_n || aborting', in the logic of u_framer.read_arrive
+   seed 2   after     94 control  rtl/iqs_replay_ring.sv:253: '!rewind' stuck at 1, in the logic of u_ring.read_start
+   seed 2   after    108 control  rtl/iqs_reset_sync.sv:15: u_clocks.u_gear_reset.stage2 is never reset
+   seed 3   before     0 all      rtl/iqs_framer.sv:324: bit 0 of a constant inverted in 'frame_words + 5'd1', in the logic of u_framer.tail_loaded
+   seed 3   before    13 all      rtl/bindweed_iqs.sv:244: link_running stuck at 0 in 'link_config[3:0] & {4{link_running}}', in the logic of link_enables (Yosys's $and, pin B, bit 0 of 4)
+   seed 3   before    90 control  rtl/iqs_replay_ring.sv:196: 'symbol_distance_bypass < held_bypass' stuck at 1, in the logic of u_ring.symbol_in_range_bypass
+   seed 3   before    91 control  rtl/iqs_reg_bridge.sv:108: u_dfe_bridge.resending inverted in '!resending', in the logic of u_dfe_bridge.command_error
+   seed 3   before    93 control  rtl/iqs_reg_bridge.sv:110: the value after 'end else if (start) begin' stuck at 0, in the logic of u_link_bridge.resending
+   seed 3   before    96 control  rtl/iqs_framer.sv:406: 'frame_carrier == 2'(c)' stuck at 0, in the logic of u_framer.link_idle
+   seed 3   after      0 all      rtl/iqs_framer.sv:324: bit 0 of a constant inverted in 'frame_words + 5'd1', in the logic of u_framer.tail_loaded
+   seed 3   after     96 control  rtl/iqs_framer.sv:406: 'frame_carrier == 2'(c)' stuck at 0, in the logic of u_framer.link_idle
+   seed 4   before     1 all      rtl/iqs_replay_ring.sv:221: u_ring.command_ack stuck at 0 in 'command_ack && command_hit', in the logic of u_ring.ack_hit
+   seed 4   before    17 all      rtl/iqs_clock_mux.sv:19: u_clocks.u_dfe_test_mux.clk1 stuck at 1 at pin B1 of u_clocks.u_pclk_test_mux.u_mux
+   seed 4   before    95 control  rtl/iqs_replay_ring.sv:52: u_ring.frame_open stuck at 0
+   seed 4   before   105 control  rtl/iqs_reset_sync.sv:15: u_clocks.u_gear_reset.stage2 is never reset
+   seed 4   before   108 control  rtl/iqs_reg_bridge.sv:113: '!start_config' stuck at 0 in '!start_config && !configured_seen', in the logic of u_dfe_bridge.deferred
+   seed 4   after     95 control  rtl/iqs_replay_ring.sv:52: u_ring.frame_open stuck at 0
+   seed 4   after    105 control  rtl/iqs_reset_sync.sv:15: u_clocks.u_gear_reset.stage2 is never reset
+   seed 4   after    108 control  rtl/iqs_reg_bridge.sv:113: '!start_config' stuck at 0 in '!start_config && !configured_seen', in the logic of u_dfe_bridge.deferred
+   seed 5   before     2 all      rtl/iqs_framer.sv:407: u_framer.enables_previous[2] inverted in 'enables[c] && enables_previous[c]', in the logic of u_framer.applied
+   seed 5   before    13 all      rtl/bindweed_iqs.sv:195: dfe_running stuck at 1 in 'dfe_config[3:0] & {4{dfe_running}}', in the logic of carrier_active (Yosys's $and, pin B, bit 2 of 4)
+   seed 5   before    95 control  rtl/iqs_crc32.sv:107: u_framer.u_crc.in_valid inverted as the condition of 'if (in_valid) begin', in the logic of u_framer.u_crc.term_lead_beats
+   seed 5   before    96 control  rtl/iqs_reg_bridge.sv:113: '!start_config && !configured_seen' stuck at 1, in the logic of u_dfe_bridge.deferred
+   seed 5   before   100 control  rtl/iqs_link_tracker.sv:164: u_tracker.timeout[6] stuck at 0 in '(timer_reload || timer_expired) ? timeout : timer - 16'd1', in the logic of u_tracker.timer (Yosys's $mux, pin B, bit 6 of 16)
+   seed 5   before   101 control  rtl/iqs_framer.sv:172: u_framer.start_frame inverted as the condition of 'if (start_frame) begin', in the logic of u_framer.last_carrier
+   seed 5   before   111 control  rtl/iqs_apb_regs.sv:113: u_regs.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_regs.steps
+   seed 5   before   114 control  rtl/iqs_reg_bridge.sv:108: u_link_bridge.resending inverted in '!resending', in the logic of u_link_bridge.command_error
+   seed 5   after     95 control  rtl/iqs_crc32.sv:107: u_framer.u_crc.in_valid inverted as the condition of 'if (in_valid) begin', in the logic of u_framer.u_crc.term_lead_beats
+   seed 6   before    29 all      rtl/iqs_reg_bridge.sv:105: the value after 'end else if (!ready_seen) begin' inverted, in the logic of u_link_bridge.command_error
+   seed 6   before    30 all      rtl/iqs_packer.sv:100: '!open' stuck at 1 in '!open && fifo_empty', in the logic of u_packer0.blocks_applied
+   seed 6   before    94 control  rtl/iqs_reg_bridge.sv:124: u_dfe_bridge.held_write stuck at 0 in 'if (start) begin', in the logic of u_dfe_bridge.held_write
+   seed 6   before    97 control  rtl/iqs_reg_bridge.sv:130: 'start && start_config' stuck at 1, in the logic of u_link_bridge.held_snapshot
+   seed 6   before   102 control  rtl/iqs_reg_bridge.sv:212: u_dfe_bridge.take inverted as the condition of 'if (take) begin', in the logic of u_dfe_bridge.register_write_data
+   seed 6   before   108 control  rtl/iqs_reg_bridge.sv:153: '!acknowledge' stuck at 1 in 'armed && request_seen && !acknowledge', in the logic of u_link_bridge.take
+   seed 6   after     30 all      rtl/iqs_packer.sv:100: '!open' stuck at 1 in '!open && fifo_empty', in the logic of u_packer0.blocks_applied
+   seed 6   after     97 control  rtl/iqs_reg_bridge.sv:130: 'start && start_config' stuck at 1, in the logic of u_link_bridge.held_snapshot
+   seed 6   after    102 control  rtl/iqs_reg_bridge.sv:212: u_dfe_bridge.take inverted as the condition of 'if (take) begin', in the logic of u_dfe_bridge.register_write_data
+   seed 6   after    108 control  rtl/iqs_reg_bridge.sv:153: '!acknowledge' stuck at 1 in 'armed && request_seen && !acknowledge', in the logic of u_link_bridge.take
