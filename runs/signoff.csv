@@ -19,6 +19,26 @@ bindweed_iqs,setup_slack_ns,0.06221
 bindweed_iqs,synth_cells,50134
 bindweed_iqs,timed_endpoints,54913
 bindweed_iqs,wire_length_um,305125
+bindweed_iqs_capture,bench_bchange_rounds,288
+bindweed_iqs_capture,bench_link_beats_per_kcycle,1000
+bindweed_iqs_capture,bench_nak_replay_cycles,7
+bindweed_iqs_capture,bench_nak_replay_cycles_stress,7
+bindweed_iqs_capture,bench_phy_clk_max_low_ps,6130
+bindweed_iqs_capture,bench_phy_clk_min_high_ps,500
+bindweed_iqs_capture,bench_phy_clk_min_low_ps,500
+bindweed_iqs_capture,cell_area_um2,8399.09
+bindweed_iqs_capture,core_area_um2,17469.1
+bindweed_iqs_capture,die_area_um2,18661.4
+bindweed_iqs_capture,excepted_endpoints,2006
+bindweed_iqs_capture,exceptions,70
+bindweed_iqs_capture,hold_slack_ns,0.005186
+bindweed_iqs_capture,max_delays_ns,19.9345
+bindweed_iqs_capture,period_ns,1
+bindweed_iqs_capture,power_mw,59.4662
+bindweed_iqs_capture,setup_slack_ns,0.056864
+bindweed_iqs_capture,synth_cells,50279
+bindweed_iqs_capture,timed_endpoints,73210
+bindweed_iqs_capture,wire_length_um,310191
 bindweed_iqs_eco,bench_bchange_rounds,288
 bindweed_iqs_eco,bench_link_beats_per_kcycle,1000
 bindweed_iqs_eco,bench_nak_replay_cycles,7
