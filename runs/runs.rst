@@ -31,6 +31,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r14   34be202   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r14_release``
    r15   12895f3   release pass     +57 (NAK cnt)   0             +15.8   n/a        0     10,696 (61%)   ``r15_release``
    r16   52c2af6   capture fix      +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r16_capture``
+   r18   dccae43   release pass     +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r18_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -47,7 +48,9 @@ repeated; r14's commit was withdrawn as a release and r15's is release 1.1.
 r16 is the release 1.2 capture fix on the layout of r13, whose hold column
 is the capture mode's at FF (the functional modes keep +15.8). r17 reviews
 the bench with other draws of the mutants and has no layout of its own,
-so it has no row.
+so it has no row. r18 is the clean-clone sign-off of all three releases,
+whose figures repeated those of r10, r13 and r16, and its commit is
+release 1.2.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
