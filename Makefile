@@ -20,6 +20,7 @@ include checks/checks.mk
 include checks/clocks/clocks.mk
 include eco/eco.mk
 include capture/capture.mk
+include gating/gating.mk
 
 .PHONY: help sim model ci signoff early clean
 

@@ -28,6 +28,10 @@ detailed_placement
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off the root nets here
 # and hung on the register tree once it is built.
+#
+# A register-file pin behind a clock gate keeps its gate, which is moved
+# beside the pin and swapped for a faster master. The gate's clock pin is
+# then the one taken off and hung on the tree.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
@@ -35,9 +39,28 @@ foreach inst [$block getInsts] {
   }
   foreach pin_name $macro_clock_pins {
     set iterm [$inst findITerm $pin_name]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$macro_clock_gate ne ""} {
+      set gate ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName]/$pin_name is not driven by a clock gate"
+      }
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+      $gate setLocation $pin_x $pin_y
+      set iterm [$gate findITerm CLK]
+    }
+    lappend macro_clocks [list $iterm [$iterm getNet] $pin_x $pin_y]
     $iterm disconnect
   }
+}
+if {$macro_clock_gate ne ""} {
+  detailed_placement
 }
 
 # ----------------------------------------------------------------------------
@@ -100,9 +123,8 @@ proc tree_leaves {root} {
 
 set macro_index 0
 foreach item $macro_clocks {
-  lassign $item iterm root
+  lassign $item iterm root pin_x pin_y
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found pin_x pin_y
   set best_leaf ""
   set best_distance 0
   foreach leaf [tree_leaves $root] {
@@ -119,9 +141,13 @@ foreach item $macro_clocks {
   set leaf_buffer [[net_driver $best_leaf] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
   $iterm connect $feed
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
-    -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  if {$macro_clock_gate ne ""} {
+    [$iterm getInst] setDoNotTouch 1
+  } else {
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+      -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+  }
   puts [format "cts: %s fed from %s beside %s" $pin_name [$feed getName] [$leaf_buffer getName]]
   incr macro_index
 }

@@ -14,7 +14,12 @@ STAMP_DIR   := $(BUILD_DIR)/stamps
 PLACED_DEF  := $(PNR_DIR)/9_detail_place.def
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.json
 
-export BUILD_DIR FLOW_SDC
+# A release with layout settings of its own names them, with every file that
+# they read, so that its stages follow their content
+FLOW_SETTINGS ?=
+FLOW_INPUTS   ?= $(FLOW_SETTINGS)
+
+export BUILD_DIR FLOW_SDC FLOW_SETTINGS
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -42,7 +47,7 @@ inputs_9_detail_place := flow/timing.tcl
 
 # Each stage's stamp, with the stamps of the stages after it
 define flow_stage_rules
-$(1)_HASH  := $$(call flow_content_hash,$$($(2)_HASH),flow/settings.tcl $$(script_$(1)) $$(inputs_$(1)) $$(FLOW_SDC) $$(TOOL_FILES))
+$(1)_HASH  := $$(call flow_content_hash,$$($(2)_HASH),flow/settings.tcl $$(FLOW_INPUTS) $$(script_$(1)) $$(inputs_$(1)) $$(FLOW_SDC) $$(TOOL_FILES))
 $(1)_STAMP := $$(STAMP_DIR)/$(1).$$($(1)_HASH)
 $$($(1)_STAMP): $$($(2)_STAMP)
 	@rm -f $$(foreach stage,$$(wordlist $(3),99,$$(PNR_STAGES)),$$(STAMP_DIR)/$$(stage).*) $$(STAMP_DIR)/picture.* $$(STAMP_DIR)/route_estimate.*

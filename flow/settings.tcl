@@ -129,6 +129,8 @@ set clock_max_slew       50
 set clock_max_skew       40
 set clock_cluster_size   32
 set macro_clock_pins     {wclk rclk}
+# Clock gate master for gates that drive a register-file clock pin, if any
+set macro_clock_gate     {}
 set phy_clock_buffer     u_clocks.u_phy_clk_buffer
 # Link clock cells kept from synthesis, swapped for flavours whose rise and
 # fall delays are closer, so that the high-gear pulse keeps its width
@@ -229,10 +231,20 @@ proc open_corner_stage {name} {
   set_dont_use $dont_use
 }
 
-# The flow constraints with the layout's own exception
+# The flow constraints, and those of modes that the flow repairs beside them
+set flow_extra_sdcs      {}
+
 proc read_flow_constraints {} {
-  global flow_sdc
+  global flow_sdc flow_extra_sdcs
   read_sdc $flow_sdc
+  foreach sdc $flow_extra_sdcs {
+    read_sdc $sdc
+  }
+}
+
+# A release with settings of its own overrides the values above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }
 
 # Steps of the layout tool's own, where tools/ gives them. A hook returns

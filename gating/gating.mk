@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# gating.mk : release 2.0 netlist and layout with gated register files
+# ----------------------------------------------------------------------------
+# Release 2.0 is the release 1.1 sources with the clock-gating patch, in a
+# copy under the build folder. The layout flow runs on that copy in a build
+# folder of its own, with the release's settings over the block's, so that
+# the release 1.0 layout and its stamps are left as they are.
+GATING_DIR        := $(BUILD_DIR)/gating
+GATING_SRC        := $(GATING_DIR)/src
+GATING_PATCHES    := $(ECO_PATCHES) gating/rtl.patch
+GATING_SETTINGS   := gating/settings.tcl
+GATING_SIGNOFF_CFG := signoff/$(TOP)_gating.toml
+
+GATING_SRC_HASH   := $(call flow_content_hash,gating_src,$(ECO_SOURCES) $(GATING_PATCHES))
+GATING_SRC_STAMP  := $(STAMP_DIR)/gating_src.$(GATING_SRC_HASH)
+GATING_RTL        := $(addprefix $(GATING_SRC)/,$(RTL))
+GATING_BENCH_LIST := $(GATING_DIR)/checks/iqs_tb.f
+GATING_FINAL_DEF  := $(GATING_DIR)/pnr/final.def
+GATING_PLACED_DEF := $(GATING_DIR)/pnr/9_detail_place.def
+
+# Variables of every make call into the release 2.0 flow
+GATING_VARS := BUILD_DIR=$(GATING_DIR) RTL_DIR=$(GATING_SRC)/rtl FLOW_SETTINGS=$(GATING_SETTINGS) \
+  FLOW_INPUTS="$(GATING_SETTINGS) constraints/flow_capture.sdc" \
+  RTL="$(GATING_RTL)" CLOCK_MODES="func_hs func_ls shift capture" GEAR_BENCH=$(GATING_BENCH_LIST) \
+  HANDOFF_MODES="func_hs func_ls shift capture"
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+$(GATING_SRC_STAMP):
+	@rm -f $(STAMP_DIR)/gating_src.*
+	@rm -rf $(GATING_SRC) && mkdir -p $(GATING_SRC) $(STAMP_DIR) || exit 1
+	@cp -r rtl tb model models tests $(GATING_SRC) || exit 1
+	@for patch in $(GATING_PATCHES); do \
+	  test -f $$patch || { echo "gating: no $$patch"; exit 1; }; \
+	  patch -d $(GATING_SRC) -p1 --no-backup-if-mismatch < $$patch > $(GATING_DIR)/$$(basename $$(dirname $$patch))_$$(basename $$patch .patch).log 2>&1 \
+	    || { cat $(GATING_DIR)/$$(basename $$(dirname $$patch))_$$(basename $$patch .patch).log; echo "gating: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(GATING_BENCH_LIST)) || exit 1
+	@sed 's#^tb/#$(GATING_SRC)/tb/#' $(GATING_SRC)/tb/iqs_tb.f > $(GATING_BENCH_LIST)
+	@echo "stage gating_src"
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Flow stages on the patched copy
+# ----------------------------------------------------------------------------
+# The flow's own targets, run in the release 2.0 build folder
+GATING_FLOW_TARGETS := synth place route_estimate cts route finish gds layout_picture handoff handoff_case equiv \
+  check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets ci_checks
+
+.PHONY: gating_src $(addprefix gating_,$(GATING_FLOW_TARGETS)) gating gating_checks
+gating_src: $(GATING_SRC_STAMP)
+
+$(addprefix gating_,$(GATING_FLOW_TARGETS)): gating_%: $(GATING_SRC_STAMP)
+	@$(MAKE) --no-print-directory $* $(GATING_VARS)
+
+gating: gating_gds
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 2.0 netlist
+# ----------------------------------------------------------------------------
+GATING_OWN_CHECKS := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+
+gating_checks: gating_gds
+	@status=0
+	for check in $(GATING_OWN_CHECKS); do
+	  $(MAKE) --no-print-directory $$check $(GATING_VARS) CHECK_LAYOUT_DEF=$(GATING_FINAL_DEF) \
+	    || { echo "gating_checks: $$check failed"; status=1; }
+	done
+	exit $$status
