@@ -21,6 +21,7 @@ include checks/clocks/clocks.mk
 include eco/eco.mk
 include capture/capture.mk
 include gating/gating.mk
+include checks/power/power.mk
 
 .PHONY: help sim model ci signoff early clean
 
@@ -56,11 +57,11 @@ model:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# Sign-off checks of the first step, widened as the testbench matures
+# Release 2.0 is the design now worked on: its bench quality checks, flow to
+# detailed placement, equivalence proof and early sign-off run here. The
+# earlier releases' configurations get their lock, design and bench checks.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-# The ECO's patched design and bench, without its layout, for release 1.1
-# and for release 1.2, which adds the capture mode
-CI_ECO_CHECKS     := lock,design,bench
+CI_RELEASE_CHECKS := lock,design,bench
 
 # Steps in order, stopping at the first failure. The sign-off exits 0 on
 # PASS, OPEN and PARTIAL, and its last verdict line is checked as well.
@@ -77,31 +78,33 @@ ci:
 	  fi
 	}
 
-	signoff_gate $(BUILD)/signoff/ci $(SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
-	$(MAKE) eco_src
-	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco
-	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_capture
-	$(MAKE) place
-	$(MAKE) ci_checks ci_checks_case
-	$(MAKE) check_floorplan check_floorplan_case
-	$(MAKE) equiv
-	signoff_gate $(BUILD)/signoff/early $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff_gate $(BUILD)/signoff/ci $(SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco_src gating_src
+	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_eco
+	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_capture
+	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_gating
+	$(MAKE) gating_place
+	$(MAKE) gating_ci_checks gating_ci_checks_case
+	$(MAKE) gating_check_floorplan gating_check_floorplan_case
+	$(MAKE) gating_equiv
+	signoff_gate $(BUILD)/signoff/early $(GATING_SIGNOFF_CFG) --early $(GATING_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+early: gating_place
+	signoff run $(GATING_SIGNOFF_CFG) --early $(GATING_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
-# the routed netlist, for release 1.0, for the release 1.1 ECO on its layout
-# and for the release 1.2 capture fix on that one. Every step runs, and the
-# target fails if any failed or if a sign-off ends other than SIGNOFF PASS.
+# the routed netlist, for release 1.0, for the release 1.1 ECO on its layout,
+# for the release 1.2 capture fix on that one and for the release 2.0
+# layout. Every step runs, and the target fails if any failed or if a
+# sign-off ends other than SIGNOFF PASS.
 OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
 CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 
-signoff: gds eco capture
+signoff: gds eco capture gating
 	@status=0
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log
@@ -115,6 +118,9 @@ signoff: gds eco capture
 	signoff run $(CAPTURE_SIGNOFF_CFG) --out $(BUILD)/signoff/capture 2>&1 | tee $(BUILD)/signoff/capture.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/capture.log || { echo "signoff: release 1.2 is not signed off"; status=1; }
 	$(MAKE) capture_checks || { echo "signoff: own checks on the release 1.2 netlist failed"; status=1; }
+	signoff run $(GATING_SIGNOFF_CFG) --out $(BUILD)/signoff/gating 2>&1 | tee $(BUILD)/signoff/gating.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/gating.log || { echo "signoff: release 2.0 is not signed off"; status=1; }
+	$(MAKE) gating_checks gating_enables || { echo "signoff: own checks on the release 2.0 netlist failed"; status=1; }
 	exit $$status
 
 clean:

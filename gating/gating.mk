@@ -22,7 +22,7 @@ GATING_PLACED_DEF := $(GATING_DIR)/pnr/9_detail_place.def
 GATING_VARS := BUILD_DIR=$(GATING_DIR) RTL_DIR=$(GATING_SRC)/rtl FLOW_SETTINGS=$(GATING_SETTINGS) \
   FLOW_INPUTS="$(GATING_SETTINGS) constraints/flow_capture.sdc" \
   RTL="$(GATING_RTL)" CLOCK_MODES="func_hs func_ls shift capture" GEAR_BENCH=$(GATING_BENCH_LIST) \
-  HANDOFF_MODES="func_hs func_ls shift capture"
+  HANDOFF_MODES="func_hs func_ls shift capture" LAYOUT_PICTURE=doc/layout_gating.png
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -46,7 +46,8 @@ $(GATING_SRC_STAMP):
 # ----------------------------------------------------------------------------
 # The flow's own targets, run in the release 2.0 build folder
 GATING_FLOW_TARGETS := synth place route_estimate cts route finish gds layout_picture handoff handoff_case equiv \
-  check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets ci_checks
+  check_floorplan check_floorplan_case check_scan_shift check_reset_xprop check_gear_switch check_clock_targets \
+  ci_checks ci_checks_case
 
 .PHONY: gating_src $(addprefix gating_,$(GATING_FLOW_TARGETS)) gating gating_checks
 gating_src: $(GATING_SRC_STAMP)
@@ -68,3 +69,36 @@ gating_checks: gating_gds
 	    || { echo "gating_checks: $$check failed"; status=1; }
 	done
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Gate enable timing
+# ----------------------------------------------------------------------------
+# One timer session a mode and corner on the routed layout, side by side.
+# The case runs on the release 1.2 layout, which has no gates, and must be
+# rejected for it.
+GATE_BUILD   := $(GATING_DIR)/checks/gate_enables
+GATE_MODES   := func_hs func_ls shift capture
+GATE_CORNERS := SS FF
+
+# $(1) DEF, $(2) output folder, $(3) modes, $(4) corners
+gate_enables_run = mkdir -p $(2) && rm -f $(2)/*; \
+	pids=""; \
+	for mode in $(3); do for corner in $(4); do \
+	  GATE_MODE=$$mode GATE_CORNER=$$corner GATE_DEF=$(1) GATE_SPEF=$(basename $(1)).spef \
+	    GATE_FIGURES=$(2)/$${mode}_$$corner.figures openroad -no_init -exit gating/gate_enables.tcl \
+	    > $(2)/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid; done; \
+	python3 gating/gate_enables.py --figures $(2) --report $(2)/gate_enables.rpt --modes $(3) --corners $(4)
+
+.PHONY: gating_enables gating_enables_case
+gating_enables: gating_gds
+	@$(call gate_enables_run,$(GATING_FINAL_DEF),$(GATE_BUILD),$(GATE_MODES),$(GATE_CORNERS))
+
+gating_enables_case: $(CAPTURE_GDS_STAMP)
+	@$(call gate_enables_run,$(CAPTURE_FINAL_DEF),$(GATE_BUILD)_case,func_hs,SS) > /dev/null; \
+	 test $$? -eq 1 || { echo "gating_enables_case: the release 1.2 layout passed"; exit 1; }
+	@grep -q "has no register-file clock gate" $(GATE_BUILD)_case/func_hs_SS.log \
+	  || { echo "gating_enables_case: the missing gates were not reported"; exit 1; }
+	@echo "gate enable check rejects a layout without register-file clock gates"
