@@ -20,6 +20,26 @@ module ICGx2_ASAP7_75t_R (
 
 endmodule
 
+// Release 2.0 layout's register-file gates, swapped in by the clock tree stage
+module ICGx8DC_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
 module OR2x2_ASAP7_75t_R (
   input  logic A,
   input  logic B,

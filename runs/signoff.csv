@@ -59,3 +59,23 @@ bindweed_iqs_eco,setup_slack_ns,0.056864
 bindweed_iqs_eco,synth_cells,50279
 bindweed_iqs_eco,timed_endpoints,54913
 bindweed_iqs_eco,wire_length_um,310171
+bindweed_iqs_gating,bench_bchange_rounds,288
+bindweed_iqs_gating,bench_link_beats_per_kcycle,1000
+bindweed_iqs_gating,bench_nak_replay_cycles,7
+bindweed_iqs_gating,bench_nak_replay_cycles_stress,7
+bindweed_iqs_gating,bench_phy_clk_max_low_ps,6130
+bindweed_iqs_gating,bench_phy_clk_min_high_ps,500
+bindweed_iqs_gating,bench_phy_clk_min_low_ps,500
+bindweed_iqs_gating,cell_area_um2,8443.31
+bindweed_iqs_gating,core_area_um2,17469.1
+bindweed_iqs_gating,die_area_um2,18661.4
+bindweed_iqs_gating,excepted_endpoints,2006
+bindweed_iqs_gating,exceptions,70
+bindweed_iqs_gating,hold_slack_ns,0.018889
+bindweed_iqs_gating,max_delays_ns,19.9345
+bindweed_iqs_gating,period_ns,1
+bindweed_iqs_gating,power_mw,22.8022
+bindweed_iqs_gating,setup_slack_ns,0.057095
+bindweed_iqs_gating,synth_cells,50277
+bindweed_iqs_gating,timed_endpoints,73274
+bindweed_iqs_gating,wire_length_um,341116
