@@ -109,3 +109,29 @@ four-state run therefore shows the epoch bit of restart frames (bit 0 of
 ``phy_tx_data``) unknown until a random or real power-up value is given,
 and the link does not come up in a four-state simulation. Every control
 output is defined.
+
+4. Findings on the release 2.0 change
+=====================================
+
+The register-file clock gating of release 2.0 was reviewed against the
+requirements and the plan by working it through traffic in both gears,
+reads with held data, shift and capture, each reset alone, gear switches
+under traffic, the NAK bound, drop, area and the power arithmetic. No
+failing case was found. One figure was corrected and the margins that the
+layout must keep were named.
+
+.. table:: Findings P1 and P2
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Case                                            Fix or reason for none                          Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   P1    low       The FIFO word rate left out that a packet       Figures corrected to 36.5 M words/s in the      ``make port_duty`` on the workload, stated
+                   starts on a word boundary: eight blocks are     FIFOs and 153.6 M in the ring (specification,   before the first layout's power was read (run
+                   18.5 words, stored as 19.                       section 16.2); the estimate stays 23.5 mW.      r19, section 1); ``power_mw`` of the release
+                                                                                                                   2.0 sign-off
+   P2    medium    No failing case, but each macro clock pin now   No plan change. The tree hangs each gate where  ``make gating_enables`` (every gate, four
+                   has a gate ahead of it, the headrooms on        the macro buffer stood, and an enable that      modes, SS and FF) and the sign-off's slack
+                   insertion, skew and setup are small, and every  missed would be fixed in the RTL at its cause.  check; ``make gating_check_clock_targets``
+                   enable must meet the gate's setup one gate                                                      (skew and insertion with macro pins, four
+                   delay ahead of the macro pin.                                                                   modes) (run r19)
+   ====  ========  ==============================================  ==============================================  ==============================================

@@ -639,3 +639,94 @@ block. Their worst setup slack in high gear went from 323.3 ps to 297.7 ps,
 and the receive budgets of section 3 are unchanged. The worst
 setup and hold slack of the functional modes are those of release 1.1
 (+56.9 ps at SS, +15.8 ps at FF, run r16).
+
+12. Release 2.0
+===============
+
+12.1 Gated register-file clocks
+-------------------------------
+
+Release 2.0 puts a clock gate in front of each register-file clock pin,
+enabled by the port's own enable, so that a macro port is clocked only in
+the cycles in which it reads or writes (design specification, section 16).
+The functions, registers, ports, modes and budgets are those of release
+1.2. The gates change nothing at the block's pins. What they do in each
+mode is given in the table.
+
+.. table:: Register-file gates by mode
+
+   =======  ==============================================================================
+   Mode     Macro clock pins
+   =======  ==============================================================================
+   func_hs  each port clocked by the link clock or dfe_clk in its enabled cycles only
+   func_ls  as func_hs, on the low-gear link clock
+   shift    ``scan_en`` high opens every gate, so every port takes each ``scan_clk`` pulse
+            and may store chain data, as in release 1.2
+   capture  each gate follows its enable from the scanned registers, so a port that the
+            pattern enables is clocked on the capture pulse and the others see no edge
+   =======  ==============================================================================
+
+A pattern generator that modelled the register files of release 1.2 as
+acting only with ``wen_in`` or ``ren_in`` high needs no change. A model
+that clocked them on every pulse must gate them with the port enables in
+capture.
+
+12.2 Power
+----------
+
+Power was found as in section 7, at TT with the activity of the bench's
+workload run, on the routed release 2.0 netlist (run r19). The register
+files keep the 1.5 mW a macro assumed beyond their Liberty, which is now
+most of their figure. The groups are given beside those of release 1.2.
+
+.. table:: Power at the workload (func_hs, TT)
+
+   ========================  ============  ============
+   Group                     Release 1.2   Release 2.0
+   ========================  ============  ============
+   Block                     59.47 mW      22.80 mW
+   Register files            50.61 mW      14.00 mW
+   Clock network             2.55 mW       2.41 mW
+   Sequential cells          4.94 mW       4.95 mW
+   Combinational cells       1.37 mW       1.44 mW
+   Leakage                   1.06 mW       1.06 mW
+   ========================  ============  ============
+
+The register files' 14.00 mW is 12.00 mW assumed, about 1.04 mW of their
+data pins and 0.95 mW of gated clock pins, which the enable duty at the
+workload predicted before the layout (run r19, section 1). The static drop
+at this power is 0.34% on the worse rail (run r19), against 0.88% for
+release 1.2. A workload with more traffic draws more: the gated clock pins
+take 2.69 mW for each link-clock port and 1.32 mW for each dfe_clk port
+at full duty, 37.6 mW at most.
+
+12.3 Layout and views
+---------------------
+
+Release 2.0 is a new layout on the outline, pins, pin order, floorplan,
+macro places and power grid of release 1.2, routed by the block's flow
+with its capture mode repaired as well. ``make gating_handoff`` writes and
+checks its views, and shows the abstract and the pin file equal to release
+1.2's.
+
+.. table:: Release 2.0 against release 1.2 (SS unless stated)
+
+   =============================  ==============  ==============  ==========
+   Figure                         Release 1.2     Release 2.0     Limit
+   =============================  ==============  ==============  ==========
+   Setup slack                    +56.9 ps        +57.1 ps        0 or more
+   Hold slack, FF                 +15.8 ps        +19.9 ps        0 or more
+   Capture hold slack, FF         +5.2 ps         +18.9 ps        0 or more
+   Skew per domain, macro pins    39.7 ps         24.7 ps         80 ps
+   lclk insertion, high gear      223.8 ps        234.7 ps        380 ps
+   lclk insertion, low gear       221.3 ps        233.1 ps        380 ps
+   dfe_clk insertion              282.9 ps        300.0 ps        350 ps
+   Gate enables, setup            \-              +427.5 ps       0 or more
+   Gate enables, hold (FF)        \-              +97.6 ps        0 or more
+   Cells placed                   56,657          57,272          \-
+   Signal wire                    310,191 um      341,116 um      \-
+   =============================  ==============  ==============  ==========
+
+The PHY budgets of section 3 hold as before. The timing models and the
+pin windows of section 3.2 are those of the release 2.0 hand-off, written
+from its routed layout.

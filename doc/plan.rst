@@ -101,6 +101,13 @@ A test clock mux after the gear mux, and one at the root of each other
 domain, selects ``scan_clk`` while ``test_mode`` is high. The gear-mux flops
 stay on the gear clocks in every mode.
 
+From release 2.0 each register-file port has a clock gate of its own, the
+block's ICG wrapper, in the register-file wrapper. The FIFO write gate
+runs on dfe_clk and the FIFO read gate and both gates of each replay bank
+on the link clock, each enabled by its port's enable, with ``scan_en`` as
+test enable (section 16). A port is then clocked only in the cycles in
+which it reads or writes.
+
 3. Crossings
 ============
 
@@ -196,6 +203,16 @@ synchronizers, and these crossings are bounded as in the functional modes.
 Capture at the functional clocks is not offered. The test muxes select
 ``scan_clk`` for every domain whenever ``test_mode`` is high, so no
 functional clock reaches a scanned register in test mode.
+
+The register-file gates of release 2.0 take ``scan_en`` as test enable.
+In shift it is high, so every gate is open and both ports of every macro
+take each ``scan_clk`` pulse, as in release 1.2. The port enables then
+come from scan flops that hold chain data, so a macro may store chain
+data on a shift pulse, which nothing observes. In capture ``scan_en`` is
+low and each gate follows its port's enable, which the scanned registers
+set. A port that the pattern enables is clocked on the capture pulse and
+one that it does not enable sees no edge, which gives the accesses of
+release 1.2, where an edge without its enable left the macro unchanged.
 
 5. Resets
 =========
@@ -1002,6 +1019,15 @@ then each hang on a buffer of their own, fed from the net one level above
 the nearest leaf, so that they arrive with the registers. The PHY clock
 buffer is a leaf of the link tree.
 
+In release 2.0 each register-file clock pin is driven by its gate
+(section 16), whose clock pin is taken off in the same way and hung on the
+same feed net. The gate is moved beside the macro pin and swapped for an
+SLVT ``ICGx8DC``, which takes about 30 ps at SS into the macro pin, close
+to the leaf buffer that it stands in for. The wrapper's ``ICGx2`` RVT cell
+took 97 ps with 152 ps of slew, which would have put the macro pins about
+60 ps behind the registers. The routed figures of release 2.0 are given
+in section 16.
+
 The gear mux, the link test mux and the link reset synchronizers are held
 in a strip 8 um deep beside the link clock pins during global placement,
 so that the link tree starts at the east edge (run r08). The gear OR gate,
@@ -1072,3 +1098,80 @@ dfe tree pulls below the link tree's, so the link registers are clocked
 about 10 ps after the input may change. Release 1.2 puts one BUFx2 delay
 cell before each of the eleven that had less than 5 ps of hold, beside its
 register.
+
+16. Register files and their clocks
+===================================
+
+Each of the eight memories is one 128x64 two-clock register file
+(``fakeregfile_128x64``) inside the register-file wrapper, with a write
+port and a read port of its own. Whole words are written, so the write mask
+is tied high. A read loads the addressed word into the output register on
+the read clock's rising edge when ``ren_in`` is high, and the project's
+macro model holds the read data while ``ren_in`` is low.
+
+.. table:: Register-file ports
+
+   =========================  ============  ===========  ==============================
+   Instance                   Write clock   Read clock   Enables
+   =========================  ============  ===========  ==============================
+   ``u_fifo0..3.u_memory``    dfe_clk       lclk         packed word, framer read
+   ``u_ring.u_bank0..3``      lclk          lclk         framer word, registered issue
+   =========================  ============  ===========  ==============================
+
+16.1 Gated clocks
+-----------------
+
+Release 1.2 clocks every macro pin on every edge, and each pin draws
+1.345 pJ on each edge by its Liberty, enabled or not. From release 2.0 the
+wrapper holds one clock gate for each port, the block's ICG wrapper, the
+write gate enabled by the write enable and the read gate by the read
+enable. Both enables still drive ``wen_in`` and ``ren_in``, so the macro
+sees exactly the accesses of release 1.2. With the read clock stopped the
+read data is held whatever the macro does on an edge without ``ren_in``.
+The test enable is ``scan_en``, as for every other gate (section 4 gives
+shift and capture). Nothing else in the function changes.
+
+The gate checks its enable one gate delay ahead of the macro pin, so every
+enable must arrive that much earlier than at ``wen_in`` or ``ren_in``. The
+FIFO write enable is combinational from the packer's word valid, the FIFO
+read enable from the framer, the ring write enable from the framer's word
+and the bank bits of the write pointer, and the ring read enable is
+registered in the ring's read issue. The routed layout times the enables
+of the sixteen gates in every mode (run r19).
+
+.. table:: Gate enables, routed (run r19, worst of the sixteen gates)
+
+   ==========  ====================  ==================
+   Mode        Setup at SS           Hold at FF
+   ==========  ====================  ==================
+   func_hs     +427.5 ps             +97.6 ps
+   func_ls     +1,009.5 ps           +97.6 ps
+   shift       +8,859.6 ps           +97.6 ps
+   capture     +8,859.6 ps           +97.6 ps
+   ==========  ====================  ==================
+
+16.2 Power
+----------
+
+At free-running clocks each pin draws 2.69 pJ a cycle, 2.69 mW on the
+high-gear link clock and 1.32 mW on dfe_clk. The twelve link-clock pins
+(four FIFO read ports and both ports of the four ring banks) and the four
+FIFO write pins draw 37.6 mW in all, the bulk of release 1.2's 59.5 mW.
+
+The workload fills about 60% of the high gear. One carrier at 122.88 Msps
+gives 1.92 M packets/s of eight blocks, each 18.5 words of 64 bits stored
+as 19, since a packet starts on a word boundary, so 36.5 M words/s. A FIFO
+write port is then enabled in about 7.4% of dfe_clk cycles and a FIFO read
+port in about 3.7% of link cycles. The framer writes about 153.6 M ring
+words/s (20 words a packet) and the transmitter reads them back once, so
+each ring bank port is enabled in about 3.8% of cycles on average, in
+bursts. Clocked only when enabled, the sixteen pins draw about 1.6 mW and
+the block about 23.5 mW.
+
+The workload as run holds a start-up before traffic, and over the whole
+run the measured duties are 0.56 to 0.65 of these (run r19, section 1):
+4.23% for FIFO writes, 2.08% for FIFO reads, 2.22% for ring writes and
+2.47% for ring reads. The gated pins then draw 0.95 mW, the register files
+14.0 mW (12.0 mW of it the assumed 1.5 mW a macro beyond Liberty) and the
+block 22.9 mW expected, against a goal of 30 mW, which still holds if the
+gated pins draw five times the estimate.
