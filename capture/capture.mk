@@ -127,11 +127,16 @@ capture_checks: $(CAPTURE_GDS_STAMP)
 # Hand-off views of release 1.2
 # ----------------------------------------------------------------------------
 # The hand-off runs on the release 1.2 layout with capture.sdc among the
-# constraints. Its GDS stamp is held with -o, as for release 1.1. The views
-# that placement and the functional and shift constraints read must equal
-# release 1.1's.
+# constraints. Its GDS stamp is held with -o, as for release 1.1. The
+# abstract and pin file must equal release 1.1's, and the functional and
+# shift constraints are compared as for release 1.1. The fix added delay
+# cells and rerouted their nets, which can move the register nearest a
+# clock's mean arrival, so a written SDC may differ from release 1.1's in
+# its reference pins alone. The written capture SDCs must come from
+# constraints/capture.sdc, one a corner.
 CAPTURE_HANDOFF_DIR  := $(CAPTURE_DIR)/handoff
-CAPTURE_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins func_hs.sdc func_ls.sdc shift.sdc
+CAPTURE_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins
+CAPTURE_SAME_MODES   := func_hs func_ls shift
 CAPTURE_HANDOFF_VARS := FINAL_DEF=$(CAPTURE_FINAL_DEF) FINAL_GDS=$(CAPTURE_FINAL_GDS) \
   FINAL_ODB=$(CAPTURE_PNR_DIR)/final.odb FINAL_SPEF=$(CAPTURE_PNR_DIR)/final.spef \
   HANDOFF_DIR=$(CAPTURE_HANDOFF_DIR) GDS_STAMP=$(CAPTURE_GDS_STAMP) \
@@ -146,8 +151,14 @@ capture_handoff: $(CAPTURE_GDS_STAMP)
 	  if cmp -s $(ECO_HANDOFF_DIR)/$$view $(CAPTURE_HANDOFF_DIR)/$$view; then echo "PASS  $$view equals release 1.1's"; \
 	  else echo "FAIL  $$view differs from release 1.1's"; status=1; fi; \
 	done; \
-	if cmp -s $(CAPTURE_SDC) $(CAPTURE_HANDOFF_DIR)/capture.sdc; then echo "PASS  capture.sdc is in the hand-off"; \
-	else echo "FAIL  capture.sdc is missing from the hand-off"; status=1; fi; \
+	$(call release_sdc_compare,$(ECO_HANDOFF_DIR),$(CAPTURE_HANDOFF_DIR),release 1.1,$(CAPTURE_SAME_MODES)) || status=1; \
+	if cmp -s $(CAPTURE_SDC) $(CAPTURE_HANDOFF_DIR)/work/sdc/capture.sdc; then echo "PASS  capture.sdc is the source of the hand-off's capture constraints"; \
+	else echo "FAIL  the hand-off's capture constraints do not come from $(CAPTURE_SDC)"; status=1; fi; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  if grep -q "^# Written by the hand-off from capture.sdc (sha256 $$(sha256sum $(CAPTURE_SDC) | cut -c1-16))" \
+	       $(CAPTURE_HANDOFF_DIR)/capture_$$corner.sdc 2>/dev/null; then echo "PASS  capture_$$corner.sdc is written from capture.sdc"; \
+	  else echo "FAIL  capture_$$corner.sdc is missing or not written from capture.sdc"; status=1; fi; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

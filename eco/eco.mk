@@ -167,12 +167,26 @@ eco_checks: $(ECO_GDS_STAMP)
 # ----------------------------------------------------------------------------
 # The release 1.0 hand-off runs again with the ECO layout in place of the
 # released one. Its GDS stamp is the ECO's, held with -o, so that nothing of
-# the release is remade into the ECO's names. The views that an integration
-# reads for placement and constraints must equal release 1.0's.
+# the release is remade into the ECO's names. The abstract and pin file must
+# equal release 1.0's.
+#
+# The constraints must be those of release 1.0 as well. The mode SDCs that
+# both hand-offs read must be equal, and so must each written SDC, but for
+# its reference pins. The ECO replaced registers on the clock nets and
+# rerouted them, which moves the mean clock arrival by a fraction of a
+# picosecond, and the register nearest the mean is then often another. The
+# budgets still count from the mean, so the comparison names each pin that
+# moved and how far the mean moved.
 ECO_HANDOFF_DIR  := $(ECO_DIR)/handoff
-ECO_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins func_hs.sdc func_ls.sdc shift.sdc
+ECO_SAME_VIEWS   := bindweed_iqs.lef bindweed_iqs.pins
+ECO_SAME_MODES   := func_hs func_ls shift
 ECO_HANDOFF_VARS := FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) FINAL_ODB=$(ECO_PNR_DIR)/final.odb \
   FINAL_SPEF=$(ECO_PNR_DIR)/final.spef HANDOFF_DIR=$(ECO_HANDOFF_DIR) GDS_STAMP=$(ECO_GDS_STAMP)
+
+# sdc_compare.py release EARLIER LATER LABEL MODES
+release_sdc_compare = python3 flow/sdc_compare.py release --earlier $(1) --later $(2) --earlier-label "$(3)" \
+  --source-copies $(foreach mode,$(4),work/sdc/$(mode).sdc) \
+  --written $(foreach mode,$(4),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc))
 
 .PHONY: eco_handoff
 eco_handoff: $(ECO_GDS_STAMP)
@@ -183,6 +197,7 @@ eco_handoff: $(ECO_GDS_STAMP)
 	  if cmp -s $(HANDOFF_DIR)/$$view $(ECO_HANDOFF_DIR)/$$view; then echo "PASS  $$view equals release 1.0's"; \
 	  else echo "FAIL  $$view differs from release 1.0's"; status=1; fi; \
 	done; \
+	$(call release_sdc_compare,$(HANDOFF_DIR),$(ECO_HANDOFF_DIR),release 1.0,$(ECO_SAME_MODES)) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

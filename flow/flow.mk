@@ -210,21 +210,38 @@ ci_checks_case: $(9_detail_place_STAMP)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One timer session runs for each functional mode and corner, side by side,
-# and the high-gear slow one writes the abstract, netlist and pin file as
-# well. A last session reads the abstract and the models back. The kit has
-# one RC set, so the one SPEF serves every corner. The routed database is
-# copied as the router wrote it.
-HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
-HANDOFF_TOP       := bindweed_iqs
-HANDOFF_STA       := openroad -no_init -exit
-HANDOFF_MODES     ?= func_hs func_ls shift
-HANDOFF_MODELS    := func_hs func_ls
-HANDOFF_CORNERS   := SS FF TT
-HANDOFF_SESSIONS  := $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_RUNS      := $(wildcard runs/*.rst) runs/signoff.csv
-FINAL_ODB         := $(PNR_DIR)/final.odb
-FINAL_SPEF        := $(PNR_DIR)/final.spef
+# One timer session runs for each functional mode and corner, and the
+# high-gear slow one writes the abstract, netlist and pin file as well. A
+# last session reads the abstract and the models back. The kit has one RC
+# set, so the one SPEF serves every corner. The routed database is copied as
+# the router wrote it.
+#
+# The mode SDCs count their port budgets from the mean clock arrival with
+# the sign-off's helper script, which a chip's timer does not have. Each mode
+# is therefore timed at each corner in a session of its own, as the sign-off
+# times it, and the hand-off's SDC is written from that session with every
+# budget reference resolved to a register clock pin. The pin nearest the
+# mean differs between corners, so each mode has one SDC a corner. A second
+# session times the written SDC, and every figure must equal the source's
+# within 0.01 ps. At most eight sessions run side by side, one thread each.
+HANDOFF_DIR           ?= $(BUILD_DIR)/handoff
+HANDOFF_TOP           := bindweed_iqs
+HANDOFF_STA           := openroad -no_init -exit
+HANDOFF_JOBS          := 8
+HANDOFF_MODES         ?= func_hs func_ls shift
+HANDOFF_MODELS        := func_hs func_ls
+HANDOFF_CORNERS       := SS FF TT
+HANDOFF_SESSIONS      := $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_SESSIONS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_WORK      := $(HANDOFF_DIR)/work/sdc
+HANDOFF_SDC_TOLERANCE := 0.01
+HANDOFF_RUNS          := $(wildcard runs/*.rst) runs/signoff.csv
+FINAL_ODB             := $(PNR_DIR)/final.odb
+FINAL_SPEF            := $(PNR_DIR)/final.spef
+
+# Clock inputs of the block, from every constraints file
+HANDOFF_CLOCK_PORTS := $(sort $(shell sed -nE 's/^create_clock .*\[get_ports ([A-Za-z0-9_]+)\].*/\1/p' $(wildcard constraints/*.sdc)))
+export HANDOFF_CLOCK_PORTS
 
 # Timer warnings of a constraint that names a missing clock, port, pin or cell
 HANDOFF_UNMATCHED := \[WARNING STA-(0138|0349|0351|036[0-9])\]
@@ -235,55 +252,101 @@ HANDOFF_COPIES := \
   odb=$(HANDOFF_DIR)/$(HANDOFF_TOP).odb=$(FINAL_ODB) \
   def=$(HANDOFF_DIR)/$(HANDOFF_TOP).def=$(FINAL_DEF) \
   spef=$(HANDOFF_DIR)/$(HANDOFF_TOP).spef=$(FINAL_SPEF) \
-  $(foreach mode,$(HANDOFF_MODES),sdc=$(HANDOFF_DIR)/$(mode).sdc=constraints/$(mode).sdc) \
   $(foreach run,$(HANDOFF_RUNS),runs=$(HANDOFF_DIR)/runs/$(notdir $(run))=$(run))
 
-# handoff_check.py MODELS FIGURES REPORT [ABSTRACT]
+# Written SDCs, each with the mode SDC that it stands for
+HANDOFF_WRITTEN_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(mode)_$(corner)=$(HANDOFF_DIR)/$(mode)_$(corner).sdc=constraints/$(mode).sdc))
+
+# handoff_check.py MODELS FIGURES REPORT [ABSTRACT] [WRITTEN_SDCS]
 handoff_check = python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(HANDOFF_DIR)/$(HANDOFF_TOP).def \
-  --copies $(HANDOFF_COPIES) \
+  --copies $(HANDOFF_COPIES) --written-sdc $(or $(5),$(HANDOFF_WRITTEN_SDCS)) \
   --lef $(or $(4),$(HANDOFF_DIR)/$(HANDOFF_TOP).lef) --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
   --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins --liberty $(1) \
   --mode-sdc $(foreach mode,$(HANDOFF_MODELS),$(mode)=constraints/$(mode).sdc) \
   --figures $(2) --report $(3) --arcs $(basename $(3))_arcs.rpt
 
-.PHONY: handoff handoff_case
+# sdc_compare.py timing REPORT [SESSIONS WITH THEIR FIGURES]
+handoff_sdc_compare = python3 flow/sdc_compare.py timing --tolerance-ps $(HANDOFF_SDC_TOLERANCE) --report $(1) \
+  --session $(or $(2),$(foreach session,$(HANDOFF_SDC_SESSIONS),\
+    $(session)=$(HANDOFF_SDC_WORK)/$(session).source=$(HANDOFF_SDC_WORK)/$(session).written))
+
+# ----------------------------------------------------------------------------
+# Hand-off timer sessions
+# ----------------------------------------------------------------------------
+# Model views of one functional mode at one corner
+$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib:
+	@session=$*; views=liberty
+	if [ $$session = func_hs_SS ]; then views="layout liberty"; fi
+	HANDOFF_MODE=$${session%_*} HANDOFF_CORNER=$${session##*_} HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$${session%_*}.sdc \
+	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$session.log 2>&1 \
+	  || { echo "handoff: $$session session failed"; tail -5 $(HANDOFF_DIR)/work/$$session.log; exit 1; }
+
+# Mode SDC as signed off, with the record of its budget references
+$(HANDOFF_SDC_WORK)/%.source $(HANDOFF_SDC_WORK)/%.arrivals:
+	@session=$*
+	HANDOFF_MODE=$${session%_*} HANDOFF_CORNER=$${session##*_} HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) \
+	  HANDOFF_SDC=$(HANDOFF_SDC_WORK)/$${session%_*}.sdc SDC_ROLE=source SDC_FIGURES=$(HANDOFF_SDC_WORK)/$$session.source \
+	  SDC_ARRIVALS=$(HANDOFF_SDC_WORK)/$$session.arrivals \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$$session.source.log 2>&1 \
+	  || { echo "handoff: $$session source SDC session failed"; tail -5 $(HANDOFF_SDC_WORK)/$$session.source.log; exit 1; }
+
+# Written SDC of one mode and corner
+$(HANDOFF_DIR)/%.sdc: $(HANDOFF_SDC_WORK)/%.arrivals
+	@session=$*
+	python3 flow/sdc_resolve.py --source $(HANDOFF_SDC_WORK)/$${session%_*}.sdc --arrivals $< \
+	  --mode $${session%_*} --corner $${session##*_} --out $@ > $(HANDOFF_SDC_WORK)/$$session.resolve.log 2>&1 \
+	  || { cat $(HANDOFF_SDC_WORK)/$$session.resolve.log; exit 1; }
+
+# Written SDC timed alone
+$(HANDOFF_SDC_WORK)/%.written: $(HANDOFF_DIR)/%.sdc
+	@session=$*
+	HANDOFF_MODE=$${session%_*} HANDOFF_CORNER=$${session##*_} HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) \
+	  HANDOFF_SDC=$< SDC_ROLE=written SDC_FIGURES=$@ \
+	  $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_SDC_WORK)/$$session.written.log 2>&1 \
+	  || { echo "handoff: $$session written SDC session failed"; tail -5 $(HANDOFF_SDC_WORK)/$$session.written.log; exit 1; }
+
+# Every file is named, so that none is removed as intermediate
+HANDOFF_SESSION_FILES := $(HANDOFF_SESSIONS:%=$(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib) \
+  $(foreach session,$(HANDOFF_SDC_SESSIONS),$(HANDOFF_SDC_WORK)/$(session).source $(HANDOFF_SDC_WORK)/$(session).arrivals \
+    $(HANDOFF_DIR)/$(session).sdc $(HANDOFF_SDC_WORK)/$(session).written)
+
+.PHONY: handoff_sessions
+handoff_sessions: $(HANDOFF_SESSION_FILES)
+
+# ----------------------------------------------------------------------------
+# Hand-off and its checks
+# ----------------------------------------------------------------------------
+.PHONY: handoff handoff_case handoff_sdc_case
 handoff: $(GDS_STAMP)
-	@for file in $(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(HANDOFF_RUNS); do \
+	@for file in $(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(HANDOFF_RUNS) $(HANDOFF_MODES:%=constraints/%.sdc); do \
 	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/runs || exit 1
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_WORK) $(HANDOFF_DIR)/runs || exit 1
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds && cp $(FINAL_ODB) $(HANDOFF_DIR)/$(HANDOFF_TOP).odb \
 	  && cp $(FINAL_DEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).def && cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).spef \
-	  && cp $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(HANDOFF_DIR) \
+	  && cp $(HANDOFF_MODES:%=constraints/%.sdc) $(HANDOFF_SDC_WORK) \
 	  && cp $(HANDOFF_RUNS) $(HANDOFF_DIR)/runs || exit 1
 	@echo "stage handoff"
-	@pids=""; \
-	for session in $(HANDOFF_SESSIONS); do \
-	  mode=$${session%_*}; corner=$${session##*_}; views=liberty; \
-	  if [ $$session = func_hs_SS ]; then views="layout liberty"; fi; \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$$mode.sdc \
-	    $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$session.log 2>&1 & \
-	  pids="$$pids $$!:$$session"; \
-	done; \
-	status=0; \
-	for item in $$pids; do \
-	  wait $${item%%:*} || { echo "handoff: $${item#*:} session failed"; \
-	    tail -5 $(HANDOFF_DIR)/work/$${item#*:}.log; status=1; }; \
-	done; \
-	test $$status -eq 0 || exit 1
-	@if grep -E "$(HANDOFF_UNMATCHED)" $(HANDOFF_DIR)/work/*.log; then \
+	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff_sessions \
+	  || { echo "handoff: a timer session failed or left no views"; exit 1; }
+	@if grep -E "$(HANDOFF_UNMATCHED)" $(HANDOFF_DIR)/work/*.log $(HANDOFF_SDC_WORK)/*.log; then \
 	  echo "handoff: a constraint names nothing"; exit 1; fi
 	@HANDOFF_VIEWS=readback HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/readback.log 2>&1 \
 	  || { echo "handoff: views not read back"; tail -5 $(HANDOFF_DIR)/work/readback.log; exit 1; }
-	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_DIR)/work/handoff_check.rpt)
+	@status=0
+	$(call handoff_sdc_compare,$(HANDOFF_DIR)/work/sdc_compare.rpt) || status=1
+	$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_DIR)/work/handoff_check.rpt) || status=1
+	exit $$status
 
 # Faults planted in copies of the built views: a high-gear slow model that
 # is the fast one, a low-gear typical model with every table 10 % up, an
-# abstract whose M5 obstruction leaves a strip along the south edge, and
+# abstract whose M5 obstruction leaves a strip along the south edge,
 # high-gear constraints whose forwarded clock is gone, so that the PHY port
-# delays name nothing. Each must be rejected for its own fault.
+# delays name nothing, and a written high-gear SDC that still sources the
+# sign-off's helper. Each must be rejected for its own fault.
 HANDOFF_CASE_DIR := $(BUILD_DIR)/handoff_case
 handoff_case:
 	@for session in $(HANDOFF_SESSIONS); do \
@@ -301,14 +364,19 @@ handoff_case:
 	@awk '/LAYER M5 ;/ { strip = 1 } strip && /RECT/ { sub(/RECT  0 0 /, "RECT  0 0.229 "); strip = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(HANDOFF_TOP).lef > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || exit 1
 	@! cmp -s $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || { echo "handoff_case: the abstract fault was not planted"; exit 1; }
-	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(if $(filter func_hs_SS func_ls_TT,$(session)),$(HANDOFF_CASE_DIR),$(HANDOFF_DIR))/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_CASE_DIR)/work/handoff_check.rpt,$(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef) \
+	@test -s $(HANDOFF_DIR)/func_hs_SS.sdc || { echo "handoff_case: no written func_hs_SS.sdc, run make handoff first"; exit 1; }
+	@awk '/^set_input_delay/ && !planted { print "source /opt/signoff/sdc.tcl"; planted = 1 } { print }' \
+	  $(HANDOFF_DIR)/func_hs_SS.sdc > $(HANDOFF_CASE_DIR)/func_hs_SS.sdc || exit 1
+	@! cmp -s $(HANDOFF_DIR)/func_hs_SS.sdc $(HANDOFF_CASE_DIR)/func_hs_SS.sdc || { echo "handoff_case: the SDC fault was not planted"; exit 1; }
+	@$(call handoff_check,$(foreach session,$(HANDOFF_SESSIONS),$(session)=$(if $(filter func_hs_SS func_ls_TT,$(session)),$(HANDOFF_CASE_DIR),$(HANDOFF_DIR))/$(HANDOFF_TOP)_$(session).lib),$(HANDOFF_DIR)/work,$(HANDOFF_CASE_DIR)/work/handoff_check.rpt,$(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef,$(subst $(HANDOFF_DIR)/func_hs_SS.sdc,$(HANDOFF_CASE_DIR)/func_hs_SS.sdc,$(HANDOFF_WRITTEN_SDCS))) \
 	  > $(HANDOFF_CASE_DIR)/work/handoff_check.log 2>&1; \
 	 test $$? -eq 1 || { echo "handoff_case: the faulty models passed"; exit 1; }
 	@for fault in "bindweed_iqs_func_hs_SS.lib .*clock to output against routed" \
 	              "bindweed_iqs_func_hs_SS.lib .*setup against routed" \
 	              "bindweed_iqs_func_ls_TT.lib .*clock to output against routed" \
 	              "bindweed_iqs_func_ls_TT.lib .*forwarded clock against routed" \
-	              "bindweed_iqs.lef .*obstructions .*not on M5"; do \
+	              "bindweed_iqs.lef .*obstructions .*not on M5" \
+	              "func_hs_SS.sdc .*stands alone .*sources /opt/signoff/sdc.tcl"; do \
 	  grep -E "$$fault.* FAIL$$" $(HANDOFF_CASE_DIR)/work/handoff_check.rpt > /dev/null \
 	    || { echo "handoff_case: not rejected: $$fault"; exit 1; }; \
 	done
@@ -321,4 +389,70 @@ handoff_case:
 	  || { echo "handoff_case: lost port delays not reported"; exit 1; }
 	@grep -qE "$(HANDOFF_UNMATCHED)" $(HANDOFF_CASE_DIR)/work/func_hs_bad.log \
 	  || { echo "handoff_case: missing clock not warned"; exit 1; }
-	@echo "handoff checks reject the wrong-corner model, the scaled model, the open abstract and the lost port delays"
+	@echo "handoff checks reject the wrong-corner model, the scaled model, the open abstract, the lost port delays and the SDC that is not self-contained"
+
+# Faults planted in copies of the written high-gear SDC at SS: the front-end
+# budgets counted from the register that the fast corner chose, and the APB
+# output budget 0.1 ps longer. Each copy is timed in a session of its own
+# and must fail the comparison with the source on the ports that it moves.
+# A source SDC that hides at_mean_arrival in another command must stop the
+# writer.
+HANDOFF_SDC_CASE_DIR := $(BUILD_DIR)/handoff_sdc_case
+handoff_sdc_case:
+	@for file in $(HANDOFF_DIR)/func_hs_SS.sdc $(HANDOFF_DIR)/func_hs_FF.sdc \
+	             $(HANDOFF_SDC_WORK)/func_hs_SS.source $(HANDOFF_SDC_WORK)/func_hs_SS.arrivals; do
+	  test -s $$file || { echo "handoff_sdc_case: no $$file, run make handoff first"; exit 1; }
+	done
+	rm -rf $(HANDOFF_SDC_CASE_DIR) && mkdir -p $(HANDOFF_SDC_CASE_DIR) || exit 1
+
+	reference='-clock dfe_clk -reference_pin \[get_pins \{[^}]*\}\]'
+	slow_pin=$$(grep -oE -m 1 -- "$$reference" $(HANDOFF_DIR)/func_hs_SS.sdc)
+	fast_pin=$$(grep -oE -m 1 -- "$$reference" $(HANDOFF_DIR)/func_hs_FF.sdc)
+	if [ -z "$$slow_pin" ] || [ -z "$$fast_pin" ] || [ "$$slow_pin" = "$$fast_pin" ]; then
+	  echo "handoff_sdc_case: the corners share the dfe_clk reference pin, the fault cannot be planted"; exit 1
+	fi
+	awk -v old="$$slow_pin" -v new="$$fast_pin" \
+	  '{ at = index($$0, old); if (at) $$0 = substr($$0, 1, at - 1) new substr($$0, at + length(old)); print }' \
+	  $(HANDOFF_DIR)/func_hs_SS.sdc > $(HANDOFF_SDC_CASE_DIR)/fast_pin.sdc || exit 1
+	sed -E 's/^(set_output_delay .*-max )5000\.0( +\$$apb_outputs)$$/\15000.1\2/' \
+	  $(HANDOFF_DIR)/func_hs_SS.sdc > $(HANDOFF_SDC_CASE_DIR)/apb_budget.sdc || exit 1
+	for fault in fast_pin apb_budget; do
+	  ! cmp -s $(HANDOFF_DIR)/func_hs_SS.sdc $(HANDOFF_SDC_CASE_DIR)/$$fault.sdc \
+	    || { echo "handoff_sdc_case: the $$fault fault was not planted"; exit 1; }
+	done
+
+	pids=""
+	for fault in fast_pin apb_budget; do
+	  HANDOFF_MODE=func_hs HANDOFF_CORNER=SS HANDOFF_DEF=$(HANDOFF_DIR)/$(HANDOFF_TOP).def \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP).spef HANDOFF_SDC=$(HANDOFF_SDC_CASE_DIR)/$$fault.sdc \
+	    SDC_ROLE=written SDC_FIGURES=$(HANDOFF_SDC_CASE_DIR)/$$fault.written \
+	    $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_SDC_CASE_DIR)/$$fault.log 2>&1 &
+	  pids="$$pids $$!:$$fault"
+	done
+	for item in $$pids; do
+	  wait $${item%%:*} || { echo "handoff_sdc_case: the $${item#*:} session failed"; tail -5 $(HANDOFF_SDC_CASE_DIR)/$${item#*:}.log; exit 1; }
+	done
+
+	for fault in fast_pin apb_budget; do
+	  $(call handoff_sdc_compare,$(HANDOFF_SDC_CASE_DIR)/$$fault.rpt,func_hs_SS=$(HANDOFF_SDC_WORK)/func_hs_SS.source=$(HANDOFF_SDC_CASE_DIR)/$$fault.written) \
+	    > $(HANDOFF_SDC_CASE_DIR)/$$fault.log 2>&1
+	  test $$? -eq 1 || { echo "handoff_sdc_case: the $$fault SDC passed"; exit 1; }
+	done
+	grep -qE "^func_hs SS: setup from port fe_[a-z0-9_]+(\[[0-9]+\])? .* written$$" $(HANDOFF_SDC_CASE_DIR)/fast_pin.rpt \
+	  || { echo "handoff_sdc_case: the front-end budgets of the fast corner's pin not reported"; exit 1; }
+	grep -qE "^func_hs +SS +[0-9]+ +-0\.(09[5-9]|10[0-4])[0-9] .* FAIL$$" $(HANDOFF_SDC_CASE_DIR)/apb_budget.rpt \
+	  && grep -qE "^func_hs SS: setup to port apb_prdata\[0\] .* written$$" $(HANDOFF_SDC_CASE_DIR)/apb_budget.rpt \
+	  || { echo "handoff_sdc_case: the longer APB output budget not reported"; exit 1; }
+
+	sed -E 's/^set dfe \[at_mean_arrival dfe_clk\]$$/set dfe [concat [at_mean_arrival dfe_clk]]/' \
+	  constraints/func_hs.sdc > $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc || exit 1
+	! cmp -s constraints/func_hs.sdc $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc \
+	  || { echo "handoff_sdc_case: the hidden call was not planted"; exit 1; }
+	python3 flow/sdc_resolve.py --source $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc \
+	  --arrivals $(HANDOFF_SDC_WORK)/func_hs_SS.arrivals --mode func_hs --corner SS \
+	  --out $(HANDOFF_SDC_CASE_DIR)/hidden_call_SS.sdc > $(HANDOFF_SDC_CASE_DIR)/hidden_call.log 2>&1
+	test $$? -eq 1 || { echo "handoff_sdc_case: the hidden call was written"; exit 1; }
+	grep -q "at_mean_arrival in '\[concat \[at_mean_arrival dfe_clk\]\]'" $(HANDOFF_SDC_CASE_DIR)/hidden_call.log \
+	  || { echo "handoff_sdc_case: the hidden call not reported"; exit 1; }
+	test ! -e $(HANDOFF_SDC_CASE_DIR)/hidden_call_SS.sdc || { echo "handoff_sdc_case: a partial SDC was left"; exit 1; }
+	echo "handoff SDC checks reject the fast corner's reference pin, the longer APB budget and the hidden budget reference"

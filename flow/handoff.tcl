@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/settings.tcl
 
-# Up to six of these sessions run side by side, one thread each
+# Up to eight hand-off sessions run side by side, one thread each
 set_thread_count 1
 
 set views       $::env(HANDOFF_VIEWS)
@@ -42,6 +42,13 @@ if {"layout" in $views || "liberty" in $views} {
   }
   read_lef $macro_lef
   read_def $layout_def
+
+  # A timing model is written in a session of its own corner. With several
+  # corners loaded, the writer gives the fast model the slow corner's delays.
+  set other_corners [lsearch -all -inline -regexp -not [lmap library [get_libs *] {get_name $library}] "_${corner}_|^$macro_master\$"]
+  if {[llength [sta::scenes]] != 1 || [llength $other_corners]} {
+    error "handoff: [llength [sta::scenes]] corners and libraries [lrange $other_corners 0 3] loaded for $corner"
+  }
 }
 
 # ----------------------------------------------------------------------------

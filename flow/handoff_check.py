@@ -288,6 +288,57 @@ def check_present(report, view, path):
 
 
 # ----------------------------------------------------------------------------
+# Written SDCs
+# ----------------------------------------------------------------------------
+# A written SDC must hold its source's constraints in the same order. Each
+# budget reference gives a clock and a register clock pin in place of the
+# helper's call, and set_propagated_clock stands where the helper set the
+# clocks propagated.
+HELPER_CALL = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_tree_built)\b|clock_arrival::")
+HELPER_SOURCE = re.compile(r"^source\s+(\S*)$")
+ARRIVAL_SET = re.compile(r"^set\s+\w+\s+\[at_mean_arrival\s+\w+\]$")
+SOURCE_REFERENCE = re.compile(r"\{\*\}(\$\w+|\[at_mean_arrival\s+\w+\])")
+WRITTEN_REFERENCE = re.compile(r"-clock \S+ -reference_pin \[get_pins \{[^{}]+\}\]")
+
+
+def sdc_commands(path):
+    """(line number, text) of each command, comments and blank lines aside."""
+    with open(path) as sdc_file:
+        return [(number, line.strip()) for number, line in enumerate(sdc_file, start=1)
+                if line.strip() and not line.lstrip().startswith("#")]
+
+
+def check_written_sdc(report, written, source):
+    view, file = "sdc", name_of(written)
+    if not check_present(report, view, written):
+        return
+    commands = sdc_commands(written)
+    sourced = [f"sources {match.group(1)} at line {number}" for number, text in commands
+               for match in [HELPER_SOURCE.match(text)] if match]
+    calls = [f"calls {match.group(0)} at line {number}" for number, text in commands
+             for match in [HELPER_CALL.search(text)] if match]
+    report.check(view, file, "stands alone", not sourced and not calls,
+                 "; ".join(sourced + calls) if sourced or calls else "sources no file and calls no helper")
+
+    if not os.path.isfile(source):
+        report.check(view, file, "constraints of its source", False, f"no source {source}")
+        return
+    expected = [SOURCE_REFERENCE.sub("REFERENCE", text) for _, text in sdc_commands(source)
+                if not HELPER_SOURCE.match(text) and not ARRIVAL_SET.match(text)]
+    references = sum(text.count("REFERENCE") for text in expected)
+    resolved = sum(len(WRITTEN_REFERENCE.findall(text)) for _, text in commands)
+    found = [WRITTEN_REFERENCE.sub("REFERENCE", text) for _, text in commands
+             if not text.startswith("set_propagated_clock")]
+    differing = next((index for index, (a, b) in enumerate(zip(expected, found)) if a != b),
+                     None if len(expected) == len(found) else min(len(expected), len(found)))
+    figure = (f"{len(found)} constraints as in {name_of(source)}, {resolved} budget references resolved"
+              if differing is None else
+              f"constraint {differing + 1} differs from {name_of(source)}: "
+              f"'{found[differing] if differing < len(found) else 'none'}'")
+    report.check(view, file, "constraints of its source", differing is None and resolved == references, figure)
+
+
+# ----------------------------------------------------------------------------
 # Abstract, netlist and pins
 # ----------------------------------------------------------------------------
 def check_lef(report, lef, design, args):
@@ -526,6 +577,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF as copied")
     parser.add_argument("--copies", nargs="+", required=True, help="VIEW=COPY=SOURCE")
+    parser.add_argument("--written-sdc", nargs="+", required=True, help="MODE_CORNER=WRITTEN=SOURCE")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--pins", required=True)
@@ -543,6 +595,9 @@ def main():
     for item in args.copies:
         view, copy, source = item.split("=", 2)
         check_copy(report, view, copy, source)
+    for item in args.written_sdc:
+        _, written, source = item.split("=", 2)
+        check_written_sdc(report, written, source)
     layout_views = [("abstract", args.lef), ("netlist", args.netlist), ("pins", args.pins)]
     layout_present = all([check_present(report, view, path) for view, path in layout_views])
 

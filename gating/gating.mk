@@ -45,7 +45,7 @@ $(GATING_SRC_STAMP):
 # Flow stages on the patched copy
 # ----------------------------------------------------------------------------
 # The flow's own targets, run in the release 2.0 build folder
-GATING_FLOW_TARGETS := synth place route_estimate cts route finish gds layout_picture handoff handoff_case equiv \
+GATING_FLOW_TARGETS := synth place route_estimate cts route finish gds layout_picture handoff_case equiv \
   check_floorplan check_floorplan_case check_scan_shift check_reset_xprop check_gear_switch check_clock_targets \
   ci_checks ci_checks_case
 
@@ -102,3 +102,38 @@ gating_enables_case: $(CAPTURE_GDS_STAMP)
 	@grep -q "has no register-file clock gate" $(GATE_BUILD)_case/func_hs_SS.log \
 	  || { echo "gating_enables_case: the missing gates were not reported"; exit 1; }
 	@echo "gate enable check rejects a layout without register-file clock gates"
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 2.0
+# ----------------------------------------------------------------------------
+# The hand-off runs on the release 2.0 layout with all four modes, after the
+# release 1.2 hand-off that it is compared with. The layout must be built
+# and current, which its content-hashed GDS stamp shows, and that stamp is
+# held with -o, so that the hand-off never starts the release 2.0 flow. The
+# clock gates add no port, so the abstract and pin file must equal release
+# 1.2's, which holds the outline, every pin with its layer and place, and
+# the pins' order.
+GATING_HANDOFF_DIR := $(GATING_DIR)/handoff
+GATING_SAME_VIEWS  := bindweed_iqs.lef bindweed_iqs.pins
+
+.PHONY: gating_handoff
+gating_handoff: $(GATING_SRC_STAMP)
+	@stamp=$$($(MAKE) --no-print-directory -s --eval 'gating_gds_stamp: ; @echo $$(GDS_STAMP)' gating_gds_stamp $(GATING_VARS))
+	if [ -z "$$stamp" ] || [ ! -f "$$stamp" ]; then
+	  echo "FAIL  the release 2.0 layout is not built or not current (no stamp '$$stamp'), run make gating first"; exit 1
+	fi
+
+	$(MAKE) --no-print-directory capture_handoff || exit 1
+	$(MAKE) --no-print-directory -o $$stamp handoff $(GATING_VARS) || exit 1
+
+	status=0
+	for view in $(GATING_SAME_VIEWS); do
+	  if cmp -s $(CAPTURE_HANDOFF_DIR)/$$view $(GATING_HANDOFF_DIR)/$$view; then
+	    echo "PASS  $$view equals release 1.2's"
+	  else
+	    echo "FAIL  $$view differs from release 1.2's"
+	    diff $(CAPTURE_HANDOFF_DIR)/$$view $(GATING_HANDOFF_DIR)/$$view | head -10
+	    status=1
+	  fi
+	done
+	exit $$status
