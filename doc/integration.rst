@@ -484,8 +484,9 @@ listed below.
                                                            simulation. Taps and fillers are left out.
    Parasitics            bindweed_iqs.spef                 flat chip timing. The kit has one RC set, so
                                                            the file serves SS, TT and FF.
-   Constraints           func_hs.sdc, func_ls.sdc,         budgets and exceptions of the block in each mode
-                         shift.sdc
+   Constraints           <mode>_<corner>.sdc for func_hs,  budgets and exceptions of the block in each mode
+                         func_ls and shift at SS, TT and   and corner, standing alone (capture from release
+                         FF                                1.2 on)
    Pin file              bindweed_iqs.pins                 pin positions for floorplan and bus planning
    Timing models         bindweed_iqs_func_hs_SS.lib and   chip timing with the block as one cell, in each
                          the same for func_hs and func_ls  gear at SS, TT and FF
@@ -506,9 +507,22 @@ on the instance's pin and times the PHY against it. The models carry no
 derates, which move the checked arcs by up to 21.7 ps at SS, and give one
 clock-to-output arc a port, up to 22.0 ps above the routed minimum, so
 hold at the PHY from the models alone is optimistic. The pin windows of
-section 3.2 come from the routed timing with derates. The SDCs read the
-sign-off's helpers for the budgets counted from the mean clock arrival, so
-they are read where the sign-off is installed.
+section 3.2 come from the routed timing with derates.
+
+The block's mode SDCs count the port budgets from the mean clock arrival
+at the registers, which a helper of the sign-off finds over the routed
+tree. The hand-off SDCs stand alone: each mode is timed at each corner in
+a session of its own, and the SDC of that mode and corner is written with
+each budget's reference pin (the register nearest the mean) written out
+and no file sourced. The pin nearest the mean differs between corners, and
+an SS file timed at FF moves slack by up to 2.7 ps, so a chip timer reads
+the file of its own corner (``func_hs_SS.sdc`` at SS, and so on). Each
+written SDC is then timed in a fresh session and its worst slack of every
+path group, its 200 worst endpoints a group and every endpoint reached
+from a port or a generated clock must equal those of the source SDC within
+0.01 ps. The largest difference was 0.0000 ps for every mode and corner of
+releases 1.0 to 2.0 (run r20). The written SDCs keep the source's Tcl
+variables and have been read by OpenROAD and OpenSTA only.
 
 9. Known weaknesses and estimates
 =================================
@@ -569,9 +583,8 @@ The change was made as an ECO on the routed layout of release 1.0: 450
 cells were added and 289 removed, no released cell moved, and ports, pins,
 outline, placement and clock tree are unchanged (run r13). The views below
 were written again from the ECO layout by ``make eco_handoff`` and checked
-against it as in section 8. The views that an integration reads for
-floorplan and constraints were compared with release 1.0's and are
-identical.
+against it as in section 8. The abstract and the pin file were compared
+with release 1.0's and are identical, and so are the source constraints.
 
 .. table:: Hand-off views of release 1.1
 
@@ -580,7 +593,8 @@ identical.
    ====================  ==========  ==========================================================
    Abstract LEF          no          byte for byte that of release 1.0
    Pin file              no          byte for byte that of release 1.0
-   Constraints           no          the three SDCs of release 1.0
+   Constraints           no          the source SDCs of release 1.0; the written ones differ only
+                                     in reference pins, the means moving by 0.05 to 0.34 ps
    GDS                   yes         new cells and wires beside the six counters
    Routed database, DEF  yes         the ECO layout
    Netlist               yes         cells ``eco_cell_*`` and repair cells added
@@ -625,7 +639,7 @@ checked the views below from that layout.
    ====================  ==========  ==========================================================
    Abstract LEF          no          byte for byte that of release 1.1
    Pin file              no          byte for byte that of release 1.1
-   Constraints           added       ``capture.sdc``; the three SDCs of release 1.1 unchanged
+   Constraints           added       capture SDCs; the three mode SDCs of release 1.1 unchanged
    GDS                   yes         eleven delay cells and their wires beside the tracker
    Routed database, DEF  yes         the release 1.2 layout
    Netlist               yes         cells ``capture_hold_*`` added
@@ -727,6 +741,10 @@ checks its views, and shows the abstract and the pin file equal to release
    Signal wire                    310,191 um      341,116 um      \-
    =============================  ==============  ==============  ==========
 
-The PHY budgets of section 3 hold as before. The timing models and the
-pin windows of section 3.2 are those of the release 2.0 hand-off, written
-from its routed layout.
+The PHY budgets of section 3 hold as before; the worst PHY setup slack
+against ``phy_clk`` is +132.1 ps at SS (``phy_tx_ready``) and the worst
+hold +52.2 ps at FF (outputs). The timing models and the pin windows of
+section 3.2 are those of the release 2.0 hand-off, written from its routed
+layout. Release 2.0 was signed off in run r19 (SIGNOFF PASS, 28 checks
+passed, power 22.80 mW) and again from a fresh clone in run r20, where
+``signoff run --release`` passed as well.

@@ -1073,6 +1073,9 @@ latch.
    ========  ======  =====================
 
 scan_en drives a buffer tree of four levels with at most 32 loads a net.
+From release 2.0 it is also the test enable of the sixteen register-file
+gates, so shift clocks every macro port on each pulse, and in capture each
+port follows its own enable (section 4).
 
 In capture (section 4) the three trees carry ``scan_clk`` from their test
 muxes, and paths between them are timed like any other. The trees were

@@ -200,3 +200,56 @@ power is 0.34% (2.4 mV), against 0.88% for release 1.2.
 The signal wire is 10% longer than release 1.2's. The release 2.0 netlist
 was placed afresh, and the capture budgets added about 260 hold buffers
 at the inputs; no cause was traced further, since no limit applies.
+
+5. Own checks
+=============
+
+``make gating_checks`` passed on the routed release 2.0 netlist: the
+floorplan and scan targets on the placed view (eight chains, 8,692 scan
+flops, every port on its edge), scan shift through all eight chains, the
+four-state reset on the RTL, synthesized and routed netlists, the gear
+switch both ways under traffic on the synthesized and routed netlists
+from a zero and two random starts (narrowest ``phy_clk`` pulse 500 ps, no
+beat lost or repeated), and the clock targets in all four modes (skew
+24.7 ps, insertion 234.7/233.1/300.0 ps, Gray spread 122.4 ps, SLVT 1.99%).
+``make gating_enables`` passed as in section 3, and
+``make gating_enables_case`` showed it rejecting the release 1.2 layout,
+which has no register-file gates.
+
+6. What failed on the way
+=========================
+
+* The first clock-tree run stopped with ODB-0370: a gate kept from
+  synthesis is marked do-not-touch, and its clock pin could not be taken
+  off. The stage now clears the mark, swaps and moves the gate, and sets
+  the mark again once the pin hangs on the tree.
+* The first ``make gating_checks`` stopped in the scan-shift, reset and
+  gear-switch simulations with no model for ``ICGx8DC_ASAP7_75t_SL``, the
+  master that the tree stage gives the gates, since clock gates take the
+  project's own models. The model was added beside ``ICGx2``.
+* The first whole sign-off failed only ``record``, since
+  ``runs/signoff.csv`` had no rows for the new configuration; the run with
+  ``--record`` wrote them.
+
+7. Not checked
+==============
+
+* The register files remain typical-only timing views and black boxes,
+  and 12.0 of the 14.0 mW of register-file power is the assumed 1.5 mW a
+  macro. The gated figure rests on the workload's duty, about 2% to 4%;
+  the gated pins draw up to 37.6 mW at full duty.
+* The sign-off's DRC drew 40 of the 198 windows. Whether every gate and
+  its neighbourhood lay in a drawn window was not checked.
+* The clock gates' own clock pins stand about 80 ps ahead of the
+  registers; counting them, the dfe_clk spread is 169.5 ps at SS, which
+  no limit judges (release 1.2: 159.7 ps).
+* The testbench is release 1.2's and has no test of its own for the gates:
+  a gate enable tied high would pass every run, since the macro still
+  acts only with its enable, and only the power figure would show it. The
+  sign-off's draw of the release 2.0 sources caught 26 of 30 mutants and
+  19 of 20 in control logic (coverage 99.78% of lines, 99.74% of
+  branches). No mutant of the draw acted on a gate enable alone; survivor
+  1, the ring read enable not cleared by a rewind, drives a macro read and
+  its gate together and gives one more read whose word the transmitter
+  drops. A bench change is not allowed for this release, so no test was
+  added.

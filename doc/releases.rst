@@ -1,0 +1,607 @@
+.. ----------------------------------------------------------------------------
+.. releases.rst : releases of Bindweed-IQS and how each is rebuilt
+.. ----------------------------------------------------------------------------
+
+=====================
+Bindweed-IQS releases
+=====================
+
+1. Releases
+===========
+
+Bindweed-IQS has four releases, all of which are rebuilt and signed off
+from one checkout. Release 1.0 is the block as first laid out, releases 1.1
+and 1.2 are scripted ECOs on the layout of the release before, and release
+2.0 is a new netlist taken through the whole flow on the floorplan of
+release 1.2. The table lists each release with the clean-clone sign-off
+run that released it.
+
+.. table:: Releases
+
+   =======  ========  =================================================  ==========================================
+   Release  Tag       Change                                             Commit, sign-off run
+   =======  ========  =================================================  ==========================================
+   1.0      ``v1.0``  the block, signed off in func_hs, func_ls and      ``fe55cf2``, r12
+                      shift
+   1.1      ``v1.1``  ``DROP`` and ``REPLAYS`` counters saturate at      ``12895f3``, r15
+                      0xFFFF, as an ECO on the release 1.0 layout
+   1.2      ``v1.2``  scan capture signed off as a fourth mode, with a   ``dccae43``, r18
+                      hold fix as an ECO on the release 1.1 layout
+   2.0      ``v2.0``  a clock gate on each register-file port, new       tag ``v2.0``, r20            
+                      netlist and layout on the release 1.2 floorplan
+   =======  ========  =================================================  ==========================================
+
+RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
+beside it as ``eco/rtl.patch`` and the release 2.0 change as
+``gating/rtl.patch``, each applied to a copy of the sources and never to
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, stated in its commit. The level is flat, so the project
+needs no flat-timing script across a hierarchy.
+
+2. Release 1.0
+==============
+
+2.1 Contents
+------------
+
+Release 1.0 is commit ``fe55cf2`` (tag ``v1.0``), whose layout inputs are
+those of commit ``0bce8b7``. It holds the items below.
+
+* RTL of ``bindweed_iqs`` (``rtl/``) with its register-file and clock-cell
+  models (``models/``), frozen at ``80befad``.
+* The testbench (``tb/``) with 12 runs, the reference model and its cases
+  (``model/``, ``tests/``) and the two protocol models (``model/murphi/``).
+* Constraints of the three modes and of the flow (``constraints/``).
+* The flow from synthesis to GDS (``flow/``, ``tools/``) and the sign-off
+  configuration with the locked limits (``signoff/``).
+* The project's own checks (``checks/``) and the hand-off target.
+* The specification, interface specification, review table and
+  integration notes (``doc/``), and the run records (``runs/``).
+
+2.2 Rebuild
+-----------
+
+Release 1.0 is built by the flow's own stages in ``build/``. The table
+gives the targets.
+
+.. table:: Rebuild of release 1.0
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Sources                 ``rtl/``, ``tb/`` as committed
+   Bench runs on the RTL   ``make sim``
+   Protocol models         ``make model`` (outside CI)
+   Flow                    ``make place``, ``make gds`` (``build/synth/``, ``build/pnr/``)
+   Sign-off configuration  ``signoff/bindweed_iqs.toml``
+   Own checks              ``check_floorplan``, ``check_scan_shift``, ``check_reset_xprop``,
+                           ``check_gear_switch``, ``check_clock_targets`` on ``build/pnr/final.def``
+   Hand-off                ``make handoff`` (``build/handoff/``), ``make handoff_case``
+   Picture                 ``make layout_picture`` (``doc/layout.png``)
+   ======================  =====================================================================
+
+``make signoff`` rebuilds every stage from a clean checkout and runs the
+whole sign-off and the own checks on the routed netlist. ``make gds``
+still rebuilds the layout byte for byte (run r10).
+
+2.3 Layout
+----------
+
+.. image:: layout.png
+   :width: 640
+
+The picture shows the routed block of run r10, drawn from the routed DEF at
+0.25 um a pixel. The front-end logic fills the north and west, the four
+FIFO macros and the four replay banks stand in facing pairs along the south
+edge, and the link logic sits in the east third under the PHY pins, with
+the link clock root at the east edge beside its pins.
+
+2.4 Run records
+---------------
+
+Release 1.0 was reached in runs r01 to r10, and its figures come from run
+r10. The runs that closed it are listed below.
+
+.. table:: Runs of release 1.0
+
+   ====  ===========  ==========================================================
+   Run   Commit       Result
+   ====  ===========  ==========================================================
+   r10   ``0bce8b7``  final layout, sign-off pass, gear switch and Gray skew
+   r11   ``468986e``  first clean-clone sign-off, DEF equal to run r10's
+   r12   ``fe55cf2``  release 1.0, signed off whole from a fresh clone, passed
+                      ``signoff run --release`` and had its views checked
+   ====  ===========  ==========================================================
+
+3. Release 1.1
+==============
+
+3.1 Contents
+------------
+
+In release 1.1 the ``DROP`` and ``REPLAYS`` event counters saturate at
+0xFFFF (interface specification, section 8.2). It is commit ``12895f3``
+(tag ``v1.1``), made as a scripted ECO on the routed layout of release 1.0
+with the 1.0 sources left as they are. It adds the items below to those of
+release 1.0, which it keeps unchanged and which still build.
+
+* The rule of the saturating event counters in the interface specification,
+  section 8.2, and the bench's saturation phase in the design
+  specification, section 13.
+* ``eco/rtl.patch`` (the RTL change) and ``eco/bench.patch`` (the reference
+  model and the testbench, whose registers run takes all four ``DROP``
+  counters and both ``REPLAYS`` fields past 0xFFFF), applied to a copy of
+  the sources.
+* The ECO flow (``eco/eco.mk``, ``eco/eco_diff.py``, ``eco/eco_*.tcl``) and
+  its sign-off configuration (``signoff/bindweed_iqs_eco.toml``, with the
+  generated list of removed cells ``eco/frozen_except.toml``).
+* The ECO's own checks and hand-off, and the record of run r13.
+
+What did not change: the RTL, testbench, constraints and flow scripts of
+release 1.0, the outline, pins, placement of every released cell, the clock
+trees, the abstract, the pin file and the constraints handed off.
+
+An earlier candidate, commit ``34be202`` (run r14), was withdrawn when a
+review draw of the mutants found a survivor in the changed logic, which
+the saturation phase now reaches on all four carriers (commit ``1087db0``).
+
+3.2 Rebuild
+-----------
+
+Release 1.1 is built in ``build/eco/`` from the rebuilt release 1.0
+database, which must have the DEF of run r10 before the patch is computed.
+
+.. table:: Rebuild of release 1.1
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Sources                 ``make eco_src`` (``build/eco/src``, ``eco/rtl.patch`` and
+                           ``eco/bench.patch`` applied)
+   ECO                     ``make eco`` (``build/eco/``), after ``make gds``
+   Sign-off configuration  ``signoff/bindweed_iqs_eco.toml``
+   Own checks              ``make eco_checks``
+   Hand-off                ``make eco_handoff`` (``build/eco/handoff/``)
+   Picture                 ``make eco_picture`` (``doc/layout_eco.png``)
+   ======================  =====================================================================
+
+``make eco_handoff`` writes and checks the views of the ECO layout and
+shows the abstract, pin file and constraints equal to release 1.0's
+(integration notes, section 10).
+
+3.3 Layout
+----------
+
+.. image:: layout_eco.png
+   :width: 640
+
+The release 1.1 ECO of run r13 marks its 450 added cells in red and the 289
+removed ones in blue over the ECO's routing, drawn from the GDS with the
+macros at the bottom. The change stays in the middle of the block around
+the packers and the link tracker.
+
+3.4 Run records
+---------------
+
+The figures of release 1.1 come from run r13. The runs below made and
+released it.
+
+.. table:: Runs of release 1.1
+
+   ====  ===========  ==========================================================
+   Run   Commit       Result
+   ====  ===========  ==========================================================
+   r13   ``2bc2674``  the ECO on the layout of run r10, signed off by its own
+                      configuration
+   r14   ``34be202``  clean-clone sign-off of the withdrawn candidate
+   r15   ``12895f3``  release 1.1, signed off from a fresh clone with
+                      ``make signoff`` and ``signoff run --release``
+   ====  ===========  ==========================================================
+
+4. Release 1.2
+==============
+
+4.1 Contents
+------------
+
+Release 1.2 signs off scan capture as a fourth mode on the layout of
+release 1.1, fixed for capture hold by a scripted ECO of eleven delay
+cells. Its functions, sources and bench are those of release 1.1, whose
+bench gained directed phases for the survivors of five review draws of
+the mutants (run r17). It is commit ``dccae43`` (tag ``v1.2``) and adds
+the items below to those of release 1.1, which it keeps unchanged and
+which still build.
+
+* The capture mode (``constraints/capture.sdc``), described in the design
+  specification, sections 4 and 15.6, and the integration notes, sections 6
+  and 11.
+* The capture fix (``capture/capture.mk``, ``capture/capture_*.tcl``) and
+  its sign-off configuration (``signoff/bindweed_iqs_capture.toml``), with
+  the class report of the paths by clock tree.
+* Its own checks and hand-off, the clock targets in capture mode, and the
+  records of runs r16 and r17.
+
+What did not change: the RTL, the RTL patch, the constraints of the three
+earlier modes, the flow and ECO scripts of releases 1.0 and 1.1, the
+outline, pins, placement of every cell of release 1.1, the clock trees,
+the abstract and the pin file. The bench that all three releases share
+gained the directed phases of run r17, so releases 1.0 and 1.1 are now
+signed off with it.
+
+Commits after ``dccae43`` added records and documents only, until release
+2.0 gave the flow's clock tree script and settings the options it needs.
+Release 1.0 was rebuilt with them to the DEF of run r10 (commit
+``4f79d7c``).
+
+4.2 Rebuild
+-----------
+
+Release 1.2 is built in ``build/capture/`` from the rebuilt release 1.1
+layout.
+
+.. table:: Rebuild of release 1.2
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Capture fix             ``make capture`` (``build/capture/``), after ``make eco``
+   Paths by clock tree     ``make capture_classes_before``, ``make capture_classes``
+   Sign-off configuration  ``signoff/bindweed_iqs_capture.toml``
+   Own checks              ``make capture_checks`` (four modes)
+   Hand-off                ``make capture_handoff`` (``build/capture/handoff/``)
+   Picture                 ``make capture_picture`` (``doc/layout_capture.png``)
+   ======================  =====================================================================
+
+``make capture_handoff`` adds ``capture.sdc`` to the views and shows the
+others equal to release 1.1's (integration notes, section 11).
+
+4.3 Layout
+----------
+
+.. image:: layout_capture.png
+   :width: 640
+
+The release 1.2 capture fix of run r16 marks its eleven delay cells in
+red, each beside a PHY receive register of the link tracker in the east of
+the block.
+
+4.4 Run records
+---------------
+
+The figures of release 1.2 come from run r16. Run r18 is the clean-clone
+sign-off of all three releases.
+
+.. table:: Runs of release 1.2
+
+   ====  ===========  ==========================================================
+   Run   Commit       Result
+   ====  ===========  ==========================================================
+   r16   ``52c2af6``  first capture timing and the hold fix on the layout of
+                      run r13
+   r17   none         review draws of the mutants (seeds 2 to 6) on the shared
+                      bench, no layout
+   r18   ``dccae43``  release 1.2: three layouts rebuilt byte for byte, each
+                      release with **SIGNOFF PASS** and every own check
+                      passing, ``signoff run --release`` passed on the
+                      release 1.2 configuration, the hand-off views of all
+                      three written and checked, CI passed on another fresh
+                      clone
+   ====  ===========  ==========================================================
+
+5. Release 2.0
+==============
+
+5.1 Contents
+------------
+
+Release 2.0 gates each port of the eight register files with a clock gate
+of its own. In the register-file wrapper the write gate is enabled by the
+write enable and the read gate by the read enable, with ``scan_en`` as
+test enable, so a macro clock pin is clocked only in the cycles in which
+its port is enabled. The macro clock pins drew 37.6 of release 1.2's
+59.5 mW at the workload (run r16). The enables still reach the macro,
+which sees the accesses of release 1.2, and the functions, registers and
+ports are those of release 1.2.
+
+Release 2.0 is a new netlist taken through the whole flow, not an ECO. It
+keeps the outline, pins, pin order, floorplan, macro places and power grid
+of release 1.2. The flow swaps the sixteen gates for a master of about
+30 ps, because a gate of the wrapper's master takes about 97 ps at SS into
+a macro clock pin, against 40 ps for a leaf buffer. Each gate is placed
+beside its macro clock pin and hung on the register tree in place of the
+macro clock buffer. The capture tester budgets are read beside the flow
+constraints, so the flow repairs capture hold itself and needs no ECO for
+it.
+
+Release 2.0 adds the items below to those of release 1.2, which it keeps
+unchanged and which still build.
+
+* ``gating/rtl.patch``, applied after ``eco/rtl.patch`` to a copy of the
+  sources, with the release 1.2 bench.
+* The release's layout settings over the block's (``gating/settings.tcl``),
+  its design description (``gating/design.json``), its make include
+  (``gating/gating.mk``) and the capture budgets of the flow
+  (``constraints/flow_capture.sdc``).
+* The sign-off configuration ``signoff/bindweed_iqs_gating.toml``: four
+  modes (func_hs, func_ls, shift and capture), the release 2.0 sources, the
+  release 1.2 bench and the goal of 30 mW or less at the workload.
+* Its own checks, hand-off and picture, and the records of runs
+  r19 and r20.
+
+What did not change: the RTL, the release 1.1 patch, the bench, the
+constraints of the four modes, the outline, pins, pin order, floorplan,
+macro places and power grid, the abstract and the pin file. The flow's
+clock tree script and settings gained options that only release 2.0 sets,
+and with them releases 1.0, 1.1 and 1.2 rebuild byte for byte (run
+r20).
+
+5.2 Rebuild
+-----------
+
+Release 2.0 is built by the flow's own stages in ``build/gating/``, with
+``gating/settings.tcl`` over the block's settings, so the release 1.0
+layout and its stamps are left as they are.
+
+.. table:: Rebuild of release 2.0
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Sources                 ``make gating_src`` (``build/gating/src``, ``eco/rtl.patch`` then
+                           ``gating/rtl.patch`` applied)
+   Flow                    ``make gating_<stage>``, for example ``make gating_place``,
+                           ``make gating_gds`` (``build/gating/``)
+   Equivalence             ``make gating_equiv`` (placed netlist against the patched RTL)
+   Sign-off configuration  ``signoff/bindweed_iqs_gating.toml``
+   Own checks              ``make gating_checks`` (four modes)
+   Gate enables            ``make gating_enables`` (four modes, SS and FF)
+   Hand-off                ``make gating_handoff`` (``build/gating/handoff/``)
+   Picture                 ``make gating_layout_picture`` (``doc/layout_gating.png``)
+   ======================  =====================================================================
+
+``make gating_handoff`` writes and checks the views of the release 2.0
+layout with the four SDCs and shows the abstract and pin file equal to
+release 1.2's.
+
+5.3 Layout
+----------
+
+.. image:: layout_gating.png
+   :width: 640
+
+The picture shows the routed block of release 2.0 from run r19,
+drawn from the routed DEF.
+
+5.4 Run records
+---------------
+
+The figures of release 2.0 come from run r19 on commit
+``d280b7c``, the release 2.0 layout and its sign-off. Run
+r20 on commit ``55f6e4d`` is the clean-clone sign-off
+of all four releases, with the hand-offs checked on commit ``c80da2c``. Both are listed in the table of runs with their
+records.
+
+6. Targets and results
+======================
+
+The table gives every target of the block against the results of each
+release, each where it differs from the release before. Each release
+column names the run that made its figures, and a figure from another run
+names that run. The Runs column names the runs that last gave or repeated
+the figures of releases 1.0 to 1.2.
+
+.. table:: Targets against measured results
+
+   ==============================  ==================  =====================  =====================  ========================  =============  ==========================================
+   Target                          Limit               Release 1.0 (r10)      Release 1.1 (r13)      Release 1.2 (r16)         Runs           Release 2.0 (r19)
+   ==============================  ==================  =====================  =====================  ========================  =============  ==========================================
+   Sign-off, every mode            SIGNOFF PASS        SIGNOFF PASS, release  SIGNOFF PASS, release  SIGNOFF PASS, four modes  r12, r15, r18  SIGNOFF PASS, release (r20)        
+   Die area, frozen outline        18,662 um2 or less  18,661.4 um2           the same               the same                  r16            the same
+   Setup slack at SS               0 or more           +62.2 ps               +56.9 ps               +56.9 ps                  r16            +57.1 ps
+   Hold slack at FF                0 or more           +17.7 ps               +15.8 ps               +15.8 ps                  r16            +19.9 ps
+   Capture hold slack at FF        0 or more           not timed              not timed (-4.0 ps)    +5.2 ps                   r16            +18.9 ps
+   PHY ports against phy_clk       0 or more           +175.8 / +42.7 ps      +175.9 / +42.7 ps      +175.9 / +45.0 ps         r16            +132.1 / +52.2 ps
+   Power at the workload           30 mW or less       59.5 mW (59.46)        59.5 mW (59.46)        59.5 mW (59.47)           r13, r16       22.80 mW
+   Cells                           about 50,000        50,134 (TAPS 5)        50,279                 50,279                    r16            50,277
+   Starting utilization            54%                 54% (61.1% routed)     61.2% routed           61.2% routed              r16            61.5% routed routed
+   SLVT share                      35% or less         1.6%                   1.65%                  1.65%                     r16            1.99%
+   Clock skew per domain and mode  80 ps or less       39.6 ps (worst, SS)    39.7 ps                39.7 ps                   r16            24.7 ps
+   lclk insertion, high gear       380 ps or less      223.8 ps               223.8 ps               223.8 ps                  r16            234.7 ps
+   lclk insertion, low gear        380 ps or less      221.2 ps               221.3 ps               221.3 ps                  r16            233.1 ps
+   dfe_clk insertion               350 ps or less      282.6 ps               282.9 ps               282.9 ps                  r16            300.0 ps
+   Gray pointer bus skew           400 ps or less      98.1 ps (worst)        98.1 ps                98.1 ps                   r16            122.4 ps
+   Static IR drop per rail         3% or less          0.77% VDD, 0.88% VSS   the same               the same                  r16            0.34% VDD, 0.24% VSS
+   Link beats per 1000 cycles      995 or more         1000                   1000                   1000                      r18            1000 (r20)
+   NAK to first replayed beat      9 cycles or less    7                      7                      7                         r18            7 (r20)
+   Gear switch, narrowest pulse    500 ps or more      500 ps (no delays)     500 ps                 500 ps                    r16            500 ps (no delays)
+   Gear switch, lost beats         0                   0                      0                      0                         r16            0
+   Gate enables, setup at SS       0 or more           \-                     \-                     \-                        \-             +427.5 ps
+   Gate enables, hold at FF        0 or more           \-                     \-                     \-                        \-             +97.6 ps
+   ECO 1.1: cells added            480 or fewer        \-                     450                    \-                        r13            \-
+   ECO 1.1: cells removed          320 or fewer        \-                     289                    \-                        r13            \-
+   ECO 1.1: released cells moved   0                   \-                     0                      \-                        r13            \-
+   ECO 1.1: nets rerouted          2,000 or fewer      \-                     1,127                  \-                        r13            \-
+   ECO 1.2: cells added            11 or fewer         \-                     \-                     11                        r16            \-
+   ECO 1.2: released cells moved   0                   \-                     \-                     0                         r16            \-
+   ECO 1.2: nets rerouted          22 or fewer         \-                     \-                     22                        r16            \-
+   ==============================  ==================  =====================  =====================  ========================  =============  ==========================================
+
+The PHY row gives the worst setup and hold slack of the PHY outputs and
+inputs with their budgets counted from ``phy_clk`` at its pin, at SS and
+FF. The gear-switch rows come from the routed netlist (the gear-switch
+record of run r10, the own checks of the release 1.1 ECO in run r13, and
+the own checks of releases 1.2 and 2.0). The Gray skew is judged in both
+directions, in both gears, at SS and FF (the Gray skew record of run
+r10).
+
+Power is found at TT with the activity of the bench's workload run
+(integration notes, section 7). The 30 mW limit is a goal of the release
+2.0 configuration only, and releases 1.0 to 1.2 had no power limit. The
+gate-enable rows give the worst setup slack at SS and hold slack at FF of
+the enable pins of the sixteen register-file port gates in the four modes.
+Releases 1.0 to 1.2 have no such gates.
+
+The four bounds of the release 1.1 ECO are goals of its sign-off
+configuration, set from the count expected from the RTL (run r13, section
+1), and release 1.2's three bounds are goals of its configuration, set
+from the first capture timing (run r16, section 3). Releases 1.0 and 1.1
+do not time capture, and the capture hold of their layout comes from run
+r16's first timing of the release 1.1 layout.
+
+7. Hand-off views
+=================
+
+Each release's hand-off target writes the views below to its build
+folder and checks each against the routed layout. The views are described
+in the integration notes, section 8.
+
+.. table:: Hand-off views
+
+   ================  ===========================================  ==============================================
+   View              File                                         Purpose
+   ================  ===========================================  ==============================================
+   Layout            ``bindweed_iqs.gds``                         merged layout, in which the register files are
+                                                                  empty
+   Abstract          ``bindweed_iqs.lef``                         outline, pins on the edges, supply pins on M9
+   Netlist           ``bindweed_iqs.v``                           routed netlist without taps and fillers
+   Parasitics        ``bindweed_iqs.spef``                        extracted wiring, one RC set for every corner
+   Constraints       ``<mode>_<corner>.sdc`` for every mode at    the modes as signed off, standing alone,
+                     SS, TT and FF                                capture from release 1.2 on
+   Timing models     ``bindweed_iqs_<mode>_<corner>.lib``         func_hs and func_ls at SS, TT and FF, within
+                                                                  2 ps or 1% of the routed timing
+   Pin file          ``bindweed_iqs.pins``                        edge, layer and position of every port
+   Routed database   ``bindweed_iqs.odb``, ``bindweed_iqs.def``   the routed block for changes and other tools
+   Run records       ``runs/``                                    how the layout was reached and signed off
+   Check report      ``work/handoff_check.rpt``                   results of the view checks, arc by arc
+   ================  ===========================================  ==============================================
+
+``make handoff_case`` shows the view check rejecting planted faults.
+
+8. Closed
+=========
+
+Release 1.0 closed the specification and the protocol models, the RTL
+(frozen at ``80befad``), the testbench with 99.8% line and 99.7% branch
+coverage and 26 of 30 mutants caught, the constraints of the three modes
+with the PHY budgets counted from ``phy_clk``, the flow to GDS, the
+sign-off of the routed block, the hand-off views and the integration
+notes.
+
+Release 1.1 closed the rule in the interface specification, the RTL
+patch, the testbench and model patch with a directed saturation phase, the
+ECO on the released layout with its own sign-off configuration, its own
+checks and hand-off, and the records.
+
+Release 1.2 closed the capture mode and its constraints, the crossings
+counted by class against the RTL, the first capture timing and the hold
+fix as an ECO on the release 1.1 layout, with its own sign-off
+configuration, own checks in all four modes, hand-off with ``capture.sdc``
+and records. The bench shared by all releases gained directed phases for
+the survivors of five review draws of the mutants, so that every draw of
+seeds 2 to 6 catches 85% or more of both sets (run r17).
+
+Release 2.0 closes the clock gate on each register-file port as an RTL
+patch over release 1.1's, its layout through the whole flow on the release
+1.2 floorplan with capture repaired by the flow, its sign-off
+configuration with the power goal (SIGNOFF PASS and the release bars, run r20),
+its own checks in four modes, its hand-off with the abstract and pin file
+equal to release 1.2's, and its records.
+
+9. Open items and known weaknesses
+==================================
+
+9.1 Every release
+-----------------
+
+The items below hold for every release unless one is named.
+
+* The routed link clock loses duty cycle through the tree. In high gear
+  its narrowest pulse at the leaves is 486.8 ps at SS and 494.9 ps at FF,
+  and ``phy_clk`` runs 512.9/487.1 ps at SS, below the 500 ps that the gear
+  mux itself keeps. The OR gate and test mux of the link clock, whose cells
+  the RTL fixes, cause most of what is left (run r08). The requirement
+  judges the switch without delays, where it is met. The release 1.1 ECO
+  leaves these figures unchanged (run r13).
+* Skew is judged over register and macro clock pins. Counting the clock
+  gates' own clock pins as well, the dfe_clk spread is 159.5 ps at SS
+  (159.7 ps after the release 1.1 ECO).
+* The register files have typical timing views only, and are black boxes
+  for DRC and LVS, so every figure that involves them is an estimate. Their
+  power beyond Liberty (1.5 mW each) is an estimate too, and the static
+  drop rests on it.
+* The sign-off's DRC checks 40 windows of 198 a run. Six draws passed on
+  the release 1.0 layout (run r10) and nine on the release 1.1 ECO's, which
+  reached 149 windows and 407 of the 450 added cells (run r13). A window
+  that no draw reached has not been checked. Whether a window holding a
+  release 1.2 delay cell was among those checked was not looked at (run
+  r16).
+* The resamplers are not held to the planned north-west band. Carrier bands
+  in global placement were tried and routed worse (run r07), so the placer
+  decides.
+* The restart epoch flop has no reset by design, so restart frames carry
+  an unknown epoch bit in four-state simulation.
+* Five mutants survive, each unobservable at the ports for the reason
+  given in the design specification, section 13. The framer-idle survivor
+  has a directed run (bchange) that it passes, and the moment at which B is
+  taken up is stated as free in the interface specification, section 8.2.
+  The release 1.1 ECO's default draw placed no mutant on the new saturation
+  compares. Hand mutants of the changed lines, per carrier too, all fail
+  the saturation phase, and the seed-3 draw that hit carrier 1's compare
+  passes.
+* Thirteen survivors of the review draws (seeds 2 to 6) have neither a
+  test nor a proof: the dfe and gear reset synchronizers' second stages
+  without reset, framer holdoff, read reset and tail index, the ring's
+  open-frame flag and read start, the CRC lead-beat count, packer 0's B
+  take-up, and four register bridge conditions. Each is argued
+  unobservable in the design specification, section 13, which is an
+  analysis, not a proof (run r17). The draws meet 85% on both sets, but a
+  draw is a sample.
+* The CTRL write sweep across a link reset release has no check of its
+  own that it reaches its timing window (run r17).
+* Capture needs the gear clocks stopped, because the gear select is a scan
+  flop and the gear-mux flops are not scanned (integration notes, section
+  6). The synchronizer stages and register files are not scanned, so a
+  pattern generator must model them. In release 1.2 the capture hold margin
+  at FF is 5.2 ps, set by a 5 ps target on eleven PHY receive registers
+  (run r16).
+* The timing models carry no derates and one clock-to-output arc a port
+  (integration notes, section 8).
+* The saturation phase does not reach a ``FRAMES`` wrap (2^32 frames).
+* The floorplan check counts fillers and route points when given a routed
+  DEF, so it judges placed views only (the release 1.1 ECO's is written
+  for it).
+* The release 1.1 ECO's placement record keeps the copied cones near their
+  counters, but the NAK counter's copies of event logic lie up to 60 um
+  away, and the router moved 324 nets beyond the 803 whose pins changed
+  (run r13).
+
+9.2 Release 2.0
+---------------
+
+Release 2.0 has a clock tree and a layout of its own, so the items below
+give its own figures where those of section 9.1 came from an earlier
+layout.
+
+* The power saving rests on the register files' Liberty clock-pin energy
+  and on the 1.5 mW a macro assumed beyond Liberty, both estimates, at the
+  activity of the workload run without cell delays. The release 2.0 figure
+  of 22.80 mW inherits them (run r19).
+* The sixteen port gates stand where the macro clock buffers stood, and
+  the skew row judges the macro clock pins behind them. Counting every
+  clock gate's own clock pin as well, the widest spread is
+  169.5 ps at SS (run r19).
+* In high gear the narrowest link clock pulse at the leaves is
+  486.7 ps at SS, and ``phy_clk`` runs 511.8/488.2 ps at SS
+  (run r19).
+* Capture hold is repaired by the flow, and the capture hold margin at FF
+  is +18.9 ps (run r19).
+* The sign-off's DRC checked 40 of the 198 windows on the
+  release 2.0 layout (run r19). A window that no draw reached has
+  not been checked.
+* The bench is release 1.2's, locked for this release, and has no test of
+  the gates. A gate enable tied high would pass every run, since the macro
+  still acts only with its own enable, and only the power figure would
+  show it. The sign-off's mutants draw of the release 2.0 sources (26 of
+  30, 19 of 20) placed no mutant on a gate enable alone (run r19).
+* The hand-off's timing models are written as before, one session a mode
+  and corner, and carry the limits of section 9.1.
