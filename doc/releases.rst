@@ -299,7 +299,7 @@ of its own. In the register-file wrapper the write gate is enabled by the
 write enable and the read gate by the read enable, with ``scan_en`` as
 test enable, so a macro clock pin is clocked only in the cycles in which
 its port is enabled. The macro clock pins drew 37.6 of release 1.2's
-59.5 mW at the workload (run r16). The enables still reach the macro,
+59.5 mW at the workload (run r19, section 1). The enables still reach the macro,
 which sees the accesses of release 1.2, and the functions, registers and
 ports are those of release 1.2.
 
@@ -325,6 +325,13 @@ unchanged and which still build.
 * The sign-off configuration ``signoff/bindweed_iqs_gating.toml``: four
   modes (func_hs, func_ls, shift and capture), the release 2.0 sources, the
   release 1.2 bench and the goal of 30 mW or less at the workload.
+* The enable duty count and power estimate (``checks/power/``, ``make
+  port_duty``) and the gate enable timing (``gating/gate_enables.*``,
+  ``make gating_enables``).
+* Hand-off SDCs that stand alone, for every release: one SDC a mode and
+  corner with the mean-arrival budgets written out, each compared with its
+  source SDC (``flow/handoff_sdc.tcl``, ``flow/sdc_resolve.py``,
+  ``flow/sdc_compare.py``).
 * Its own checks, hand-off and picture, and the records of runs
   r19 and r20.
 
@@ -360,8 +367,8 @@ layout and its stamps are left as they are.
    ======================  =====================================================================
 
 ``make gating_handoff`` writes and checks the views of the release 2.0
-layout with the four SDCs and shows the abstract and pin file equal to
-release 1.2's.
+layout with the SDCs of the four modes at each corner and shows the
+abstract and pin file equal to release 1.2's.
 
 5.3 Layout
 ----------
@@ -377,9 +384,9 @@ drawn from the routed DEF.
 
 The figures of release 2.0 come from run r19 on commit
 ``d280b7c``, the release 2.0 layout and its sign-off. Run
-r20 on commit ``55f6e4d`` is the clean-clone sign-off
-of all four releases, with the hand-offs checked on commit ``c80da2c``. Both are listed in the table of runs with their
-records.
+r20 on commit ``55f6e4d`` is the clean-clone sign-off of all four
+releases, with the hand-offs checked on commit ``c80da2c``. Both are
+listed in the table of runs with their records.
 
 6. Targets and results
 ======================

@@ -33,6 +33,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r16   52c2af6   capture fix      +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r16_capture``
    r18   dccae43   release pass     +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r18_release``
    r19   d280b7c   sign-off pass    +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r19_gating``
+   r20   55f6e4d   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r20_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -53,7 +54,10 @@ so it has no row. r18 is the clean-clone sign-off of all three releases,
 whose figures repeated those of r10, r13 and r16, and its commit is
 release 1.2. r19 is release 2.0, a new layout with gated register-file
 clocks whose flow repairs capture as well, so its hold column is the
-worst of the four modes at FF (capture).
+worst of the four modes at FF (capture). r20 is the clean-clone sign-off
+of all four releases, whose figures repeated those of r10, r13, r16 and
+r19; the release 2.0 tag is on a later commit that adds the hand-off
+scripts and documents.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
