@@ -27,7 +27,7 @@ run that released it.
                       0xFFFF, as an ECO on the release 1.0 layout
    1.2      ``v1.2``  scan capture signed off as a fourth mode, with a   ``dccae43``, r18
                       hold fix as an ECO on the release 1.1 layout
-   2.0      ``v2.0``  a clock gate on each register-file port, new       tag ``v2.0``, r20            
+   2.0      ``v2.0``  a clock gate on each register-file port, new       ``2c896d4``, r20
                       netlist and layout on the release 1.2 floorplan
    =======  ========  =================================================  ==========================================
 
