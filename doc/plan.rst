@@ -759,7 +759,11 @@ name (``test=NAME``), and the runs are listed below.
                Checks every packet bit exact and that ``STATUS[0]`` stays clear
                while the last old packet waits. With ``busy`` it first writes
                ``BLOCKS`` while carriers 0 and 2 send, with empty FIFOs between
-               packets, and every packet must keep the old B.
+               packets, and every packet must keep the old B. With
+               ``clockstop`` it then applies a dfe reset while ``dfe_clk`` is
+               stopped. The reset asserts without a clock edge (section 5), so
+               the FIFOs are flushed and a packet waiting there for credit is
+               never sent and takes no credit.
    ==========  ===================================================================
 
 The replay, blocks and lowgear runs are also repeated with other seeds.

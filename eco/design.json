@@ -96,7 +96,7 @@
       "+test=replay +seed=2",
       "+test=blocks +seed=3",
       "+test=lowgear +seed=4",
-      "+test=bchange +busy"
+      "+test=bchange +busy +clockstop"
     ]
   },
   "spec": "doc/plan.rst",

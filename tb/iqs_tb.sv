@@ -2151,6 +2151,56 @@ module iqs_tb;
   endtask
 
   // ==========================================================================
+  // bchange +clockstop: dfe reset with dfe_clk stopped
+  // ==========================================================================
+
+  // The dfe reset synchronizer asserts without a clock edge, so a reset that
+  // falls while dfe_clk is stopped must still flush the FIFOs. A packet that
+  // waits for credit then is lost and must never reach the link.
+  task automatic reset_dfe_clock_stopped();
+    phase("clockstop: one packet sent, one waiting for credit");
+    u_modem.credit_hold = 1'b1;
+    assign_stream(0, 0, u_modem.SB_DROPS);
+    ctrl_value = 32'h001;
+    write_config();
+    u_fe.stop_at(0, int'(u_modem.sb_need[1]));
+    u_fe.go(0, 1);
+    wait_samples_done(0);
+    wait_packets(0, 1, "clockstop: first packet");
+    dfe_cycles(40);
+    expect_reg(REG_CREDIT, 32'h0, 32'hFF);
+
+    // Stopped after a falling edge, so that no short pulse reaches the block
+    phase("clockstop: dfe reset with dfe_clk stopped");
+    @(negedge dfe_clk);
+    force dfe_clk = 1'b0;
+    #3.0;
+    dfe_rst_n = 1'b0;
+    link_cycles(20);
+    release_credit();
+    link_cycles(u_modem.return_delay + 400);
+    if (u_modem.sb_received[0] != 1)
+      fail("packet waiting in FIFO 0 was sent after a dfe reset with dfe_clk stopped");
+    expect_reg(REG_CREDIT, 32'h1, 32'hFF);
+
+    // The pin stays low for the minimum time with the clock running
+    release dfe_clk;
+    #50.0;
+    @(posedge dfe_clk);
+    #1.0;
+    dfe_rst_n = 1'b1;
+    poll_reg(REG_STATUS, 32'h1000, 32'h0, 2000, "dfe reset release after the clock stop");
+    expect_reg(REG_DROP, 32'h0);
+
+    set_ctrl(32'h000);
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 20000, "clockstop: carrier 0 idle");
+    u_modem.credit_hold = 1'b0;
+
+    // the reset cleared the table, so the rows of the bchange streams return
+    write_coefficients(stream_phases(0) | stream_phases(5) | stream_phases(9));
+  endtask
+
+  // ==========================================================================
   // bchange: change of B at every link cycle of the last frame with the old B
   // ==========================================================================
 
@@ -2285,6 +2335,7 @@ module iqs_tb;
     u_modem.drop_pct     = 0;
     bring_up(1);
     if ($test$plusargs("busy")) run_busy_blocks();
+    if ($test$plusargs("clockstop")) reset_dfe_clock_stopped();
     u_modem.junk_bits   = 1'b1;
     u_modem.credit_hold = 1'b1;
     assign_stream(0, streams[current], u_modem.SB_EXACT);
