@@ -17,6 +17,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/frames_wrap/frames_wrap.mk
 include checks/clocks/clocks.mk
 include eco/eco.mk
 include capture/capture.mk
@@ -43,6 +44,42 @@ sim: $(BENCH_BIN)
 	  printf '%-28s %s\n' "$$run" "$$result"
 	  [[ "$$result" == *"BENCH PASS"* && "$$result" != *"BENCH FAIL"* ]] || status=1
 	done < tb/runs.txt
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 2.0 bench at another high-gear period (outside CI and sign-off)
+# ----------------------------------------------------------------------------
+# Every run of the release 2.0 configuration, with +period_ns last as the
+# sign-off gives it, from the copy's folder, where each run finds its data
+PERIOD_NS     ?= 1.0
+PERIOD_CONFIG := gating/design.json
+PERIOD_BUILD  := $(BUILD)/bench_period
+PERIOD_BIN    := $(PERIOD_BUILD)/obj/iqs_tb
+PERIOD_LOGS   := $(PERIOD_BUILD)/$(PERIOD_NS)
+
+$(PERIOD_BIN): $(GATING_SRC_STAMP) $(PERIOD_CONFIG)
+	@mkdir -p $(PERIOD_BUILD)
+	files=$$(python3 -c 'import json; d = json.load(open("$(PERIOD_CONFIG)")); print(" ".join(d["bench"]["files"] + d["files"]))')
+	verilator --binary --timing -Wno-fatal --top iqs_tb -Mdir $(PERIOD_BUILD)/obj $$files $(addprefix $(GATING_SRC)/,$(MODELS)) \
+	  -o iqs_tb -j 4 > $(PERIOD_BUILD)/build.log 2>&1 || { tail -20 $(PERIOD_BUILD)/build.log; exit 1; }
+
+.PHONY: bench_period
+bench_period: $(PERIOD_BIN)
+	@status=0
+	mkdir -p $(PERIOD_LOGS)
+	python3 -c 'import json; print("\n".join(json.load(open("$(PERIOD_CONFIG)"))["bench"]["plusargs"]))' > $(PERIOD_LOGS)/runs.txt
+	echo "high-gear period $(PERIOD_NS) ns"
+	number=0
+	while read -r run; do
+	  number=$$((number + 1))
+	  log=$(abspath $(PERIOD_LOGS))/run$$number.log
+	  start=$$(date +%s.%N)
+	  (cd $(GATING_SRC) && timeout 300 $(abspath $(PERIOD_BIN)) $$run +period_ns=$(PERIOD_NS)) > $$log 2>&1
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc)
+	  result=$$(grep -E '^(BENCH|FIGURE)' $$log | tr '\n' ' ')
+	  printf '%-28s %5.1f s  %s\n' "$$run" "$$seconds" "$$result"
+	  [[ "$$(grep '^BENCH' $$log | tail -n 1)" == "BENCH PASS" && "$$result" != *"BENCH FAIL"* ]] || status=1
+	done < $(PERIOD_LOGS)/runs.txt
 	exit $$status
 
 help:

@@ -153,11 +153,15 @@ check_reset_xprop_case:
 # Gear switch
 # ----------------------------------------------------------------------------
 # The bench's own gear-switch run, on each netlist from a zero start and two
-# random starts, with both gear clocks at exactly 50 % duty
+# random starts, with both gear clocks at exactly 50 % duty. No phy_clk pulse
+# may be shorter than half the faster gear period.
 GEAR_BUILD           := $(CHECK_BUILD)/gear_switch
 GEAR_BENCH           := tb/iqs_tb.f
-GEAR_PLUSARGS        := +test=gearswitch +period_ns=1.0
-GEAR_MIN_PULSE_PS    := 500
+GEAR_PERIOD_NS       ?= 1.0
+GEAR_LOW_PERIOD_NS   := 1.6
+GEAR_PLUSARGS        := +test=gearswitch +period_ns=$(GEAR_PERIOD_NS)
+GEAR_JUDGE           := python3 checks/gear_switch/gear_switch.py --period-ns $(GEAR_PERIOD_NS) \
+                          --low-period-ns $(GEAR_LOW_PERIOD_NS)
 GEAR_RUNS            := $(foreach netlist,synth $(CHECK_LAYOUT_NAME),$(foreach start,zero random1 random2,$(netlist)_$(start)))
 
 gear_start_zero      := $(SIM_ZERO_START)
@@ -181,8 +185,7 @@ check_gear_switch: $(CHECK_SYNTH_DEPS) $(CHECK_LAYOUT_NETLIST) $(CHECK_CELLS)
 	$(call gear_run,$(CHECK_LAYOUT_NAME)_zero,$(CHECK_LAYOUT_NETLIST),zero)
 	$(call gear_run,$(CHECK_LAYOUT_NAME)_random1,$(CHECK_LAYOUT_NETLIST),random1)
 	$(call gear_run,$(CHECK_LAYOUT_NAME)_random2,$(CHECK_LAYOUT_NETLIST),random2)
-	@python3 checks/gear_switch/gear_switch.py --min-pulse-ps $(GEAR_MIN_PULSE_PS) --run $(GEAR_RUNS) \
-	  --log $(foreach run,$(GEAR_RUNS),$(GEAR_BUILD)/$(run)/sim.log)
+	@$(GEAR_JUDGE) --run $(GEAR_RUNS) --log $(foreach run,$(GEAR_RUNS),$(GEAR_BUILD)/$(run)/sim.log)
 
 # A copy of the gear mux whose high gate ignores the low gate's state must
 # show a short phy_clk pulse at a switch and be rejected
@@ -197,9 +200,8 @@ check_gear_switch_case:
 	@! cmp -s rtl/iqs_gear_mux.sv $(GEAR_CASE_RTL)/iqs_gear_mux.sv || { echo "gear case: the fault was not planted"; exit 1; }
 	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_ZERO_START) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
 	  $(addprefix $(GEAR_CASE_RTL)/,$(notdir $(CHECK_RTL))) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_CASE_BUILD)/sim.log 2>&1; true
-	@python3 checks/gear_switch/gear_switch.py --min-pulse-ps $(GEAR_MIN_PULSE_PS) --run faulty_rtl \
-	  --log $(GEAR_CASE_BUILD)/sim.log > $(GEAR_CASE_BUILD)/judge.log 2>&1; \
+	@$(GEAR_JUDGE) --run faulty_rtl --log $(GEAR_CASE_BUILD)/sim.log > $(GEAR_CASE_BUILD)/judge.log 2>&1; \
 	  test $$? -ne 0 || { cat $(GEAR_CASE_BUILD)/judge.log; echo "gear case: the faulty mux passed"; exit 1; }
-	@grep -qE "^FIGURE phy_clk_min_(high|low)_ps ([0-9]|[1-4][0-9]{1,2})$$" $(GEAR_CASE_BUILD)/sim.log || \
+	@grep -q "phy_clk pulse of [0-9]* ps, below" $(GEAR_CASE_BUILD)/judge.log || \
 	  { echo "gear case: rejected, but not for a short pulse"; cat $(GEAR_CASE_BUILD)/judge.log; exit 1; }
 	@echo "check_gear_switch rejects a gear mux without its interlock"

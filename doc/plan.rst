@@ -724,7 +724,9 @@ name (``test=NAME``), and the runs are listed below.
                released in 2.5 ns steps around a DROP read, where a read
                waiting at the release must go ahead of the resent
                configuration; a CTRL write stepped across the end of a link
-               reset, which the link domain must take; every carrier at B = 4
+               reset, which the link domain must take, where some step must
+               wait behind the resent configuration (more than 8 wait states)
+               between plain steps on both sides; every carrier at B = 4
                through a dfe reset; and a dfe reset stepped across the writing
                of a carrier 3 frame, which must arrive whole or not at all.
    registers   Reset values, every field, invalid B, address bits 1:0, read-only
@@ -768,6 +770,14 @@ name (``test=NAME``), and the runs are listed below.
 
 The replay, blocks and lowgear runs are also repeated with other seeds.
 
+Every wait and limit of the bench that stands for a time follows the
+high-gear period given with ``period_ns``, and the low gear stays at
+1.6 ns. The pulse check of the gearswitch run takes half the faster gear
+period, rounded down to the 1 ps grid of the bench's clock edges. The
+modem model counts its return delay in link cycles of either gear, so the
+replay run sets the high-gear round trip from the period and lets the
+symbols queued with it go out before a switch to low gear.
+
 The checks below run on netlists and on the layout, in addition to sign-off.
 The scan shift, reset and gear-switch checks run on the placed netlist, and
 on the routed one at sign-off.
@@ -786,14 +796,26 @@ on the routed one at sign-off.
                   placed netlist. Data outputs are reported. A copy of the
                   transmitter without the reset of ``phy_tx_valid`` must fail.
    gear switch    The gearswitch run on the synthesized and placed netlists, each
-                  from a zero start and two random starts. The narrowest
-                  ``phy_clk`` pulse must be 500 ps, high and low.
+                  from a zero start and two random starts, at a given high-gear
+                  period (1.0 ns unless another is given). The narrowest
+                  ``phy_clk`` pulse must be half the faster gear period (500 ps
+                  at 1 GHz), high and low.
    clock targets  On the routed layout in each mode: skew and insertion delay of
                   each clock domain, the narrowest link clock pulses, the skew of
                   each Gray bus at its synchronizer and the share of SLVT cells,
                   against the targets of the status table (*Bindweed-IQS*,
                   section 1).
    =============  ===================================================================
+
+The wrap of ``FRAMES`` is checked on the RTL alone and outside sign-off,
+because it needs the counter preset near the wrap, which a sign-off bench
+may not do. A bound module sets the counter to 0xFFFF_FFF9 once after the
+first link reset, and the workload run with ``frames_preload`` then reads
+``FRAMES`` before the first data frame, after each of 12 frames, six on
+each side of the wrap, and after the link reset that follows, which must
+clear it. Each read must equal the preset plus the frames that the modem
+has taken, modulo 2^32. A copy whose counter stops at 0xFFFF_FFFF and a run
+without the preset must fail.
 
 The sign-off's mutation run draws 30 mutants over all modules and 20 in
 control logic. The bench catches 26 and 19 of them. The survivors below

@@ -35,6 +35,7 @@ module iqs_tb;
   // ==========================================================================
 
   real lclk_hs_period = 1.0;
+  real lclk_ls_period = 1.6;
 
   logic lclk_hs  = 1'b0;
   logic lclk_ls  = 1'b0;
@@ -49,7 +50,7 @@ module iqs_tb;
 
   initial begin
     #0.13;
-    forever #0.8 lclk_ls = ~lclk_ls;
+    forever #(lclk_ls_period / 2.0) lclk_ls = ~lclk_ls;
   end
 
   initial begin
@@ -233,6 +234,11 @@ module iqs_tb;
   task automatic link_cycles(input int count);
     repeat (count) @(posedge phy_clk);
   endtask
+
+  // High-gear link cycles in a given time
+  function automatic int high_cycles(input real ns);
+    return int'(ns / lclk_hs_period);
+  endfunction
 
   task automatic dfe_cycles(input int count);
     repeat (count) @(posedge dfe_clk);
@@ -610,7 +616,7 @@ module iqs_tb;
   endtask
 
   task automatic check_period(input bit low);
-    real expected = low ? 1.6 : lclk_hs_period;
+    real expected = low ? lclk_ls_period : lclk_hs_period;
     link_cycles(6);
     if (u_phy_clk_monitor.last_period < expected * 0.99 || u_phy_clk_monitor.last_period > expected * 1.01)
       fail($sformatf("phy_clk period %0.4f ns in %s gear", u_phy_clk_monitor.last_period, low ? "low" : "high"));
@@ -657,9 +663,11 @@ module iqs_tb;
     longint cycle_start;
     longint starved_start;
     longint rate;
+    logic [31:0] preload;
     u_modem.return_delay = 4;
     u_modem.free_delay   = 12;
     bring_up(32);
+    if ($value$plusargs("frames_preload=%h", preload)) frames_wrap(preload);
     for (int c = 0; c < 4; c++) assign_stream(c, c, u_modem.SB_DROPS);
     timeout_value = 32'd20000;
     ctrl_value    = 32'h00F;
@@ -675,7 +683,7 @@ module iqs_tb;
     u_modem.drop_pct    = 0;
     u_modem.reject_next = 0;
     link_cycles(200);
-    u_modem.stall = 8000;
+    u_modem.stall = high_cycles(8000.0);
     while (u_modem.stall > 0) link_cycles(1);
 
     phase("throughput with the PHY ready and frames waiting");
@@ -698,6 +706,54 @@ module iqs_tb;
     if (u_modem.nak_measured == 0) fail("no NAK replay was measured");
     $display("NAK replays measured: %0d", u_modem.nak_measured);
     $display("FIGURE nak_replay_cycles %0d", u_modem.nak_latency_max);
+  endtask
+
+  // ==========================================================================
+  // workload +frames_preload: FRAMES across its wrap
+  // ==========================================================================
+
+  // A module outside the sign-off bench sets the FRAMES counter to the
+  // preload once, after the first link reset release and before any data
+  // frame. FRAMES is read after each frame that the modem takes, when no
+  // other frame is closed, so it must read the preload plus the frames taken
+  // since the restart.
+  localparam int FRAMES_WRAP_STREAM = 9;      // B = 4 at step 0x1000, phase 0 only
+  localparam int FRAMES_WRAP_FRAMES = 12;
+
+  task automatic frames_wrap(input logic [31:0] preload);
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint      to_wrap      = 64'h1_0000_0000 - longint'(preload);
+    int          reads_before = 0;
+    int          reads_after  = 0;
+
+    phase($sformatf("FRAMES across the wrap from %h", preload));
+    assign_stream(0, FRAMES_WRAP_STREAM, u_modem.SB_EXACT);
+    ctrl_value = 32'h001;
+    write_config();
+    for (int frames = 0; frames <= FRAMES_WRAP_FRAMES; frames++) begin
+      if (frames > 0) send_packets(1);
+      reg_read(REG_FRAMES, data);
+      expected = preload + 32'(u_modem.accepted);
+      $display("FRAMES reads %h after %0d frames", data, u_modem.accepted);
+      if (u_modem.accepted == 0 && data !== preload)
+        fail($sformatf("FRAMES reads %h before the first frame, the preload of %h did not take", data, preload));
+      else if (data !== expected)
+        fail($sformatf("FRAMES reads %h after %0d frames from %h, expected %h", data, u_modem.accepted, preload,
+                       expected));
+      if (u_modem.accepted >= to_wrap) reads_after++;
+      else if (u_modem.accepted > 0) reads_before++;
+    end
+    $display("FRAMES wrap: preload %h, %0d frames, read %0d times before the wrap and %0d times after", preload,
+             u_modem.accepted, reads_before, reads_after);
+    if (reads_before == 0 || reads_after == 0) fail("no frame counted on both sides of the FRAMES wrap");
+
+    // link reset clears the count
+    set_ctrl(32'h000);
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 20000, "carrier 0 idle after the FRAMES wrap");
+    pulse_link_reset(40.0);
+    wait_link_up(20000);
+    expect_reg(REG_FRAMES, 32'h0);
   endtask
 
   // ==========================================================================
@@ -741,7 +797,13 @@ module iqs_tb;
   // gearswitch: both ways under traffic
   // ==========================================================================
 
+  // No phy_clk phase may be shorter than half the faster gear period, taken
+  // down to the 1 ps grid on which the bench places the clock edges.
   task automatic run_gearswitch();
+    real faster  = lclk_hs_period < lclk_ls_period ? lclk_hs_period : lclk_ls_period;
+    int  min_ps  = int'($floor(faster * 500.0 + 0.001));
+    int  high_ps;
+    int  low_ps;
     u_modem.drop_pct = 5;
     bring_up(24);
     if ($test$plusargs("testmode")) run_test_mode();
@@ -770,11 +832,12 @@ module iqs_tb;
     link_cycles(500);
     drain_streams(1'b1);
     check_quiet_link();
-    $display("FIGURE phy_clk_min_high_ps %0d", int'(u_phy_clk_monitor.min_high * 1000.0));
-    $display("FIGURE phy_clk_min_low_ps %0d", int'(u_phy_clk_monitor.min_low * 1000.0));
+    high_ps = int'(u_phy_clk_monitor.min_high * 1000.0);
+    low_ps  = int'(u_phy_clk_monitor.min_low * 1000.0);
+    $display("FIGURE phy_clk_min_high_ps %0d", high_ps);
+    $display("FIGURE phy_clk_min_low_ps %0d", low_ps);
     $display("FIGURE phy_clk_max_low_ps %0d", int'(u_phy_clk_monitor.max_low * 1000.0));
-    if (u_phy_clk_monitor.min_high < 0.4995 || u_phy_clk_monitor.min_low < 0.4995)
-      fail("phy_clk pulse narrower than 500 ps");
+    if (high_ps < min_ps || low_ps < min_ps) fail($sformatf("phy_clk pulse narrower than %0d ps", min_ps));
     if (u_phy_clk_monitor.max_low >= 10.0) fail("phy_clk low for 10 ns or more at a gear switch");
   endtask
   // ==========================================================================
@@ -1255,6 +1318,7 @@ module iqs_tb;
     logic [31:0] data;
     int accepted_before;
     int measured_before;
+    int high_round_trip = high_cycles(2700.0) - 100;
     u_modem.return_delay = 4;
     bring_up(32);
     u_modem.junk_bits = 1'b1;
@@ -1317,7 +1381,8 @@ module iqs_tb;
     // Largest modem round trip (2.7 us, the integration limit) with B = 8
     // on every carrier, the case for which the FIFOs must not overflow
     // after a NAK. The return delay counts from the frame's last beat, so
-    // the frame and the symbol pipeline make up the rest of the 2.7 us.
+    // the frame and the symbol pipeline, about 100 cycles, make up the rest
+    // of the 2.7 us.
     phase("largest round trip, high gear");
     quiesce(4'b1111);
     assign_stream(0, 0, u_modem.SB_EXACT);
@@ -1330,10 +1395,10 @@ module iqs_tb;
     poll_reg(REG_STATUS, 32'hF, 32'h0, 5000, "carriers enabled");
     read_drop_base();
     for (int c = 0; c < 4; c++) u_fe.go(c, 4);
-    u_modem.return_delay = 2600;
-    link_cycles(3500);
+    u_modem.return_delay = high_round_trip;
+    link_cycles(high_cycles(3500.0));
     u_modem.reject_next = 1;
-    link_cycles(7000);
+    link_cycles(high_cycles(7000.0));
 
     // Carriers 2 and 3 stop at a packet boundary before low gear, because
     // low gear discards their partial packets. NAK right after the switch,
@@ -1345,13 +1410,18 @@ module iqs_tb;
     wait_samples_done(3);
     wait_received(2);
     wait_received(3);
+
+    // The modem counts its return delay in cycles of either gear, and a
+    // symbol queued in high gear but sent in low would see up to 1.6 times
+    // the round trip. The symbols queued at the high-gear delay go out first.
+    u_modem.return_delay = 1600;
+    link_cycles(high_round_trip);
     switch_gear(1'b1);
     u_modem.reject_next = 1;
-    u_modem.return_delay = 1600;
     link_cycles(4000);
     u_modem.reject_next = 1;
     link_cycles(4500);
-    u_modem.return_delay = 2600;
+    u_modem.return_delay = high_round_trip;
     switch_gear(1'b0);
     u_modem.reject_next = 1;
 
@@ -1360,7 +1430,7 @@ module iqs_tb;
     assign_stream(3, 13, u_modem.SB_EXACT);
     u_fe.go(2, 4);
     u_fe.go(3, 4);
-    link_cycles(6000);
+    link_cycles(high_cycles(6000.0));
     drain_streams(1'b1);
     u_modem.return_delay = 4;
     check_quiet_link();
@@ -1384,11 +1454,13 @@ module iqs_tb;
     read_drop_base();
     u_fe.go(0, 4);
     u_fe.go(1, 4);
-    link_cycles(1500);
+    link_cycles(high_cycles(1500.0));
 
+    // More packets than the four credits must close behind the stall. The
+    // front end sets their pace, so the waits are times.
     phase("B change with packets waiting");
-    u_modem.stall = 2500;
-    link_cycles(600);
+    u_modem.stall = high_cycles(2500.0);
+    link_cycles(high_cycles(600.0));
     stop_at_packet(0);
     wait_samples_done(0);
     set_ctrl(ctrl_value & ~32'h1);
@@ -1426,7 +1498,7 @@ module iqs_tb;
     u_modem.sb_mode[0] = u_modem.SB_DROPS;
     u_fe.stop_at(0, u_fe.length[0]);
     u_fe.go(0, 1);
-    u_modem.stall = 4000;
+    u_modem.stall = high_cycles(4000.0);
     while (u_modem.stall > 0) link_cycles(10);
     link_cycles(1500);
     drain_streams(1'b0);
@@ -1870,9 +1942,20 @@ module iqs_tb;
   // A CTRL write that meets the configuration the link bridge resends after
   // a link reset waits for it, and the link domain must then take the write.
   // Carrier 0 shows idle in STATUS only once both domains have it disabled.
+  // The writes start a pclk cycle apart around the release. The resend
+  // starts once pclk sees the link domain out of reset and lasts one
+  // handshake, so a write that meets it takes more than the 7 or 8 wait
+  // states of a write before or after it. Some step must, with plain steps
+  // on both sides.
   task automatic corner_write_behind_resend();
+    int    ahead  = 0;
+    int    behind = 0;
+    int    after  = 0;
+    string text   = "";
+
     phase("corners: CTRL write stepped across the end of a link reset");
     for (int k = 0; k < 8; k++) begin
+      int waits;
       set_ctrl(32'h001);
       poll_reg(REG_STATUS, 32'h1, 32'h0, 2000, "carrier 0 enabled");
       @(posedge pclk);
@@ -1887,6 +1970,7 @@ module iqs_tb;
         begin
           #(10.0 * k);
           set_ctrl(32'h000);
+          waits = u_apb.latency;
         end
         begin
           #23.0;
@@ -1896,7 +1980,15 @@ module iqs_tb;
       poll_reg(REG_STATUS, 32'h1, 32'h1, 2000,
                $sformatf("carrier 0 idle after a CTRL write %0d cycles into the link release", k));
       wait_link_up(20000);
+      if (waits > 8) behind++;
+      else if (behind == 0) ahead++;
+      else after++;
+      text = {text, $sformatf(" %0d", waits)};
     end
+    $display("CTRL writes across the link reset release, wait states:%s", text);
+    if (behind == 0) fail("no CTRL write met the configuration resent after the link reset");
+    else if (ahead == 0 || after == 0)
+      fail("the CTRL writes do not straddle the configuration resent after the link reset");
   endtask
 
   // A dfe reset aborts the frame of carrier 3 that is being written (case
@@ -2212,12 +2304,13 @@ module iqs_tb;
   // ports, so STATUS is judged against the waiting packet and the symbol on
   // the pins.
 
-  // At offset 0 the link domain takes up the change 34 cycles after the
-  // start decision of the last frame, one cycle earlier for each offset
-  // after that, so offsets 0 to 47 cover every cycle of a B = 8 frame with
-  // a margin on both sides.
-  localparam int BCHANGE_FIRST = 0;
-  localparam int BCHANGE_LAST  = 47;
+  // At 1 GHz and offset 0 the link domain takes up the change 34 cycles
+  // after the start decision of the last frame, one cycle earlier for each
+  // offset after that, so offsets 0 to 47 cover every cycle of a B = 8 frame
+  // with a margin on both sides. The take-up follows the write by a fixed
+  // time on the pclk side, so the offsets span 47 ns at any period.
+  localparam int  BCHANGE_FIRST   = 0;
+  localparam real BCHANGE_SPAN_NS = 47.0;
 
   int bchange_rounds     = 0;
   int bchange_idle_reads = 0;
@@ -2348,7 +2441,7 @@ module iqs_tb;
     // steps (up and down) is swept over every offset
     for (int order = 0; order < 2; order++) begin
       phase(order == 1 ? "B written while enabled, disable swept" : "disable, BLOCKS write swept");
-      for (int offset = BCHANGE_FIRST; offset <= BCHANGE_LAST; offset++) begin
+      for (int offset = BCHANGE_FIRST; offset <= high_cycles(BCHANGE_SPAN_NS); offset++) begin
         for (int step = 0; step < 3; step++) begin
           int next = (current + 1) % 3;
           bchange_round(streams[current], streams[next], offset, order == 1);

@@ -16,7 +16,7 @@ CLOCK_LINK_INSERTION_PS ?= 380
 CLOCK_DFE_INSERTION_PS  ?= 350
 CLOCK_GRAY_PS           ?= 400
 CLOCK_SLVT_PERCENT      ?= 35
-CLOCK_PULSE_PS          ?= $(or $(GEAR_MIN_PULSE_PS),500)
+CLOCK_PULSE_PS          ?= 500
 
 # The gear-switch runs give the simulated pulse beside the routed one
 CLOCK_GEAR_LOGS          = $(filter-out %/case/sim.log,$(wildcard $(CLOCK_BUILD_ROOT)/checks/gear_switch/*/sim.log))

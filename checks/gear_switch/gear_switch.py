@@ -3,6 +3,7 @@
 # gear_switch.py : phy_clk pulse widths and beat scoring of bench runs
 # ----------------------------------------------------------------------------
 import argparse
+import math
 import re
 import sys
 
@@ -10,6 +11,7 @@ FIGURE = re.compile(r"^FIGURE (phy_clk_min_high_ps|phy_clk_min_low_ps|phy_clk_ma
 MODEM = re.compile(r"^modem: (\d+) accepted \((\d+) since restart\), (\d+) duplicates, (\d+) rejected, "
                    r"(\d+) NAKs, (\d+) restarts, (\d+) beats$")
 CARRIER = re.compile(r"^carrier (\d+): (\d+) packets closed, (\d+) received, (\d+) dropped$")
+PERIOD = re.compile(r"^test \S+, seed \d+, lclk_hs period ([\d.]+) ns$")
 
 
 def read_run(path):
@@ -18,8 +20,13 @@ def read_run(path):
     carriers = []
     failures = []
     passed = False
+    period = None
     for line in open(path):
         line = line.rstrip()
+        match = PERIOD.match(line)
+        if match:
+            period = float(match.group(1))
+            continue
         match = FIGURE.match(line)
         if match:
             figures[match.group(1)] = int(match.group(2))
@@ -36,17 +43,23 @@ def read_run(path):
             failures.append(line)
         elif line == "BENCH PASS":
             passed = True
-    return figures, modem, carriers, failures, passed
+    return figures, modem, carriers, failures, passed, period
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", nargs="+", required=True)
     parser.add_argument("--log", nargs="+", required=True)
-    parser.add_argument("--min-pulse-ps", type=int, default=500)
+    parser.add_argument("--period-ns", type=float, required=True, help="high-gear period of the runs")
+    parser.add_argument("--low-period-ns", type=float, required=True, help="low-gear period of the runs")
     args = parser.parse_args()
     if len(args.run) != len(args.log):
         parser.error("one log a run")
+
+    # Half the faster gear period, down to the 1 ps grid of the bench's edges
+    min_pulse_ps = math.floor(min(args.period_ns, args.low_period_ns) * 500.0 + 0.001)
+    print(f"Narrowest phy_clk pulse allowed: {min_pulse_ps} ps (gear periods {args.period_ns:g} and "
+          f"{args.low_period_ns:g} ns)")
 
     failed = False
     narrowest = None
@@ -54,12 +67,15 @@ def main():
           f"{'NAKs':>5}  Result")
     for run, path in zip(args.run, args.log):
         try:
-            figures, modem, carriers, failures, passed = read_run(path)
+            figures, modem, carriers, failures, passed, period = read_run(path)
         except OSError as error:
             print(f"{run:<26} FAIL  {error}")
             failed = True
             continue
         problems = list(failures)
+        # The bench prints its period to 1 ps
+        if period is None or abs(period - args.period_ns) > 0.0006:
+            problems.append(f"run at a high-gear period of {period} ns, not {args.period_ns:g} ns")
         needed = ("phy_clk_min_high_ps", "phy_clk_min_low_ps", "phy_clk_max_low_ps")
         if any(name not in figures for name in needed):
             problems.append("phy_clk pulse figures missing from the log")
@@ -68,8 +84,8 @@ def main():
         high = figures.get("phy_clk_min_high_ps")
         low = figures.get("phy_clk_min_low_ps")
         if high is not None and low is not None:
-            if min(high, low) < args.min_pulse_ps:
-                problems.append(f"phy_clk pulse of {min(high, low)} ps")
+            if min(high, low) < min_pulse_ps:
+                problems.append(f"phy_clk pulse of {min(high, low)} ps, below {min_pulse_ps} ps")
             if narrowest is None or min(high, low) < narrowest[0]:
                 narrowest = (min(high, low), run)
         lost = [f"carrier {c[0]}: {c[1]} closed, {c[2]} received, {c[3]} dropped"
