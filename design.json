@@ -72,6 +72,7 @@
   "bench": {
     "top": "iqs_tb",
     "files": [
+      "tb/iqs_gate_watch.sv",
       "tb/iqs_tb.sv",
       "tb/iqs_modem.sv",
       "tb/iqs_frontend.sv",

@@ -705,8 +705,9 @@ name (``test=NAME``), and the runs are listed below.
                ``testmode`` it first runs the APB slave and both register
                bridges on ``scan_clk`` (ID, a COEF write and read-back, DROP,
                FRAMES and a configuration write), checks that the APB outputs
-               change only at rising ``scan_clk`` edges, and applies the three
-               resets as at power-up.
+               change only at rising ``scan_clk`` edges, holds ``scan_en`` high
+               for 16 ``scan_clk`` pulses, and applies the three resets as at
+               power-up.
    resets      Each reset alone in mid-traffic: ``presetn`` during a ``CTRL``
                write, held through the reset by the master and dropped by it,
                dfe reset at random instants while the framer is busy, and link
@@ -777,6 +778,48 @@ period, rounded down to the 1 ps grid of the bench's clock edges. The
 modem model counts its return delay in link cycles of either gear, so the
 replay run sets the high-gear round trip from the period and lets the
 symbols queued with it go out before a switch to low gear.
+
+In the release 2.0 bench the register-file model also checks the clock
+gates of section 16.1 on every run. In each cycle of its port's clock, a
+port must take one rising edge if its enable or ``scan_en`` was high before
+the edge and none if both were low. The clock of a FIFO write port is
+dfe_clk, or ``scan_clk`` while ``test_mode`` is high, and every other port
+runs on the link clock (section 2). Any other count stops the run with an
+error that names the port. The check starts once the power-up reset has
+acted and pauses while ``test_mode`` switches. At the end of a run each of
+the sixteen ports must have been checked, and a port must have been
+enabled in some cycle if its traffic ran, as listed below.
+
+.. table:: Ports that must have been enabled
+
+   ======================  ===============================================================
+   Ports                   Traffic that requires an enabled cycle
+   ======================  ===============================================================
+   FIFO write and read     a frame of the FIFO's carrier accepted by the modem
+   ring bank write, read   385 ring words of accepted frames in one link epoch, which
+                           span all four banks wherever they start (section 8)
+   all sixteen             16 pulses with ``scan_en`` high, in the gearswitch run with
+                           ``testmode``
+   ======================  ===============================================================
+
+On a netlist the ``scan_en`` pulses shift the scan chains, so no register
+content is judged until the power-up resets that follow.
+``make gating_gate_mutants`` runs the release 2.0 bench on the hand mutants
+below, each a patch in ``gating/mutants`` on the release 2.0 RTL. It passes
+only if every mutant stops a run with the gate check's error and the
+unchanged RTL passes every run.
+
+.. table:: Hand mutants of the register-file gates
+
+   ==============================  ===================================================
+   Patch                           Change
+   ==============================  ===================================================
+   ``write_gate_enable_high``      write gate enable tied high in the wrapper
+   ``read_gate_enable_high``       read gate enable tied high in the wrapper
+   ``gate_enables_swapped``        write and read gate enables swapped in the wrapper
+   ``write_gate_test_enable_low``  write gate test enable tied low in the wrapper
+   ``fifo_gate_crossed``           FIFO 1 write gate enabled by FIFO 0's write enable
+   ==============================  ===================================================
 
 The checks below run on netlists and on the layout, in addition to sign-off.
 The scan shift, reset and gear-switch checks run on the placed netlist, and

@@ -362,6 +362,7 @@ layout and its stamps are left as they are.
    Sign-off configuration  ``signoff/bindweed_iqs_gating.toml``
    Own checks              ``make gating_checks`` (four modes)
    Gate enables            ``make gating_enables`` (four modes, SS and FF)
+   Gate check mutants      ``make gating_gate_mutants`` (``build/gating/gate_mutants/``)
    Hand-off                ``make gating_handoff`` (``build/gating/handoff/``)
    Picture                 ``make gating_layout_picture`` (``doc/layout_gating.png``)
    ======================  =====================================================================

@@ -72,6 +72,7 @@
   "bench": {
     "top": "iqs_tb",
     "files": [
+      "build/eco/src/tb/iqs_gate_watch.sv",
       "build/eco/src/tb/iqs_tb.sv",
       "build/eco/src/tb/iqs_modem.sv",
       "build/eco/src/tb/iqs_frontend.sv",

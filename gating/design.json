@@ -72,6 +72,7 @@
   "bench": {
     "top": "iqs_tb",
     "files": [
+      "build/gating/src/tb/iqs_gate_watch.sv",
       "build/gating/src/tb/iqs_tb.sv",
       "build/gating/src/tb/iqs_modem.sv",
       "build/gating/src/tb/iqs_frontend.sv",
@@ -82,6 +83,7 @@
     "data": [
       "build/gating/src/tests/cases"
     ],
+    "defines": ["REGFILE_GATE_CHECK"],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [

@@ -137,3 +137,8 @@ gating_handoff: $(GATING_SRC_STAMP)
 	  fi
 	done
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Register-file gate check against hand mutants
+# ----------------------------------------------------------------------------
+include gating/gate_mutants.mk

@@ -81,6 +81,9 @@ module iqs_modem (
   int     used           = 0;
   int     nak_latency_max = -1;
   int     nak_measured   = 0;
+  int     carrier_frames [4] = '{0, 0, 0, 0};
+  int     epoch_words    = 0;
+  int     epoch_words_max = 0;
   bit     link_up        = 1'b0;
   bit     epoch          = 1'b0;
   logic [7:0] expected   = '0;
@@ -339,6 +342,7 @@ module iqs_modem (
     in_frame      = 1'b0;
     link_up       = 1'b1;
     accepted      = 0;
+    epoch_words   = 0;
     for (int s = 0; s < 256; s++) crc_known[s] = 1'b0;
     for (int c = 0; c < 4; c++) sb_count[c] = 0;
   endfunction
@@ -402,6 +406,9 @@ module iqs_modem (
       expected_seen = 1'b0;
       accepted++;
       accepted_total++;
+      carrier_frames[carrier]++;
+      epoch_words += (frame_len + 3) / 4;
+      if (epoch_words > epoch_words_max) epoch_words_max = epoch_words;
       if (order_check) begin
         if (order_last >= 0 && carrier != (order_last + 1) % 4) begin
           order_breaks++;

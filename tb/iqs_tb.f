@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // iqs_tb.f : testbench sources, one file a line
 // ----------------------------------------------------------------------------
+tb/iqs_gate_watch.sv
 tb/iqs_tb.sv
 tb/iqs_modem.sv
 tb/iqs_frontend.sv

@@ -76,6 +76,7 @@ module iqs_tb;
   logic             link_rst_n = 1'b1;
   logic             presetn    = 1'b1;
   logic             test_mode  = 1'b0;
+  logic             scan_en    = 1'b0;
 
   logic [3:0][15:0] fe_i;
   logic [3:0][15:0] fe_q;
@@ -135,7 +136,7 @@ module iqs_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_clk      (scan_clk),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
@@ -190,6 +191,13 @@ module iqs_tb;
   iqs_clock_monitor u_phy_clk_monitor (
     .clk (phy_clk)
   );
+
+  // References of the register-file gate check. The FIFO write ports run on
+  // dfe_clk, and on scan_clk in test mode, and every other port on the link
+  // clock, which leaves the block as phy_clk.
+  always @(dfe_clk, scan_clk, test_mode) iqs_gate_watch::write_reference = test_mode ? scan_clk : dfe_clk;
+  always @(phy_clk) iqs_gate_watch::link_reference = phy_clk;
+  always @(scan_en) iqs_gate_watch::scan_enable = scan_en;
 
   // ==========================================================================
   // Common state
@@ -478,6 +486,7 @@ module iqs_tb;
     link_rst_n = 1'b1;
     u_modem.enabled = 1'b1;
     pclk_cycles(3);
+    iqs_gate_watch::armed = 1'b1;
     reg_read(REG_ID, id);
     taps = int'(id - ID_BASE);
     if (id[31:8] != ID_BASE[31:8] || taps < 4 || taps > 8) begin
@@ -586,6 +595,48 @@ module iqs_tb;
     end
   endtask
 
+  // scan_en pulses in test mode
+  localparam int SHIFT_PULSES = 16;
+
+  bit shift_pulses_given = 1'b0;
+
+`ifdef REGFILE_GATE_CHECK
+  // Every port must have been judged, and each port that carried traffic
+  // must have been judged enabled. A FIFO carried traffic if a frame of its
+  // carrier was accepted. Accepted frames of one link epoch lie in
+  // consecutive ring words, and any 385 of them reach all four banks.
+  localparam int BANK_WORDS = 128;
+
+  function automatic void gate_check_summary();
+    int cycles_least  = -1;
+    int enabled_least = -1;
+    int busy_ports    = 0;
+    int scan_cycles   = 0;
+    if (!iqs_gate_watch::armed) fail("register-file gate check not armed at the end of the run");
+    for (int port = 0; port < iqs_gate_watch::PORTS; port++) begin
+      int  cycles  = iqs_gate_watch::cycles[port];
+      int  enabled = iqs_gate_watch::enabled_cycles[port];
+      bit  busy    = port < 8 ? u_modem.carrier_frames[port % 4] > 0
+                              : u_modem.epoch_words_max > 3 * BANK_WORDS;
+      string name  = iqs_gate_watch::port_name(port);
+      if (!iqs_gate_watch::found[port]) fail($sformatf("register-file gate check: no macro at %s", name));
+      else if (cycles == 0) fail($sformatf("register-file gate check: no cycle judged at %s", name));
+      else if (busy && enabled == 0)
+        fail($sformatf("register-file gate check: %s carried traffic but was never enabled", name));
+      else if (shift_pulses_given && iqs_gate_watch::scan_cycles[port] < SHIFT_PULSES)
+        fail($sformatf("register-file gate check: %s judged in %0d of the %0d cycles with scan_en high", name,
+                       iqs_gate_watch::scan_cycles[port], SHIFT_PULSES));
+      if (cycles_least < 0 || cycles < cycles_least) cycles_least = cycles;
+      if (busy && (enabled_least < 0 || enabled < enabled_least)) enabled_least = enabled;
+      if (busy) busy_ports++;
+      scan_cycles += iqs_gate_watch::scan_cycles[port];
+    end
+    $display("register-file gates: %0d ports judged in at least %0d cycles each, %0d with traffic %s %0d, %0d %s",
+             iqs_gate_watch::PORTS, cycles_least, busy_ports, "enabled in at least", enabled_least, scan_cycles,
+             "port cycles with scan_en");
+  endfunction
+`endif
+
   task automatic finish_run();
     logic [31:0] replays;
     reg_read(REG_REPLAYS, replays);
@@ -594,6 +645,9 @@ module iqs_tb;
       fail($sformatf("REPLAYS counts %0d NAKs, the modem sent %0d", replays[15:0],
                      u_modem.naks_sent + u_modem.naks_injected));
     u_modem.report();
+`ifdef REGFILE_GATE_CHECK
+    gate_check_summary();
+`endif
     errors += u_modem.errors + u_apb.errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
@@ -2161,11 +2215,14 @@ module iqs_tb;
 
     phase("test mode: registers and bridges on scan_clk");
     u_modem.enabled = 1'b0;
+    iqs_gate_watch::armed = 1'b0;
     // scan_clk low, so no test mux output rises as test_mode switches
     @(negedge scan_clk);
     #1.0;
     test_mode  = 1'b1;
     scan_watch = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    iqs_gate_watch::armed = 1'b1;
 
     scan_access(1'b0, REG_ID, '0, data, waits);
     if (data !== ID_BASE + 32'(taps) || waits != 1)
@@ -2183,7 +2240,21 @@ module iqs_tb;
     scan_access(1'b0, REG_TIMEOUT, '0, data, waits);
     if (data !== 32'h0000_0321) fail($sformatf("TIMEOUT reads %h in test mode, written 321", data));
 
+    // scan_en changes with scan_clk high, while the gate latches are shut.
+    // On a netlist this shifts the chains, so the registers hold chain data
+    // until the power-up resets below.
+    phase("test mode: shift pulses, every register-file gate open");
+    @(posedge scan_clk);
+    #1.0;
+    scan_en = 1'b1;
+    repeat (SHIFT_PULSES) @(posedge scan_clk);
+    #1.0;
+    scan_en = 1'b0;
+    shift_pulses_given = 1'b1;
+    repeat (4) @(posedge scan_clk);
+
     // scan_clk high, so no test mux output rises as test_mode switches
+    iqs_gate_watch::armed = 1'b0;
     scan_watch = 1'b0;
     @(posedge scan_clk);
     #1.0;
@@ -2202,6 +2273,7 @@ module iqs_tb;
     link_rst_n = 1'b1;
     u_modem.enabled = 1'b1;
     pclk_cycles(3);
+    iqs_gate_watch::armed = 1'b1;
     wait_link_up(20000);
     check_config();
     expect_reg(REG_STATUS, 32'h0000_000F);
