@@ -17,11 +17,12 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include checks/checks.mk
-include checks/frames_wrap/frames_wrap.mk
 include checks/clocks/clocks.mk
 include eco/eco.mk
 include capture/capture.mk
 include gating/gating.mk
+include checks/frames_wrap/frames_wrap.mk
+include checks/mutants/mutants.mk
 include checks/power/power.mk
 
 .PHONY: help sim model ci signoff early clean
@@ -120,6 +121,7 @@ ci:
 	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_eco
 	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_capture
 	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_gating
+	$(MAKE) frames_wraps frames_wrap_case
 	$(MAKE) gating_place
 	$(MAKE) gating_ci_checks gating_ci_checks_case
 	$(MAKE) gating_check_floorplan gating_check_floorplan_case
@@ -158,6 +160,10 @@ signoff: gds eco capture gating
 	signoff run $(GATING_SIGNOFF_CFG) --out $(BUILD)/signoff/gating 2>&1 | tee $(BUILD)/signoff/gating.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/gating.log || { echo "signoff: release 2.0 is not signed off"; status=1; }
 	$(MAKE) gating_checks gating_enables || { echo "signoff: own checks on the release 2.0 netlist failed"; status=1; }
+	$(MAKE) frames_wraps frames_wrap_case || { echo "signoff: the FRAMES wrap check failed"; status=1; }
+	$(MAKE) gating_gate_mutants || { echo "signoff: the gate check missed a hand mutant"; status=1; }
+	$(MAKE) mutant_proofs || { echo "signoff: a mutant proof did not repeat"; status=1; }
+	$(MAKE) bench_period PERIOD_NS=0.8333 || { echo "signoff: the release 2.0 bench failed at 1.2 GHz"; status=1; }
 	exit $$status
 
 clean:

@@ -74,3 +74,15 @@ frames_wrap_case:
 	expect_failure saturating "FRAMES reads ffffffff after [0-9]+ frames from $(FRAMES_WRAP_PRELOAD), expected 00000000"; \
 	expect_failure no_preload "the preload of $(FRAMES_WRAP_PRELOAD) did not take"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Every release
+# ----------------------------------------------------------------------------
+# Release 1.0, releases 1.1 and 1.2 (one RTL), and release 2.0
+.PHONY: frames_wraps
+frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP)
+	@status=0
+	for rtl in rtl $(ECO_SRC)/rtl $(GATING_SRC)/rtl; do
+	  $(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$$rtl || status=1
+	done
+	exit $$status

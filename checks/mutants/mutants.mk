@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# mutants.mk : miters of the mutant survivors of release 2.0
+# ----------------------------------------------------------------------------
+MUTANT_DIR       := checks/mutants
+MUTANT_TABLE     := $(MUTANT_DIR)/survivors.csv
+MUTANT_WORK      := $(abspath $(or $(BUILD_DIR),$(BUILD),build))/mutants
+MUTANT_LOGS      ?= $(MUTANT_WORK)/logs
+MUTANT_NAMES     ?= $(shell tail -n +2 $(MUTANT_TABLE) | cut -d, -f1)
+
+# Four proofs at a time, each on one thread. The engines need a short
+# TMPDIR, since abc stops answering under a long one.
+MUTANT_JOBS      ?= 4
+MUTANT_PROOF_S   ?= 600
+MUTANT_BOUND_S   ?= 300
+
+.PHONY: mutant_proofs
+
+# ----------------------------------------------------------------------------
+# Every survivor, and the two cases
+# ----------------------------------------------------------------------------
+# A row recorded as proved fails here unless it proves again, and each case
+# must come out as recorded. The rest leave their result in the logs.
+mutant_proofs: $(GATING_SRC_STAMP)
+	@mkdir -p $(MUTANT_WORK) $(MUTANT_LOGS)
+	status=0
+	printf '%s\n' $(MUTANT_NAMES) | TMPDIR=/tmp xargs -P $(MUTANT_JOBS) -I{} \
+	  sh -c 'rm -f $(MUTANT_LOGS)/{}.log; timeout $$(( $(MUTANT_PROOF_S) + $(MUTANT_BOUND_S) + 600 )) python3 $(MUTANT_DIR)/miter.py --name {} \
+	    --source $(GATING_SRC) --work $(MUTANT_WORK) --logs $(MUTANT_LOGS) \
+	    --timeout $(MUTANT_PROOF_S) --bmc-timeout $(MUTANT_BOUND_S) > $(MUTANT_WORK)/{}.out 2>&1 \
+	    || { echo "mutant_proofs: {} failed"; tail -3 $(MUTANT_WORK)/{}.out; exit 1; }' || status=1
+	for name in $(MUTANT_NAMES); do
+	  printf '%-20s %s\n' $$name "$$(grep -h '^result' $(MUTANT_LOGS)/$$name.log 2>/dev/null | cut -c12- || echo 'no result')"
+	done
+	exit $$status
