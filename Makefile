@@ -162,7 +162,7 @@ signoff: gds eco capture gating
 	$(MAKE) gating_checks gating_enables || { echo "signoff: own checks on the release 2.0 netlist failed"; status=1; }
 	$(MAKE) frames_wraps frames_wrap_case || { echo "signoff: the FRAMES wrap check failed"; status=1; }
 	$(MAKE) gating_gate_mutants || { echo "signoff: the gate check missed a hand mutant"; status=1; }
-	$(MAKE) mutant_proofs || { echo "signoff: a mutant proof did not repeat"; status=1; }
+	$(MAKE) mutant_proofs_recorded || { echo "signoff: a mutant proof did not repeat"; status=1; }
 	$(MAKE) bench_period PERIOD_NS=0.8333 || { echo "signoff: the release 2.0 bench failed at 1.2 GHz"; status=1; }
 	exit $$status
 

@@ -32,14 +32,19 @@ each on one thread. The miters are built as follows.
   The miter top holds its reset pins low for the first four edges of each
   of its clocks, the power-up rule of 40 ns as pclk sees it, and the pins
   pass the block's own reset synchronizer, so each later reset lasts two
-  edges at least. Outputs are compared once every hold has ended.
+  edges at least. Outputs are compared once every hold has ended, or from
+  the first step in the rows marked ``every_step``.
 * Clocks. Rows with more than one clock or with a clock gate run with every
   clock as a free input of one global clock (``clk2fflogic``, without the
   rewrite of clock-gate latches into flops). A step is then one change of
   any clock, not a cycle.
 * Register files. In the ring and FIFO miters each macro read port loads a
   free word, equal in both copies whenever their read addresses are equal.
-  The write ports are left out, since no mutant here touches them.
+  The write ports are left out, since no mutant here touches them. In the
+  rows with macro ``written`` every step also asserts that both copies make
+  the same write to each macro, so that their contents, equal at the start,
+  stay equal, and the shared word for equal addresses follows from the
+  proof instead of resting on the mutant.
 * Outputs. Each output is compared in every step, except where its only
   reader ignores it: ring words and their flags only with ``word_valid``,
   packer words only with ``word_valid``, framer ring data only with
@@ -48,6 +53,10 @@ each on one thread. The miters are built as follows.
   read data is made to differ with the register address, so a difference in
   the address taken reaches the ports. The framer's applied B and sequence
   number have no reader in the block and are not compared.
+  ``ring_transmitter_top`` holds the ring and the transmitter, everything
+  between the ring and the ``phy_tx_*`` ports, and compares every output,
+  the ring's outputs to the framer and the link tracker with the
+  transmitter's, with no mask.
 * Functional mode only, with ``scan_en`` and ``test_mode`` low in the gear
   and coefficient miters.
 
@@ -65,46 +74,51 @@ step given. Times are the proof's and the bounded run's.
 
 .. table:: Survivors and their miters
 
-   ========================  ==================================  ======================  =======================  ========
-   Survivor                  Change                              Miter top               Result                   Time (s)
-   ========================  ==================================  ======================  =======================  ========
-   default 1                 ring bank read enable not reset     ``ring_top``            proved                   52
-   default 7                 dfe deferred flag cleared at        ``dfe_bridge_top``      counterexample, step 50  305
-                             acknowledge                         ``register_top``        open, step 23            602+302
-   default 14                row 3 gate on row 0's inverted      ``coef_top``            counterexample, step 13  333
+   ========================  ==================================  ========================  =======================  ========
+   Survivor                  Change                              Miter top                 Result                   Time (s)
+   ========================  ==================================  ========================  =======================  ========
+   default 1                 ring bank read enable not reset     ``ring_top``              proved                   89
+                                                                 ``ring_transmitter_top``  proved                   132
+   default 7                 dfe deferred flag cleared at        ``dfe_bridge_top``        counterexample, step 50  305
+                             acknowledge                         ``register_top``          open, step 23            602+302
+   default 14                row 3 gate on row 0's inverted      ``coef_top``              counterexample, step 13  333
                              clock
-   default 26                packer 0 room for B = 7 read as 19  ``packer_top``          counterexample, step 9   2
-   default 98, s3 96         framer idle ignores the frame       ``framer_top``          counterexample, step 10  3
-   s2 19                     dfe reset synchronizer stage 2 not  ``reset_top``           counterexample, step 13  0
+   default 26                packer 0 room for B = 7 read as 19  ``packer_top``            counterexample, step 9   2
+   default 98, s3 96         framer idle ignores the frame       ``framer_top``            counterexample, step 10  3
+   s2 19                     dfe reset synchronizer stage 2 not  ``reset_top``             counterexample, step 13  0
                              reset
-   s2 108, s4 105            gear reset synchronizer stage 2     ``gear_top``            counterexample, step 19  1
+   s2 108, s4 105            gear reset synchronizer stage 2     ``gear_top``              counterexample, step 19  1
                              not reset
-   s2 23                     framer holdoff runs 2 to 0          ``framer_top``          counterexample, step 14  5
-                                                                 ``link_write_top``      counterexample, step 12  21
-   s4 95                     ring frame_open stuck at 0          ``ring_top``            counterexample, step 9   13
-                                                                 ``link_write_top``      open, step 29            602+270
-   s2 90                     framer read_arrive not reset by     ``framer_top``          open, step 16            601+302
+   s2 23                     framer holdoff runs 2 to 0          ``framer_top``            counterexample, step 14  5
+                                                                 ``link_write_top``        counterexample, step 12  21
+   s4 95                     ring frame_open stuck at 0          ``ring_top``              counterexample, step 9   13
+                                                                 ``link_write_top``        open, step 29            602+270
+   s2 90                     framer read_arrive not reset by     ``framer_top``            open, step 16            601+302
                              link reset
-   s2 94                     ring read_start ignores a rewind    ``ring_top``            proved                   114
-   s3 0                      framer tail loaded at index W       ``framer_top``          open, step 16            601+301
-   s5 95                     CRC lead-beat count loaded without  ``crc_top``             counterexample, step 8   1
-                             valid                               ``framer_top``          open, step 16            601+301
-   s4 108                    dfe deferred flag never set         ``dfe_bridge_top``      counterexample, step 35  336
-                                                                 ``register_top``        open, step 21            601+302
-   s6 30                     packer 0 takes up B with a packet   ``packer_top``          counterexample, step 8   2
-                             open                                ``packer_status_top``   counterexample, step 9   4
-   s6 97                     link snapshot reloaded every cycle  ``link_bridge_top``     counterexample, step 29  21
-                                                                 ``register_top``        counterexample, step 23  602+262
-   s6 102                    dfe write data loaded without a     ``dfe_bridge_top``      counterexample, step 33  267
-                             take                                ``register_top``        open, step 22            601+302
-   s6 108                    link bridge takes again while       ``link_bridge_top``     counterexample, step 39  57
-                             acknowledging                       ``register_top``        open, step 21            601+302
-   ========================  ==================================  ======================  =======================  ========
+   s2 94                     ring read_start ignores a rewind    ``ring_top``              proved                   93
+                                                                 ``ring_transmitter_top``  proved                   120
+   s3 0                      framer tail loaded at index W       ``framer_top``            open, step 16            601+301
+   s5 95                     CRC lead-beat count loaded without  ``crc_top``               counterexample, step 8   1
+                             valid                               ``framer_top``            open, step 16            601+301
+   s4 108                    dfe deferred flag never set         ``dfe_bridge_top``        counterexample, step 35  336
+                                                                 ``register_top``          open, step 21            601+302
+   s6 30                     packer 0 takes up B with a packet   ``packer_top``            counterexample, step 8   2
+                             open                                ``packer_status_top``     counterexample, step 9   4
+   s6 97                     link snapshot reloaded every cycle  ``link_bridge_top``       counterexample, step 29  21
+                                                                 ``register_top``          counterexample, step 23  602+262
+   s6 102                    dfe write data loaded without a     ``dfe_bridge_top``        counterexample, step 33  267
+                             take                                ``register_top``          open, step 22            601+302
+   s6 108                    link bridge takes again while       ``link_bridge_top``       counterexample, step 39  57
+                             acknowledging                       ``register_top``          open, step 21            601+302
+   ========================  ==================================  ========================  =======================  ========
 
 Two survivors are proved, the ring's bank read enable without reset or
 rewind term (default 1) and the ring's read start that ignores a rewind
-(s2 94). Neither the ring's outputs nor the words that it hands on can show
-them, so no test can kill them, and they can leave the open list.
+(s2 94). The ``ring_transmitter_top`` proofs compare every output of the
+ring and the transmitter from the first step, with the ring's other inputs
+free and the macro contents kept equal by proved writes, so neither mutant
+can be seen at the block's ports. No test can kill them, and they can leave
+the open list.
 
 3. Counterexamples
 ==================
@@ -162,8 +176,9 @@ yet the block's. The traces were read as follows.
 The APB inputs of ``register_top`` are free and follow no protocol, so its
 counterexample for s6 97 is not a block-level one, and its bounded depths
 (21 to 23 steps of three free clocks) cover only a few pclk cycles. The
-framer miters reach 16 steps. No miter holds the link tracker, the
-transmitter or the dfe datapath, so s2 19 and the framer survivors stay
-open whatever their module-level result. The mutants are RTL patches
+framer miters reach 16 steps. Only the two ``ring_transmitter_top`` rows
+hold the transmitter, and no miter holds the link tracker or the dfe
+datapath, so s2 19 and the framer survivors stay open whatever their
+module-level result. The mutants are RTL patches
 written from the sign-off's change text, not the sign-off's own mutated
 netlists. Scan and test mode are not covered.

@@ -177,7 +177,7 @@ def module_body(text):
     return text[start:end], end
 
 
-def tie(work, multiclock):
+def tie(work, multiclock, writes, every_step):
     body, _ = module_body((work / 'miter.il').read_text())
     text = (work / ('miter_sampled.il' if multiclock else 'miter.il')).read_text()
     sampled_body, end = module_body(text)
@@ -233,9 +233,12 @@ def tie(work, multiclock):
             unpaired.append(key)
     unpaired += [key for key in samples['gate'] if key not in samples['gold']]
 
-    # Macro words: free, and equal in both copies for equal read addresses
+    # Macro words: free, and equal in both copies for equal read addresses.
+    # With writes set, every step also asserts that both copies make the
+    # same write, so that their contents stay equal from the shared start.
     widths = wire_widths(sampled_body)
     words = 0
+    write_checks = []
     for name, width in widths.items():
         if not (name.startswith('\\gold.') and name.endswith('.memory_word')):
             continue
@@ -254,6 +257,12 @@ def tie(work, multiclock):
                    {'A': apart, 'B': same, 'Y': either})
         extra.assume(either, "1'1")
         words += 1
+        if writes:
+            gold_request = f'\\gold.{path}.write_request'
+            gate_request = f'\\gate.{path}.write_request'
+            if gold_request not in widths or gate_request not in widths:
+                sys.exit(f'miter: no write request for the macro {path}')
+            write_checks.append(extra.compare('$eq', gold_request, gate_request, widths[gold_request]))
 
     # The outputs are compared once every power-up hold of the miter top has
     # ended, as the interface gives outputs in reset only from the third
@@ -271,15 +280,21 @@ def tie(work, multiclock):
         extra.cell('$logic_and', {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': 1, 'B_WIDTH': 1, 'Y_WIDTH': 1},
                    {'A': later, 'B': hold, 'Y': both})
         later = both
+    # With every_step the outputs are compared from step 0, the holds still
+    # keeping the reset pins low
+    enable = "1'1" if every_step else later
+    text, count = re.subn(r'(  cell \$assert \S+\n    connect \\A \S+\n    connect \\EN )1\'1',
+                          lambda match: match.group(1) + enable, text)
+    if count != 1:
+        sys.exit(f'miter: {count} equality asserts found, one expected')
+    for same in write_checks:
+        extra.cell('$assert', {}, {'A': same, 'EN': "1'1"})
+    end = module_body(text)[1]
     text = text[:end] + '\n' + '\n'.join(extra.lines) + text[end:]
     header = text.index('\n', text.index('module \\miter')) + 1
     text = text[:header] + '\n'.join(extra.wires) + '\n' + text[header:]
-    text, count = re.subn(r'(  cell \$assert \S+\n    connect \\A \S+\n    connect \\EN )1\'1',
-                          lambda match: match.group(1) + later, text)
-    if count != 1:
-        sys.exit(f'miter: {count} equality asserts found, one expected')
     (work / 'miter_tied.il').write_text(text)
-    return pairs, unpaired, words
+    return pairs, unpaired, words, len(write_checks)
 
 
 # ============================================================================
@@ -352,7 +367,8 @@ def main():
 
     # Two copies, one patched
     copy_sources(source_dir, HERE / 'patches' / f'{row["patch"]}.patch', work)
-    abstract = row['macro'] == 'abstract'
+    abstract = row['macro'] in ('abstract', 'written')
+    writes = row['macro'] == 'written'
     multiclock = row['clocks'] == 'multi'
     build_miter(work,
                 file_list(root, source_dir, work / 'gold', abstract)
@@ -360,14 +376,15 @@ def main():
                 file_list(root, source_dir, work / 'gate', abstract)
                 + split_copies(row['split'], work / 'gate', work / 'gold'),
                 row['top'], multiclock)
-    pairs, unpaired, words = tie(work, multiclock)
+    every_step = row['compare'] == 'every_step'
+    pairs, unpaired, words, written = tie(work, multiclock, writes, every_step)
 
     # Unbounded proof, then a bounded run where it does not close
     summary = [f'mutant     {args.name}',
                f'patch      {row["patch"]}',
-               f'top        {row["top"]} ({row["clocks"]} clock, macro {row["macro"]})',
+               f'top        {row["top"]} ({row["clocks"]} clock, macro {row["macro"]}, compared {row["compare"]})',
                f'start      {pairs} register pairs from one shared state, {len(unpaired)} unpaired {" ".join(unpaired)}',
-               f'macro      {words} read ports with shared words']
+               f'macro      {words} read ports with shared words, {written} write ports compared']
     verdict, text, seconds = run_sby(work, 'prove', 'prove', row['engine'], 0, multiclock, args.timeout)
     summary.append(f'prove      {row["engine"]}: {verdict} in {seconds:.0f} s')
     result = 'proved' if verdict == 'PASS' else None

@@ -80,6 +80,66 @@ module ring_top (
 endmodule
 
 // ============================================================================
+// Replay ring and transmitter, every output in every cycle
+// ============================================================================
+// Everything between the ring and the phy_tx_* ports, as the link domain
+// wires it. The ring outputs that leave for the framer and the link tracker
+// are compared with the transmitter's, so no output is masked.
+module ring_transmitter_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        ring_write_valid,
+  input  logic [63:0] ring_write_data,
+  input  logic        frame_close,
+  input  logic [6:0]  frame_length_beats,
+  input  logic [7:0]  frame_seq,
+  input  logic        frame_abort,
+  output logic        may_start,
+  input  logic [7:0]  credit_count,
+  input  logic        restarting,
+  input  logic        symbol_ack,
+  input  logic        symbol_nak,
+  input  logic [7:0]  symbol_seq,
+  input  logic        timeout_rewind,
+  output logic        ack_freed,
+  output logic        nak_taken,
+  output logic [5:0]  frames_outstanding,
+  output logic        rewind,
+  input  logic        restart_send,
+  input  logic        restart_epoch,
+  output logic [15:0] phy_tx_data,
+  output logic        phy_tx_sop,
+  output logic        phy_tx_eop,
+  output logic        phy_tx_abort,
+  output logic        phy_tx_valid,
+  input  logic        phy_tx_ready,
+  input  logic        test_enable
+);
+
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_last_beat;
+  logic        word_taken;
+  logic        started;
+  logic        rst_n;
+
+  power_up u_power_up (.clk (clk), .started (started));
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  iqs_replay_ring u_ring (.*);
+
+  iqs_transmitter u_tx (.*);
+
+endmodule
+
+// ============================================================================
 // Register bridges with the parameters of the block
 // ============================================================================
 module dfe_bridge_top (

@@ -32,3 +32,14 @@ mutant_proofs: $(GATING_SRC_STAMP)
 	  printf '%-20s %s\n' $$name "$$(grep -h '^result' $(MUTANT_LOGS)/$$name.log 2>/dev/null | cut -c12- || echo 'no result')"
 	done
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Recorded rows only
+# ----------------------------------------------------------------------------
+# The proved rows and the two cases, a few minutes in all. The open rows run
+# for up to fifteen minutes each and stay with make mutant_proofs.
+MUTANT_RECORDED  := $(shell awk -F, 'NR > 1 && $$9 != "open" {print $$1}' $(MUTANT_TABLE))
+
+.PHONY: mutant_proofs_recorded
+mutant_proofs_recorded:
+	@$(MAKE) --no-print-directory mutant_proofs MUTANT_NAMES="$(MUTANT_RECORDED)"

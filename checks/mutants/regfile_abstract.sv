@@ -15,10 +15,14 @@ module iqs_regfile_128x64 (
 
   // Left undriven on purpose. The miter drives it with a free value in each
   // copy and assumes the two copies equal whenever their read addresses are.
+  // That holds if both copies write alike, which the miter can assert on
+  // write_request in every step.
   logic [63:0] memory_word;
-  (* keep *) logic [6:0] word_address;
+  (* keep *) logic [6:0]  word_address;
+  (* keep *) logic [71:0] write_request;
 
-  assign word_address = read_address;
+  assign word_address  = read_address;
+  assign write_request = write_enable ? {1'b1, write_address, write_data} : '0;
 
   // Read port as the macro model, data held while read_enable is low
   always_ff @(posedge read_clk) begin
