@@ -861,74 +861,74 @@ has taken, modulo 2^32. A copy whose counter stops at 0xFFFF_FFFF and a run
 without the preset must fail.
 
 The sign-off's mutation run draws 30 mutants over all modules and 20 in
-control logic. The bench catches 26 and 19 of them. The survivors below
-change nothing that the ports can show under the specification, for the
-reason given. Only the last has a directed run of its own (bchange), which
-it passes.
+control logic. On the release 2.0 sources the bench catches 26 and 19 of
+the default draw, and draws of other mutants (``--seed`` 2 to 6) review
+it (runs r17 and r21). A survivor gets a directed phase where the
+specifications make its change visible at the ports. Otherwise it gets a
+miter of the release 2.0 RTL against the mutant (``make mutant_proofs``,
+``checks/mutants``), in the smallest hierarchy that could hide it, with an
+unbounded proof attempt and a bounded run where that does not close. Only
+a closed unbounded proof counts as a proof, and a counterexample in a part
+of the block shows only that part's difference.
 
-.. table:: Mutants not caught
+The table gives every survivor of the six draws on the release 2.0
+sources and its answer (run r21). Depths are steps of the miter, which
+are clock cycles in a single-clock miter and single clock changes in one
+with several clocks.
 
-   ====================================  ==================================================
-   Mutant                                Why the ports cannot show it
-   ====================================  ==================================================
-   ring bank read enable, reset and      The read issue already excludes a rewind. At link
-   rewind term stuck at 0                reset one extra bank read is made, whose data is
-                                         never selected. Only power changes.
-   dfe bridge deferred flag stuck at 0   It matters only when another dfe command is waiting
-                                         at the first start after a deferred access, which
-                                         the fastest APB master cannot arrange in time.
-   row 3 coefficient gate on row 0's     Row 3 is written half a dfe_clk cycle early with
-   inverted clock                        the same address and data. Which edge a COEF write
-                                         lands on is not visible at the ports.
-   packer 0 room for B = 7 read as 19    The decision differs only with 17 or 18 free words,
-   words                                 which a FIFO at rest never has. Either outcome is
-                                         legal drop accounting.
-   framer idle ignores the frame being   The link domain takes up a new B, and its idle
-   written (control)                     flag rises, four link cycles earlier, and only
-                                         while a change is pending. A frame keeps the B
-                                         it started with, and the moment of take-up is
-                                         free (interface specification, section 8.2).
-                                         The bchange run sweeps the change over every
-                                         cycle of the last old-B frame and passes on
-                                         both designs.
-   ====================================  ==================================================
+.. table:: Survivors of the mutant draws
 
-Draws of other mutants (``--seed`` 2 to 6) were run as a review of the
-bench, and their survivors were given the directed phases above (run r17).
-Each draw then catches at least 28 of 30 and 17 of 20. The survivors below
-remain without a test or a proof. The reasons are an analysis of the
-mutated line against this specification, not a proof, and each stays open.
-
-.. table:: Survivors of the review draws, open
-
-   ========================================  ================================================
-   Mutant                                    Why the ports do not show it (analysis)
-   ========================================  ================================================
-   dfe reset synchronizer, stage 2 not       The dfe domain enters reset one dfe_clk edge
-   reset                                     later. It drives no port, and only a reset with
-                                             dfe_clk stopped would be lost.
-   gear reset synchronizer, stage 2 not      The handover flag takes ``presetn`` one lclk_hs
-   reset                                     edge later.
-   framer holdoff counts 2 to 0              A frame may start one cycle earlier after a
-                                             close, which does not reach the link.
-   ring open-frame flag stuck at 0           No frame starts while one is open.
-   framer read state not cleared by link     A read under way runs out while the reset lasts.
+   ========================================  ==============  ========  ==================================================
+   Mutant                                    Draws           Answer    Test, proof or reason left open
+   ========================================  ==============  ========  ==================================================
+   ring bank read enable, reset and          default 1       proof     Ring and transmitter, every output equal in
+   rewind term stuck at 0                                              every cycle (unbounded, 132 s)
+   ring read start ignores a rewind          s2 94           proof     As above (unbounded, 120 s)
+   dfe reset synchronizer, stage 2 not       s2 19           test      bchange with ``clockstop``: a dfe reset with
+   reset                                                               ``dfe_clk`` stopped must flush the FIFOs
+   dfe bridge deferred flag stuck at 0,      default 7,      open      Bridge alone: difference at step 50 (35) with a
+   or never set                              s4 108                    second command waiting at the first start after
+                                                                       a deferred access. APB registers and both
+                                                                       bridges: none to step 23 (21).
+   dfe bridge write data loaded without a    s6 102          open      Bridge alone: difference at step 33. APB
+   take                                                                registers and both bridges: none to step 22.
+   link bridge takes again while             s6 108          open      Bridge alone: difference at step 39. APB
+   acknowledging                                                       registers and both bridges: none to step 21.
+   link bridge snapshot reloaded every       s6 97           open      Bridge alone: difference at step 29. With the
+   cycle                                                               APB registers only by breaking the APB protocol
+                                                                       (step 23).
+   row 3 coefficient gate on row 0's         default 14      open      Row 3 takes a COEF write half a dfe_clk cycle
+   inverted clock                                                      early (step 13), and the moment a write takes
+                                                                       effect is not specified.
+   packer 0 room for B = 7 read as 19        default 26      open      Differs at 17 or 18 free words (step 9), which
+   words                                                               whole packets never leave, and the free count
+                                                                       that the write side sees at a packet start is
+                                                                       not specified.
+   packer 0 takes up B in the first          s6 30           open      ``STATUS[c]`` rises one dfe_clk cycle earlier
+   inactive cycle with a packet open                                   (step 9), a moment that the interface leaves
+                                                                       free (interface specification, section 8.2).
+   framer idle ignores the frame being       default 98,     open      ``STATUS[c]`` rises a few link cycles earlier
+   written                                   s3 96                     (step 10), a moment left free as above.
+   gear reset synchronizer, stage 2 not      s2 108,         open      A ``presetn`` that meets a handover can add a
+   reset                                     s4 105                    low-gear ``phy_clk`` pulse (step 19). The pulses
+                                                                       at a reset are not specified.
+   framer holdoff runs 2 to 0                s2 23           open      After an aborted frame the next may start one
+                                                                       cycle earlier (framer and ring, step 12, with
+                                                                       the credit free).
+   ring open-frame flag stuck at 0           s4 95           open      Ring alone: difference at step 9. Framer and
+                                                                       ring: none to step 29.
+   CRC lead-beat count loaded without valid  s5 95           open      CRC alone: difference at step 8. Framer: none
+                                                                       to step 16.
+   framer read state not cleared by link     s2 90           open      Framer: none to step 16.
    reset
-   ring read start ignores a rewind          The rewind clears that read, and the next start
-                                             reloads what it loaded.
-   framer tail loaded at stream index W      The CRC is never ready at W. Simulated over every
-                                             B of the bench, not proved.
-   CRC lead-beat count loaded without valid  The count is constant over a frame.
-   dfe bridge deferred flag never set        As the deferred flag above.
-   packer 0 takes up B in the first          The open packet is discarded in that cycle.
-   inactive cycle with a packet open
-   link bridge snapshot reloaded every       The link takes a request within three link
-   cycle                                     cycles, before the registers can change.
-   dfe bridge write data loaded without a    The request synchronizer leaves a cycle without
-   take                                      a take after the data change.
-   link bridge takes again while             The same command is taken again until the
-   acknowledging                             request falls.
-   ========================================  ================================================
+   framer tail loaded at stream index W      s3 0            open      Framer: none to step 16.
+   ========================================  ==============  ========  ==================================================
+
+No miter holds the link tracker, the transmitter or the front-end data
+path, and the APB inputs of the register miter follow no protocol, so a
+difference found in a part may still be hidden at the ports. The open
+survivors are those of the bars' allowance, which every draw meets
+(run r21, section 3).
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the

@@ -9,27 +9,31 @@ Bindweed-IQS releases
 1. Releases
 ===========
 
-Bindweed-IQS has four releases, all of which are rebuilt and signed off
+Bindweed-IQS has five releases, all of which are rebuilt and signed off
 from one checkout. Release 1.0 is the block as first laid out, releases 1.1
 and 1.2 are scripted ECOs on the layout of the release before, and release
 2.0 is a new netlist taken through the whole flow on the floorplan of
-release 1.2. The table lists each release with the clean-clone sign-off
+release 1.2. Release 2.0.1 is a bench release on the release 2.0 design
+and layout. The table lists each release with the clean-clone sign-off
 run that released it.
 
 .. table:: Releases
 
-   =======  ========  =================================================  ==========================================
-   Release  Tag       Change                                             Commit, sign-off run
-   =======  ========  =================================================  ==========================================
-   1.0      ``v1.0``  the block, signed off in func_hs, func_ls and      ``fe55cf2``, r12
-                      shift
-   1.1      ``v1.1``  ``DROP`` and ``REPLAYS`` counters saturate at      ``12895f3``, r15
-                      0xFFFF, as an ECO on the release 1.0 layout
-   1.2      ``v1.2``  scan capture signed off as a fourth mode, with a   ``dccae43``, r18
-                      hold fix as an ECO on the release 1.1 layout
-   2.0      ``v2.0``  a clock gate on each register-file port, new       ``2c896d4``, r20
-                      netlist and layout on the release 1.2 floorplan
-   =======  ========  =================================================  ==========================================
+   =======  ==========  =================================================  ==========================================
+   Release  Tag         Change                                             Commit, sign-off run
+   =======  ==========  =================================================  ==========================================
+   1.0      ``v1.0``    the block, signed off in func_hs, func_ls and      ``fe55cf2``, r12
+                        shift
+   1.1      ``v1.1``    ``DROP`` and ``REPLAYS`` counters saturate at      ``12895f3``, r15
+                        0xFFFF, as an ECO on the release 1.0 layout
+   1.2      ``v1.2``    scan capture signed off as a fourth mode, with a   ``dccae43``, r18
+                        hold fix as an ECO on the release 1.1 layout
+   2.0      ``v2.0``    a clock gate on each register-file port, new       ``2c896d4``, r20
+                        netlist and layout on the release 1.2 floorplan
+   2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``909cde8``, r22
+                        survivors, the ``FRAMES`` wrap and the CTRL
+                        sweep, and follows the link clock period
+   =======  ==========  =================================================  ==========================================
 
 RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
 beside it as ``eco/rtl.patch`` and the release 2.0 change as
@@ -389,7 +393,74 @@ r20 on commit ``55f6e4d`` is the clean-clone sign-off of all four
 releases, with the hand-offs checked on commit ``c80da2c``. Both are
 listed in the table of runs with their records.
 
-6. Targets and results
+6. Release 2.0.1
+================
+
+6.1 Contents
+------------
+
+Release 2.0.1 changes the bench and its checks, and nothing of the design:
+the RTL, the release patches, the netlists, the constraints and the four
+layouts are those of release 2.0, and every layout rebuilds byte for byte
+(run r22). The bench is shared by every release, and each change below
+runs in the configurations that have its feature.
+
+* The register-file model checks the sixteen port gates in every release
+  2.0 run (design specification, section 13), fed by a bench package
+  (``tb/iqs_gate_watch.sv``), and the test-mode phase holds ``scan_en``
+  high for 16 ``scan_clk`` pulses. Five hand mutants of the gates
+  (``gating/mutants``) each stop a run with the check's error (``make
+  gating_gate_mutants``).
+* A dfe reset with ``dfe_clk`` stopped must flush the FIFOs (bchange with
+  ``clockstop``), which kills the seed-2 survivor of the dfe reset
+  synchronizer.
+* Every mutant survivor of the default draw and of the review draws of
+  seeds 2 to 6 has a miter against the release 2.0 RTL (``make
+  mutant_proofs``, ``checks/mutants``). Two close as unbounded proofs.
+* The CTRL write sweep across the end of a link reset classifies each step
+  by its wait states and fails unless a step meets the resent
+  configuration.
+* ``FRAMES`` is checked across its wrap on the RTL of every release with a
+  preset counter, outside the sign-off bench (``make frames_wraps``).
+* Every check of the bench that stands for a time follows ``+period_ns``,
+  and the pulse bound of the gear switch is half the faster gear period, in
+  the bench and in the netlist check. ``make bench_period PERIOD_NS=N``
+  runs the release 2.0 bench at another high-gear period.
+
+6.2 Runs by configuration
+-------------------------
+
+The table gives what each sign-off configuration runs of the bench. The
+twelve runs are those of the design specification, section 13, and the
+plusargs stand in each configuration's design description.
+
+.. table:: Bench runs by configuration
+
+   ============================  ===========  ===================================================
+   Configuration                 Releases     Runs and checks
+   ============================  ===========  ===================================================
+   ``bindweed_iqs``              1.0          the twelve runs, registers without ``saturate``
+   ``bindweed_iqs_eco``          1.1          the twelve runs, registers with ``saturate``
+   ``bindweed_iqs_capture``      1.2          as release 1.1
+   ``bindweed_iqs_gating``       2.0, 2.0.1   as release 1.1, with the register-file gate check
+                                              (``REGFILE_GATE_CHECK``) in every run
+   ============================  ===========  ===================================================
+
+The bchange run has ``busy`` and ``clockstop`` in every configuration.
+Outside the sign-off, ``make frames_wraps`` runs the workload with the
+``FRAMES`` preset on the RTL of releases 1.0, 1.1 and 1.2 (one RTL) and
+2.0, and ``make bench_period`` runs the release 2.0 bench at another
+period.
+
+6.3 Run records
+---------------
+
+Run r21 records the bench change (``runs/r21_bench.rst``) and the miters
+of the survivors (``runs/r21_mutant_miters.rst``). Run r22 on commit
+``909cde8`` is the clean-clone sign-off of all five releases, under way
+when this was written.
+
+7. Targets and results
 ======================
 
 The table gives every target of the block against the results of each
@@ -456,7 +527,7 @@ from the first capture timing (run r16, section 3). Releases 1.0 and 1.1
 do not time capture, and the capture hold of their layout comes from run
 r16's first timing of the release 1.1 layout.
 
-7. Hand-off views
+8. Hand-off views
 =================
 
 Each release's hand-off target writes the views below to its build
@@ -485,7 +556,7 @@ in the integration notes, section 8.
 
 ``make handoff_case`` shows the view check rejecting planted faults.
 
-8. Closed
+9. Closed
 =========
 
 Release 1.0 closed the specification and the protocol models, the RTL
@@ -515,11 +586,18 @@ configuration with the power goal (SIGNOFF PASS and the release bars, run r20),
 its own checks in four modes, its hand-off with the abstract and pin file
 equal to release 1.2's, and its records.
 
-9. Open items and known weaknesses
-==================================
+Release 2.0.1 closes the bench's open tests: a check of the sixteen
+register-file gates in every release 2.0 run with five hand mutants
+caught, a test or miter for every mutant survivor of six draws (one
+killed, two proved), the ``FRAMES`` wrap on every release's RTL, the CTRL
+sweep's window and a bench that follows the high-gear period (run r21),
+with the four layouts rebuilt byte for byte and signed off (run r22).
 
-9.1 Every release
------------------
+10. Open items and known weaknesses
+===================================
+
+10.1 Every release
+------------------
 
 The items below hold for every release unless one is named.
 
@@ -548,24 +626,16 @@ The items below hold for every release unless one is named.
   decides.
 * The restart epoch flop has no reset by design, so restart frames carry
   an unknown epoch bit in four-state simulation.
-* Five mutants survive, each unobservable at the ports for the reason
-  given in the design specification, section 13. The framer-idle survivor
-  has a directed run (bchange) that it passes, and the moment at which B is
-  taken up is stated as free in the interface specification, section 8.2.
-  The release 1.1 ECO's default draw placed no mutant on the new saturation
-  compares. Hand mutants of the changed lines, per carrier too, all fail
-  the saturation phase, and the seed-3 draw that hit carrier 1's compare
-  passes.
-* Thirteen survivors of the review draws (seeds 2 to 6) have neither a
-  test nor a proof: the dfe and gear reset synchronizers' second stages
-  without reset, framer holdoff, read reset and tail index, the ring's
-  open-frame flag and read start, the CRC lead-beat count, packer 0's B
-  take-up, and four register bridge conditions. Each is argued
-  unobservable in the design specification, section 13, which is an
-  analysis, not a proof (run r17). The draws meet 85% on both sets, but a
-  draw is a sample.
-* The CTRL write sweep across a link reset release has no check of its
-  own that it reaches its timing window (run r17).
+* Of the eighteen survivors of the default draw and the review draws of
+  seeds 2 to 6 on the release 2.0 sources, one is killed by a test and
+  two are proved in a miter. Fifteen stay open, each with a difference
+  found in a part of the block or only a bounded depth, and the reasons
+  that the ports may not show them are an analysis, not a proof (design
+  specification, section 13, run r21). Every draw meets 85% on both sets,
+  but a draw is a sample. The release 1.1 ECO's default draw placed no
+  mutant on the new saturation compares. Hand mutants of the changed
+  lines, per carrier too, all fail the saturation phase, and the seed-3
+  draw that hit carrier 1's compare passes.
 * Capture needs the gear clocks stopped, because the gear select is a scan
   flop and the gear-mux flops are not scanned (integration notes, section
   6). The synchronizer stages and register files are not scanned, so a
@@ -574,7 +644,6 @@ The items below hold for every release unless one is named.
   (run r16).
 * The timing models carry no derates and one clock-to-output arc a port
   (integration notes, section 8).
-* The saturation phase does not reach a ``FRAMES`` wrap (2^32 frames).
 * The floorplan check counts fillers and route points when given a routed
   DEF, so it judges placed views only (the release 1.1 ECO's is written
   for it).
@@ -583,11 +652,11 @@ The items below hold for every release unless one is named.
   away, and the router moved 324 nets beyond the 803 whose pins changed
   (run r13).
 
-9.2 Release 2.0
----------------
+10.2 Release 2.0
+----------------
 
 Release 2.0 has a clock tree and a layout of its own, so the items below
-give its own figures where those of section 9.1 came from an earlier
+give its own figures where those of section 10.1 came from an earlier
 layout.
 
 * The power saving rests on the register files' Liberty clock-pin energy
@@ -606,10 +675,34 @@ layout.
 * The sign-off's DRC checked 40 of the 198 windows on the
   release 2.0 layout (run r19). A window that no draw reached has
   not been checked.
-* The bench is release 1.2's, locked for this release, and has no test of
-  the gates. A gate enable tied high would pass every run, since the macro
-  still acts only with its own enable, and only the power figure would
-  show it. The sign-off's mutants draw of the release 2.0 sources (26 of
-  30, 19 of 20) placed no mutant on a gate enable alone (run r19).
 * The hand-off's timing models are written as before, one session a mode
-  and corner, and carry the limits of section 9.1.
+  and corner, and carry the limits of section 10.1.
+
+10.3 Release 2.0.1
+------------------
+
+The items below concern the bench and checks of release 2.0.1.
+
+* The gate check stands in the register-file model, because the sign-off's
+  bench may not reach into the design. It finds each port's clock from the
+  instance names of the design specification's section 16, and an enable
+  that changes in the same time step as a rising reference edge is a race
+  that the simulator's ordering decides. Its hand mutants run at RTL only,
+  and the swapped enables and the low test enable are patches of the
+  wrapper module, so they change all eight wrappers (run r21).
+* The ``FRAMES`` wrap is checked on the RTL only and outside the sign-off,
+  with the counter preset through its RTL name (run r21).
+* The ``clockstop`` phase reads "asserts at once" (design specification,
+  section 5) as covering a dfe reset applied while ``dfe_clk`` is stopped,
+  which no text forbids and none describes.
+* Fifteen mutant survivors stay open (section 10.1). No miter holds the
+  link tracker or the front-end data path, the register miter's APB inputs
+  follow no protocol, and the mutants are patches written from the
+  sign-off's change text, not its mutated netlists. The two proofs cover
+  the functional mode only, with the register files' read words free and
+  their writes asserted equal (run r21).
+* At 1.2 GHz only the bench and the netlist gear-switch check were run,
+  without delays, and the layouts are timed at 1.0 GHz only. The replay run
+  lets the symbols queued at the high-gear round trip go out before a
+  switch to low gear, because the modem model counts its return delay in
+  cycles of either gear (run r21).

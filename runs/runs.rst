@@ -57,7 +57,9 @@ clocks whose flow repairs capture as well, so its hold column is the
 worst of the four modes at FF (capture). r20 is the clean-clone sign-off
 of all four releases, whose figures repeated those of r10, r13, r16 and
 r19; the release 2.0 tag is on a later commit that adds the hand-off
-scripts and documents.
+scripts and documents. r21 is the bench of release 2.0.1, with the records
+``r21_bench`` and ``r21_mutant_miters``, and has no layout of its own, so
+it has no row.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for

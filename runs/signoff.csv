@@ -63,7 +63,7 @@ bindweed_iqs_gating,bench_bchange_rounds,288
 bindweed_iqs_gating,bench_link_beats_per_kcycle,1000
 bindweed_iqs_gating,bench_nak_replay_cycles,7
 bindweed_iqs_gating,bench_nak_replay_cycles_stress,7
-bindweed_iqs_gating,bench_phy_clk_max_low_ps,6130
+bindweed_iqs_gating,bench_phy_clk_max_low_ps,6530
 bindweed_iqs_gating,bench_phy_clk_min_high_ps,500
 bindweed_iqs_gating,bench_phy_clk_min_low_ps,500
 bindweed_iqs_gating,cell_area_um2,8443.31
