@@ -112,7 +112,13 @@ draws' own; a mutant proved equal by the sign-off is redrawn.
 Coverage stayed at 99.781% of lines (913 of 915) and 99.744% of branches
 (390 of 391) in every draw, before and after. The bench's runs took
 16.7 s together in the whole sign-off of the release 2.0
-configuration, against 23.3 s in run r19 and a bar of 40 s.
+configuration, against 23.3 s in run r19 and a bar of 40 s. The bench
+moved one recorded figure in every configuration, the longest ``phy_clk``
+low time at a gear switch, from 6,130 to 6,530 ps, because the test-mode
+phase now ends later and the switches that follow meet other clock phases.
+The figure has no limit, and its records were renewed with ``signoff run
+--only design,bench --record`` for releases 1.0 to 1.2 and with the whole
+release 2.0 sign-off.
 
 4. FRAMES, CTRL sweep and link period
 =====================================

@@ -3,7 +3,7 @@ bindweed_iqs,bench_bchange_rounds,288
 bindweed_iqs,bench_link_beats_per_kcycle,1000
 bindweed_iqs,bench_nak_replay_cycles,7
 bindweed_iqs,bench_nak_replay_cycles_stress,7
-bindweed_iqs,bench_phy_clk_max_low_ps,6130
+bindweed_iqs,bench_phy_clk_max_low_ps,6530
 bindweed_iqs,bench_phy_clk_min_high_ps,500
 bindweed_iqs,bench_phy_clk_min_low_ps,500
 bindweed_iqs,cell_area_um2,8403.78
@@ -23,7 +23,7 @@ bindweed_iqs_capture,bench_bchange_rounds,288
 bindweed_iqs_capture,bench_link_beats_per_kcycle,1000
 bindweed_iqs_capture,bench_nak_replay_cycles,7
 bindweed_iqs_capture,bench_nak_replay_cycles_stress,7
-bindweed_iqs_capture,bench_phy_clk_max_low_ps,6130
+bindweed_iqs_capture,bench_phy_clk_max_low_ps,6530
 bindweed_iqs_capture,bench_phy_clk_min_high_ps,500
 bindweed_iqs_capture,bench_phy_clk_min_low_ps,500
 bindweed_iqs_capture,cell_area_um2,8399.09
@@ -43,7 +43,7 @@ bindweed_iqs_eco,bench_bchange_rounds,288
 bindweed_iqs_eco,bench_link_beats_per_kcycle,1000
 bindweed_iqs_eco,bench_nak_replay_cycles,7
 bindweed_iqs_eco,bench_nak_replay_cycles_stress,7
-bindweed_iqs_eco,bench_phy_clk_max_low_ps,6130
+bindweed_iqs_eco,bench_phy_clk_max_low_ps,6530
 bindweed_iqs_eco,bench_phy_clk_min_high_ps,500
 bindweed_iqs_eco,bench_phy_clk_min_low_ps,500
 bindweed_iqs_eco,cell_area_um2,8398.28
