@@ -120,6 +120,11 @@ free and the macro contents kept equal by proved writes, so neither mutant
 can be seen at the block's ports. No test can kill them, and they can leave
 the open list.
 
+The three framer rows were run once more outside ``make mutant_proofs``,
+with a proof of 2,100 s and a bounded run of 60 s on the same miters. None
+closed: abc ``pdr`` stopped at frame 11 (s2 90) and 17 (s3 0, s5 95), and
+the bounded runs reached step 16, so they stay open.
+
 3. Counterexamples
 ==================
 
