@@ -30,7 +30,7 @@ run that released it.
                         hold fix as an ECO on the release 1.1 layout
    2.0      ``v2.0``    a clock gate on each register-file port, new       ``2c896d4``, r20
                         netlist and layout on the release 1.2 floorplan
-   2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``909cde8``, r22
+   2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``b335381``, r22
                         survivors, the ``FRAMES`` wrap and the CTRL
                         sweep, and follows the link clock period
    =======  ==========  =================================================  ==========================================
@@ -457,8 +457,8 @@ period.
 
 Run r21 records the bench change (``runs/r21_bench.rst``) and the miters
 of the survivors (``runs/r21_mutant_miters.rst``). Run r22 on commit
-``909cde8`` is the clean-clone sign-off of all five releases, under way
-when this was written.
+``b335381`` is the clean-clone sign-off of all five releases, with the
+release run of the release 2.0 configuration.
 
 7. Targets and results
 ======================

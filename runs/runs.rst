@@ -34,6 +34,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r18   dccae43   release pass     +57 (NAK cnt)   0             +5.2    n/a        0     10,697 (61%)   ``r18_release``
    r19   d280b7c   sign-off pass    +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r19_gating``
    r20   55f6e4d   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r20_release``
+   r22   b335381   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r22_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -59,7 +60,9 @@ of all four releases, whose figures repeated those of r10, r13, r16 and
 r19; the release 2.0 tag is on a later commit that adds the hand-off
 scripts and documents. r21 is the bench of release 2.0.1, with the records
 ``r21_bench`` and ``r21_mutant_miters``, and has no layout of its own, so
-it has no row.
+it has no row. r22 is the clean-clone sign-off of every release with the
+bench of release 2.0.1, whose figures repeated those of r10, r13, r16 and
+r19.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
