@@ -30,7 +30,7 @@ run that released it.
                         hold fix as an ECO on the release 1.1 layout
    2.0      ``v2.0``    a clock gate on each register-file port, new       ``2c896d4``, r20
                         netlist and layout on the release 1.2 floorplan
-   2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``b335381``, r22
+   2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``793d6aa``, r22
                         survivors, the ``FRAMES`` wrap and the CTRL
                         sweep, and follows the link clock period
    =======  ==========  =================================================  ==========================================

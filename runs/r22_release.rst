@@ -6,7 +6,7 @@
 r22: release 2.0.1, every release from a clone
 ================================================
 
-Release 2.0.1 is the commit tagged ``v2.0.1``. A fresh clone of commit
+Release 2.0.1 is the commit tagged ``v2.0.1`` (``793d6aa``). A fresh clone of commit
 ``b335381``, with an empty ``build/`` and the locked limits beside it, ran
 ``make signoff`` in 121 minutes, and every step passed. Commit
 ``b335381`` holds every input of the layouts, sign-offs and checks of the
