@@ -21,6 +21,7 @@ include checks/clocks/clocks.mk
 include eco/eco.mk
 include capture/capture.mk
 include gating/gating.mk
+include speed/speed.mk
 include checks/frames_wrap/frames_wrap.mk
 include checks/mutants/mutants.mk
 include checks/power/power.mk

@@ -8,6 +8,8 @@ endif
 BUILD_DIR   ?= $(or $(BUILD),build)
 RTL_DIR     ?= rtl
 FLOW_SDC    ?= constraints/flow.sdc
+# Folder of the sign-off's mode constraints, one file a mode
+MODE_SDC_DIR ?= constraints
 SYNTH_DIR   := $(BUILD_DIR)/synth
 PNR_DIR     := $(BUILD_DIR)/pnr
 STAMP_DIR   := $(BUILD_DIR)/stamps
@@ -19,7 +21,7 @@ SCAN_CHAINS := $(PNR_DIR)/scan_chains.json
 FLOW_SETTINGS ?=
 FLOW_INPUTS   ?= $(FLOW_SETTINGS)
 
-export BUILD_DIR FLOW_SDC FLOW_SETTINGS
+export BUILD_DIR FLOW_SDC FLOW_SETTINGS MODE_SDC_DIR
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -256,14 +258,14 @@ HANDOFF_COPIES := \
 
 # Written SDCs, each with the mode SDC that it stands for
 HANDOFF_WRITTEN_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(mode)_$(corner)=$(HANDOFF_DIR)/$(mode)_$(corner).sdc=constraints/$(mode).sdc))
+  $(mode)_$(corner)=$(HANDOFF_DIR)/$(mode)_$(corner).sdc=$(MODE_SDC_DIR)/$(mode).sdc))
 
 # handoff_check.py MODELS FIGURES REPORT [ABSTRACT] [WRITTEN_SDCS]
 handoff_check = python3 flow/handoff_check.py --top $(HANDOFF_TOP) --def $(HANDOFF_DIR)/$(HANDOFF_TOP).def \
   --copies $(HANDOFF_COPIES) --written-sdc $(or $(5),$(HANDOFF_WRITTEN_SDCS)) \
   --lef $(or $(4),$(HANDOFF_DIR)/$(HANDOFF_TOP).lef) --netlist $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
   --pins $(HANDOFF_DIR)/$(HANDOFF_TOP).pins --liberty $(1) \
-  --mode-sdc $(foreach mode,$(HANDOFF_MODELS),$(mode)=constraints/$(mode).sdc) \
+  --mode-sdc $(foreach mode,$(HANDOFF_MODELS),$(mode)=$(MODE_SDC_DIR)/$(mode).sdc) \
   --figures $(2) --report $(3) --arcs $(basename $(3))_arcs.rpt
 
 # sdc_compare.py timing REPORT [SESSIONS WITH THEIR FIGURES]
@@ -279,7 +281,7 @@ $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib:
 	@session=$*; views=liberty
 	if [ $$session = func_hs_SS ]; then views="layout liberty"; fi
 	HANDOFF_MODE=$${session%_*} HANDOFF_CORNER=$${session##*_} HANDOFF_VIEWS="$$views" HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=constraints/$${session%_*}.sdc \
+	  HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_SDC=$(MODE_SDC_DIR)/$${session%_*}.sdc \
 	  $(HANDOFF_STA) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$session.log 2>&1 \
 	  || { echo "handoff: $$session session failed"; tail -5 $(HANDOFF_DIR)/work/$$session.log; exit 1; }
 
@@ -320,13 +322,13 @@ handoff_sessions: $(HANDOFF_SESSION_FILES)
 # ----------------------------------------------------------------------------
 .PHONY: handoff handoff_case handoff_sdc_case
 handoff: $(GDS_STAMP)
-	@for file in $(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(HANDOFF_RUNS) $(HANDOFF_MODES:%=constraints/%.sdc); do \
+	@for file in $(FINAL_DEF) $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_GDS) $(HANDOFF_RUNS) $(HANDOFF_MODES:%=$(MODE_SDC_DIR)/%.sdc); do \
 	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SDC_WORK) $(HANDOFF_DIR)/runs || exit 1
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds && cp $(FINAL_ODB) $(HANDOFF_DIR)/$(HANDOFF_TOP).odb \
 	  && cp $(FINAL_DEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).def && cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(HANDOFF_TOP).spef \
-	  && cp $(HANDOFF_MODES:%=constraints/%.sdc) $(HANDOFF_SDC_WORK) \
+	  && cp $(HANDOFF_MODES:%=$(MODE_SDC_DIR)/%.sdc) $(HANDOFF_SDC_WORK) \
 	  && cp $(HANDOFF_RUNS) $(HANDOFF_DIR)/runs || exit 1
 	@echo "stage handoff"
 	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff_sessions \
@@ -360,7 +362,7 @@ handoff_case:
 	      line = substr(line, RSTART + RLENGTH) } \
 	    print out line; next } { print }' \
 	  $(HANDOFF_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP)_func_ls_TT.lib || exit 1
-	@sed '/create_generated_clock/d' constraints/func_hs.sdc > $(HANDOFF_CASE_DIR)/func_hs_bad.sdc || exit 1
+	@sed '/create_generated_clock/d' $(MODE_SDC_DIR)/func_hs.sdc > $(HANDOFF_CASE_DIR)/func_hs_bad.sdc || exit 1
 	@awk '/LAYER M5 ;/ { strip = 1 } strip && /RECT/ { sub(/RECT  0 0 /, "RECT  0 0.229 "); strip = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(HANDOFF_TOP).lef > $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || exit 1
 	@! cmp -s $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_CASE_DIR)/$(HANDOFF_TOP).lef || { echo "handoff_case: the abstract fault was not planted"; exit 1; }
@@ -445,8 +447,8 @@ handoff_sdc_case:
 	  || { echo "handoff_sdc_case: the longer APB output budget not reported"; exit 1; }
 
 	sed -E 's/^set dfe \[at_mean_arrival dfe_clk\]$$/set dfe [concat [at_mean_arrival dfe_clk]]/' \
-	  constraints/func_hs.sdc > $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc || exit 1
-	! cmp -s constraints/func_hs.sdc $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc \
+	  $(MODE_SDC_DIR)/func_hs.sdc > $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc || exit 1
+	! cmp -s $(MODE_SDC_DIR)/func_hs.sdc $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc \
 	  || { echo "handoff_sdc_case: the hidden call was not planted"; exit 1; }
 	python3 flow/sdc_resolve.py --source $(HANDOFF_SDC_CASE_DIR)/hidden_call.sdc \
 	  --arrivals $(HANDOFF_SDC_WORK)/func_hs_SS.arrivals --mode func_hs --corner SS \

@@ -5,7 +5,9 @@ set mode        $::env(GATE_MODE)
 set corner      $::env(GATE_CORNER)
 set layout_def  $::env(GATE_DEF)
 set layout_spef $::env(GATE_SPEF)
-set mode_sdc    constraints/$mode.sdc
+# The mode constraints are in MODE_SDC_DIR where a release names its own
+set sdc_dir     [expr {[info exists ::env(MODE_SDC_DIR)] && $::env(MODE_SDC_DIR) ne "" ? $::env(MODE_SDC_DIR) : "constraints"}]
+set mode_sdc    $sdc_dir/$mode.sdc
 set figures_out $::env(GATE_FIGURES)
 
 foreach file [list $layout_def $layout_spef $mode_sdc] {

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bindweed_iqs.toml : sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
-include = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_block.toml"]
+include = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_modes.toml", "signoff/bindweed_iqs_block.toml"]
 design  = "design.json"
 patience = 3
 

@@ -1,21 +1,6 @@
 # ----------------------------------------------------------------------------
-# bindweed_iqs_block.toml : modes, macros, scan and crossings of the block
+# bindweed_iqs_block.toml : macros, scan and crossings of the block
 # ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func_hs"
-sdc  = ["constraints/func_hs.sdc"]
-
-[[mode]]
-name = "func_ls"
-sdc  = ["constraints/func_ls.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

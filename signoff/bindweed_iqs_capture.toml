@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bindweed_iqs_capture.toml : sign-off of release 1.2 with scan capture
 # ----------------------------------------------------------------------------
-include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_block.toml"]
+include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_modes.toml", "signoff/bindweed_iqs_block.toml"]
 name     = "bindweed_iqs_capture"
 design   = "eco/design.json"
 patience = 3

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bindweed_iqs_eco.toml : sign-off of the release 1.1 ECO layout
 # ----------------------------------------------------------------------------
-include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_block.toml", "eco/frozen_except.toml"]
+include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_modes.toml", "signoff/bindweed_iqs_block.toml", "eco/frozen_except.toml"]
 name     = "bindweed_iqs_eco"
 design   = "eco/design.json"
 patience = 3

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # bindweed_iqs_gating.toml : sign-off of release 2.0 with gated register files
 # ----------------------------------------------------------------------------
-include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_block.toml"]
+include  = ["signoff/bindweed_iqs.limits.toml", "signoff/bindweed_iqs_modes.toml", "signoff/bindweed_iqs_block.toml"]
 name     = "bindweed_iqs_gating"
 design   = "gating/design.json"
 patience = 3
