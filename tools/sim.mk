@@ -12,6 +12,10 @@ SIM_TOP             = --top $(1)
 SIM_INCLUDE         = -I $(1)
 SIM_OPTION_FILE     = -f $(1)
 
+# Time precision of every module, bench included, for periods off the
+# bench's own 1 ps grid
+SIM_PRECISION       = --timescale-override 1ns/$(1)
+
 # Netlists run without specify blocks, so no delay or timing check applies
 SIM_NETLIST_FLAGS  := -nospecify
 
