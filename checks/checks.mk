@@ -160,6 +160,10 @@ GEAR_BENCH           := tb/iqs_tb.f
 GEAR_PERIOD_NS       ?= 1.0
 GEAR_LOW_PERIOD_NS   := 1.6
 GEAR_PLUSARGS        := +test=gearswitch +period_ns=$(GEAR_PERIOD_NS)
+GEAR_PROBE           := checks/gear_switch/pulse_probe.sv
+# A period off the 1 ps grid needs a finer time precision, such as 10fs
+GEAR_PRECISION       ?=
+GEAR_SIM_FLAGS       := $(if $(GEAR_PRECISION),$(call SIM_PRECISION,$(GEAR_PRECISION)))
 GEAR_JUDGE           := python3 checks/gear_switch/gear_switch.py --period-ns $(GEAR_PERIOD_NS) \
                           --low-period-ns $(GEAR_LOW_PERIOD_NS)
 GEAR_RUNS            := $(foreach netlist,synth $(CHECK_LAYOUT_NAME),$(foreach start,zero random1 random2,$(netlist)_$(start)))
@@ -171,8 +175,8 @@ gear_start_random2   := $(call SIM_RANDOM_START,2,iqs_tb.dut)
 # $(1) run, $(2) netlist, $(3) start
 define gear_run
 	@mkdir -p $(GEAR_BUILD)/$(1) || exit 1
-	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(gear_start_$(3)) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
-	  $(2) $(CHECK_CELLS) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_BUILD)/$(1)/sim.log 2>&1; \
+	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(GEAR_SIM_FLAGS) $(gear_start_$(3)) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
+	  $(GEAR_PROBE) $(2) $(CHECK_CELLS) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_BUILD)/$(1)/sim.log 2>&1; \
 	  grep -q "^BENCH \(PASS\|FAIL\)" $(GEAR_BUILD)/$(1)/sim.log || { tail -20 $(GEAR_BUILD)/$(1)/sim.log; exit 1; }
 endef
 
@@ -198,10 +202,26 @@ check_gear_switch_case:
 	@cp $(CHECK_RTL) $(GEAR_CASE_RTL)/
 	@sed -i 's/hs_enable <= !low_selected \&\& !handover \&\& !hs_sees_ls_enable;/hs_enable <= !low_selected;/' $(GEAR_CASE_RTL)/iqs_gear_mux.sv
 	@! cmp -s rtl/iqs_gear_mux.sv $(GEAR_CASE_RTL)/iqs_gear_mux.sv || { echo "gear case: the fault was not planted"; exit 1; }
-	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_ZERO_START) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
-	  $(addprefix $(GEAR_CASE_RTL)/,$(notdir $(CHECK_RTL))) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_CASE_BUILD)/sim.log 2>&1; true
+	@$(CHECK_TIMEOUT) $(SIM_RUN) $(GEAR_SIM_FLAGS) $(SIM_ZERO_START) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
+	  $(GEAR_PROBE) $(addprefix $(GEAR_CASE_RTL)/,$(notdir $(CHECK_RTL))) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_CASE_BUILD)/sim.log 2>&1; true
 	@$(GEAR_JUDGE) --run faulty_rtl --log $(GEAR_CASE_BUILD)/sim.log > $(GEAR_CASE_BUILD)/judge.log 2>&1; \
 	  test $$? -ne 0 || { cat $(GEAR_CASE_BUILD)/judge.log; echo "gear case: the faulty mux passed"; exit 1; }
-	@grep -q "phy_clk pulse of [0-9]* ps, below" $(GEAR_CASE_BUILD)/judge.log || \
+	@grep -q "phy_clk pulse of [0-9.]* ps, below" $(GEAR_CASE_BUILD)/judge.log || \
 	  { echo "gear case: rejected, but not for a short pulse"; cat $(GEAR_CASE_BUILD)/judge.log; exit 1; }
 	@echo "check_gear_switch rejects a gear mux without its interlock"
+
+# At a period off the 1 ps grid, a run without the finer precision rounds
+# every half period and must be rejected for the period it simulated
+GEAR_PRECISION_CASE_BUILD := $(GEAR_BUILD)/precision_case
+
+.PHONY: check_gear_switch_precision_case
+check_gear_switch_precision_case:
+	@test -n "$(GEAR_PRECISION)" || { echo "gear precision case: no GEAR_PRECISION for a period of $(GEAR_PERIOD_NS) ns"; exit 1; }
+	@rm -rf $(GEAR_PRECISION_CASE_BUILD) && mkdir -p $(GEAR_PRECISION_CASE_BUILD) || exit 1
+	@$(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_ZERO_START) $(call SIM_TOP,iqs_tb) $(call SIM_OPTION_FILE,$(GEAR_BENCH)) \
+	  $(GEAR_PROBE) $(CHECK_RTL) $(CHECK_MODELS) $(GEAR_PLUSARGS) > $(GEAR_PRECISION_CASE_BUILD)/sim.log 2>&1; true
+	@$(GEAR_JUDGE) --run coarse_rtl --log $(GEAR_PRECISION_CASE_BUILD)/sim.log > $(GEAR_PRECISION_CASE_BUILD)/judge.log 2>&1; \
+	  test $$? -ne 0 || { cat $(GEAR_PRECISION_CASE_BUILD)/judge.log; echo "gear precision case: the coarse run passed"; exit 1; }
+	@grep -q "simulated high-gear period [0-9.]* ps, not" $(GEAR_PRECISION_CASE_BUILD)/judge.log || \
+	  { echo "gear precision case: rejected, but not for its period"; cat $(GEAR_PRECISION_CASE_BUILD)/judge.log; exit 1; }
+	@echo "check_gear_switch rejects a run at $(GEAR_PERIOD_NS) ns without $(GEAR_PRECISION) precision"

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--worst", type=int, default=4, help="worst paths listed for each cause")
+    parser.add_argument("--below", type=float, default=0.0, help="endpoints below this slack (ps) are sorted")
     args = parser.parse_args()
 
     files = sorted(pathlib.Path(args.folder).glob("*_*.tsv"))
@@ -116,11 +117,11 @@ def main():
         out.append(f"{name:<14}{hold:>9.1f}{len(failing):>8}{wns:>9.1f}{tns:>11.1f}  " + "".join(f"{count:>10}" for count in counts))
 
     for name, rows, hold in sessions:
-        failing = [row for row in rows if row["slack_ps"] < 0]
+        failing = [row for row in rows if row["slack_ps"] < args.below]
         if not failing:
             continue
         out.append("")
-        out.append(f"== {name}: {len(failing)} failing endpoints ==")
+        out.append(f"== {name}: {len(failing)} endpoints below {args.below:g} ps ==")
         by_cause = collections.defaultdict(list)
         for row in failing:
             by_cause[cause(row)].append(row)

@@ -26,7 +26,7 @@ SPEED_VARS := BUILD_DIR=$(SPEED_DIR) RTL_DIR=$(SPEED_SRC)/rtl FLOW_SETTINGS=$(SP
   FLOW_SDC=$(SPEED_SDC_DIR)/flow.sdc MODE_SDC_DIR=$(SPEED_SDC_DIR) \
   FLOW_INPUTS="$(SPEED_SETTINGS) $(GATING_SETTINGS) $(SPEED_SDC_DIR)/flow_capture.sdc" \
   RTL="$(SPEED_RTL)" CLOCK_MODES="func_hs func_ls shift capture" GEAR_BENCH=$(SPEED_BENCH_LIST) \
-  GEAR_PERIOD_NS=$(SPEED_PERIOD_NS) CLOCK_PULSE_PS=416.65 \
+  GEAR_PERIOD_NS=$(SPEED_PERIOD_NS) GEAR_PRECISION=10fs CLOCK_PULSE_PS=416.65 \
   HANDOFF_MODES="func_hs func_ls shift capture" LAYOUT_PICTURE=doc/layout_speed.png
 
 # ----------------------------------------------------------------------------
@@ -52,7 +52,8 @@ $(SPEED_SRC_STAMP):
 # ----------------------------------------------------------------------------
 SPEED_FLOW_TARGETS := synth place route_estimate cts global_route route finish gds layout_picture handoff_case equiv \
   check_floorplan check_floorplan_case check_scan_shift check_reset_xprop check_gear_switch check_clock_targets \
-  ci_checks ci_checks_case 10_cts 11_global_route 12_detail_route 13_finish
+  check_gear_switch_case check_gear_switch_precision_case ci_checks ci_checks_case 10_cts 11_global_route \
+  12_detail_route 13_finish
 
 .PHONY: speed_src $(addprefix speed_,$(SPEED_FLOW_TARGETS)) speed speed_checks
 speed_src: $(SPEED_SRC_STAMP)
@@ -73,7 +74,8 @@ MEASURE_DIR    := $(BUILD_DIR)/speed_measure
 MEASURE_MODES  := func_hs func_ls shift capture
 MEASURE_CORNERS := SS FF
 
-# $(1) DEF, $(2) SPEF or "placement", $(3) output folder
+# $(1) DEF, $(2) SPEF or "placement", $(3) output folder, $(4) slack below
+# which endpoints are sorted
 speed_paths_run = mkdir -p $(3) && rm -f $(3)/*; \
 	pids=""; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
@@ -84,15 +86,15 @@ speed_paths_run = mkdir -p $(3) && rm -f $(3)/*; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { echo "speed_measure: a timer session failed, see $(3)"; exit 1; }; \
-	python3 speed/measure_classes.py --folder $(3) --report $(3)/classes.rpt
+	python3 speed/measure_classes.py --folder $(3) --report $(3)/classes.rpt --below $(4)
 
 .PHONY: speed_measure speed_measure_routed speed_measure_placed
 speed_measure_routed: gating_gds
-	@$(call speed_paths_run,$(GATING_FINAL_DEF),$(basename $(GATING_FINAL_DEF)).spef,$(MEASURE_DIR)/routed)
+	@$(call speed_paths_run,$(GATING_FINAL_DEF),$(basename $(GATING_FINAL_DEF)).spef,$(MEASURE_DIR)/routed,0)
 
 speed_measure_placed:
 	@$(MAKE) --no-print-directory speed_place SPEED_DIR=$(MEASURE_DIR)/build SPEED_RTL_PATCH=
-	@$(call speed_paths_run,$(MEASURE_DIR)/build/pnr/9_detail_place.def,placement,$(MEASURE_DIR)/placed)
+	@$(call speed_paths_run,$(MEASURE_DIR)/build/pnr/9_detail_place.def,placement,$(MEASURE_DIR)/placed,100)
 
 speed_measure: speed_measure_routed speed_measure_placed
 

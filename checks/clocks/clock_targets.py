@@ -263,8 +263,12 @@ def main():
             text = open(path).read()
         except OSError:
             continue
-        simulated += [int(value) for value in re.findall(r"^FIGURE phy_clk_min_(?:high|low)_ps (\d+)$", text, re.M)]
-    simulated = f"{min(simulated)} ps narrowest phy_clk pulse over {len(args.gear_logs)} runs" if simulated else "not run"
+        exact = re.findall(r"^PULSE phy_clk min_high_fs (\d+) min_low_fs (\d+)$", text, re.M)
+        if exact:
+            simulated += [int(value) / 1000.0 for pair in exact for value in pair]
+        else:
+            simulated += [int(value) for value in re.findall(r"^FIGURE phy_clk_min_(?:high|low)_ps (\d+)$", text, re.M)]
+    simulated = f"{min(simulated):g} ps narrowest phy_clk pulse over {len(args.gear_logs)} runs" if simulated else "not run"
     table.append(f"Link clock pulse widths (ps, report only): narrowest high and low pulse of a 50 % source from the")
     table.append(f"late arrivals of both edges, against {args.pulse_ps:g}. Gear-switch simulation: {simulated}.")
     table.append(f"{'Mode':<8} {'Point':<8} {'Clock':<9} {'Period':>6} {'SS high':>7} {'SS low':>7} {'FF high':>7} "

@@ -12,6 +12,7 @@ MODEM = re.compile(r"^modem: (\d+) accepted \((\d+) since restart\), (\d+) dupli
                    r"(\d+) NAKs, (\d+) restarts, (\d+) beats$")
 CARRIER = re.compile(r"^carrier (\d+): (\d+) packets closed, (\d+) received, (\d+) dropped$")
 PERIOD = re.compile(r"^test \S+, seed \d+, lclk_hs period ([\d.]+) ns$")
+PULSE = re.compile(r"^PULSE phy_clk min_high_fs (-?\d+) min_low_fs (-?\d+) period_fs (-?\d+)$")
 
 
 def read_run(path):
@@ -23,6 +24,10 @@ def read_run(path):
     period = None
     for line in open(path):
         line = line.rstrip()
+        match = PULSE.match(line)
+        if match:
+            figures["min_high_fs"], figures["min_low_fs"], figures["period_fs"] = (int(value) for value in match.groups())
+            continue
         match = PERIOD.match(line)
         if match:
             period = float(match.group(1))
@@ -56,14 +61,14 @@ def main():
     if len(args.run) != len(args.log):
         parser.error("one log a run")
 
-    # Half the faster gear period, down to the 1 ps grid of the bench's edges
-    min_pulse_ps = math.floor(min(args.period_ns, args.low_period_ns) * 500.0 + 0.001)
-    print(f"Narrowest phy_clk pulse allowed: {min_pulse_ps} ps (gear periods {args.period_ns:g} and "
+    # Exactly half the faster gear period, against the probe's pulses in fs
+    min_pulse_fs = round(min(args.period_ns, args.low_period_ns) * 500000.0)
+    print(f"Narrowest phy_clk pulse allowed: {min_pulse_fs / 1000.0:.3f} ps (gear periods {args.period_ns:g} and "
           f"{args.low_period_ns:g} ns)")
 
     failed = False
     narrowest = None
-    print(f"{'Run':<26} {'High ps':>8} {'Low ps':>8} {'Stop ps':>8} {'Packets':>8} {'Beats':>7} "
+    print(f"{'Run':<26} {'High ps':>9} {'Low ps':>9} {'Stop ps':>8} {'Packets':>8} {'Beats':>7} "
           f"{'NAKs':>5}  Result")
     for run, path in zip(args.run, args.log):
         try:
@@ -79,13 +84,20 @@ def main():
         needed = ("phy_clk_min_high_ps", "phy_clk_min_low_ps", "phy_clk_max_low_ps")
         if any(name not in figures for name in needed):
             problems.append("phy_clk pulse figures missing from the log")
+        if "min_high_fs" not in figures:
+            problems.append("no exact pulse line from the probe")
         if not passed:
             problems.append("no BENCH PASS")
-        high = figures.get("phy_clk_min_high_ps")
-        low = figures.get("phy_clk_min_low_ps")
-        if high is not None and low is not None:
-            if min(high, low) < min_pulse_ps:
-                problems.append(f"phy_clk pulse of {min(high, low)} ps, below {min_pulse_ps} ps")
+        # The run ends in high gear, so the last phy_clk period is the one simulated
+        simulated = figures.get("period_fs")
+        if simulated is not None and abs(simulated - args.period_ns * 1.0e6) > 1.0:
+            problems.append(f"simulated high-gear period {simulated / 1000.0:.3f} ps, not {args.period_ns * 1000.0:.3f} ps")
+        high = figures.get("min_high_fs")
+        low = figures.get("min_low_fs")
+        if high is not None:
+            high, low = high / 1000.0, low / 1000.0
+            if min(high, low) * 1000.0 < min_pulse_fs:
+                problems.append(f"phy_clk pulse of {min(high, low):.3f} ps, below {min_pulse_fs / 1000.0:.3f} ps")
             if narrowest is None or min(high, low) < narrowest[0]:
                 narrowest = (min(high, low), run)
         lost = [f"carrier {c[0]}: {c[1]} closed, {c[2]} received, {c[3]} dropped"
@@ -95,12 +107,12 @@ def main():
         beats = modem[6] if modem else "-"
         naks = modem[4] if modem else "-"
         result = "PASS" if not problems else "FAIL  " + "; ".join(problems)
-        print(f"{run:<26} {high if high is not None else '-':>8} {low if low is not None else '-':>8} "
+        print(f"{run:<26} {f'{high:.3f}' if high is not None else '-':>9} {f'{low:.3f}' if low is not None else '-':>9} "
               f"{figures.get('phy_clk_max_low_ps', '-'):>8} {packets:>8} {beats:>7} {naks:>5}  {result}")
         failed |= bool(problems)
 
     if narrowest:
-        print(f"narrowest phy_clk pulse: {narrowest[0]} ps ({narrowest[1]})")
+        print(f"narrowest phy_clk pulse: {narrowest[0]:.3f} ps ({narrowest[1]})")
     print("GEAR FAIL" if failed else "GEAR PASS")
     return 1 if failed else 0
 
