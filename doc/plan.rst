@@ -401,7 +401,11 @@ times as fast as the link.
 
 The CRC unit takes 64 bits a cycle in two stages. When a frame's beat count
 is not a multiple of 4, it is fed 0 to 3 zero beats ahead of beat 0 with a
-matching preset, so every CRC word is whole.
+matching preset, so every CRC word is whole. From release 3.0 the lead
+beats, the word window of the CRC input and the indices of the first and
+last CRC word are registered from the frame's block count in the cycle
+after the start, before the word stream begins, so the data term of the
+CRC is computed from registers.
 
 A frame is aborted by any cycle, from its start to its close, in which the
 FIFO of its carrier is flushed. A close in the same cycle wins. After a
@@ -411,6 +415,12 @@ decision again.
 The sequence number is 0 after link reset and advances by one at each
 close, and an aborted frame takes none. Sequence numbers therefore never
 skip a value and run in step with the ring indices (section 8).
+
+The count of closed frames read as ``FRAMES`` wraps at 32 bits. From
+release 3.0 it is kept as two 16-bit halves. A flag registered with the low
+half is set while the low half holds 0xFFFF, and the high half advances on
+that flag in the cycle in which the low half wraps, so the 32-bit value is
+exact in every cycle.
 
 7.2 Transmitter
 ---------------
@@ -428,7 +438,11 @@ holds, and the beat selection stalls on the registered state of the skid
 buffer and of the abort beat. The output register is loaded, in order of
 priority, with a pending abort beat, the skid beat or the selected beat.
 ``phy_tx_sop`` and ``phy_tx_eop`` are loaded only with an accepted beat, so
-they are low while the link is idle.
+they are low while the link is idle. From release 3.0 the value loaded into
+the output register, and into the frame-in-flight flag kept with it, is
+selected from registered state alone, and ``phy_tx_ready`` only chooses
+between loading it and holding. Apart from that hold enable it drives only
+the skid valid flag and the pending abort flag.
 
 8. Replay ring
 ==============
@@ -447,6 +461,9 @@ walk it, after the windowed packet buffer of the RapidIO IP library
 Sequence numbers run with the indices (section 7.1), so each index is kept
 as the 8-bit sequence number of its frame, and its low 5 bits select the
 entry. An entry therefore holds no sequence number.
+From release 3.0 the length is kept as the number of words after the
+first, less one, and the beat at which the last word ends, so the reader
+loads its word count without an adder.
 
 The framer writes one ring word a cycle and closes a frame by writing its
 entry and advancing back. The reader sends only closed frames, from window
@@ -470,9 +487,19 @@ with none (counterexample CE5 of the interface specification, section
 11.4). The sequence number and the credit are committed when the frame
 closes, and not by an aborted frame.
 
+From release 3.0 the decision takes its credit and entry conditions as
+flags registered with the counts: credit above zero and above one with the
+credit count, and fewer than 32 and fewer than 31 entries held with the
+indices. Each flag is computed from the next value of its count, so it
+equals the comparison on the registered count in every cycle and the
+decision still follows the counts by one cycle.
+
 The room is counted from the start of the front frame. When an acknowledge
 frees a frame that the reader is still sending, its unread words stay
-reserved until the reader has finished with it.
+reserved until the reader has finished with it. From release 3.0 the two
+conditions that choose the start word, an empty frame-position ring and a
+front that has passed the frame being read, are flags registered from the
+next indices.
 
 9. Link protocol
 ================
