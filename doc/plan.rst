@@ -555,6 +555,11 @@ without freeing a frame. What restarts the timer is given in the interface
 specification, section 6.3. ``TIMEOUT`` must exceed the modem round trip
 (section 12).
 
+The NAK and timeout counts read as ``REPLAYS`` saturate at 0xFFFF. From
+release 3.0 each is kept as two bytes with two flags registered from the
+next count, one for a low byte of 0xFF and one for the saturated count, so
+the carry into the high byte and the saturation test start at registers.
+
 9.5 Meeting requests
 --------------------
 
