@@ -110,6 +110,10 @@ set link_clock_pins      {lclk_hs lclk_ls link_rst_n}
 set link_root_cells      {^u_clocks\.(u_gear|u_gear_reset|u_link_test_mux|u_link_reset)\.}
 set link_root_width      8.0
 set link_root_margin     4.0
+# Registers of these ports are fenced in a band along their edge for the
+# global placement, none unless a release names them
+set port_register_ports  {}
+set port_register_depth  4.0
 
 # ----------------------------------------------------------------------------
 # Corners

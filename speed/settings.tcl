@@ -7,6 +7,14 @@
 source gating/settings.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The PHY transmit registers sit under their pins, so that phy_tx_ready
+# reaches the output register's hold enable and the skid buffer's copy
+# over a short wire within its 353.3 ps budget.
+set port_register_ports  {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid phy_tx_ready}
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 # Capture is timed and repaired with the functional and shift paths
