@@ -271,11 +271,15 @@ def main():
     simulated = f"{min(simulated):g} ps narrowest phy_clk pulse over {len(args.gear_logs)} runs" if simulated else "not run"
     table.append(f"Link clock pulse widths (ps, report only): narrowest high and low pulse of a 50 % source from the")
     table.append(f"late arrivals of both edges, against {args.pulse_ps:g}. Gear-switch simulation: {simulated}.")
-    table.append(f"{'Mode':<8} {'Point':<8} {'Clock':<9} {'Period':>6} {'SS high':>7} {'SS low':>7} {'FF high':>7} "
+    table.append(f"{'Mode':<8} {'Point':<13} {'Clock':<9} {'Period':>6} {'SS high':>7} {'SS low':>7} {'FF high':>7} "
                  f"{'FF low':>7}  Narrowest")
     for mode in ("func_hs", "func_ls"):
-        for point in ("link", "phy_clk"):
+        for point in ("link", "link_register", "link_macro", "link_gate", "phy_clk"):
             row = {}
+            # A sink kind that the layout lacks (gates before release 2.0) has no row
+            if point.startswith("link_") and not any(
+                    point in results[(mode, corner)]["pulse"] for corner in CORNERS if (mode, corner) in results):
+                continue
             for corner in CORNERS:
                 figures = results.get((mode, corner))
                 if figures is None:
@@ -289,7 +293,7 @@ def main():
                 continue
             narrowest = min(min(row[corner][2], row[corner][3]) for corner in CORNERS)
             side = "above" if narrowest > args.pulse_ps else "equal to" if narrowest == args.pulse_ps else "below"
-            table.append(f"{mode:<8} {point:<8} {row['SS'][0]:<9} {row['SS'][1]:>6.0f} {row['SS'][2]:>7.1f} "
+            table.append(f"{mode:<8} {point:<13} {row['SS'][0]:<9} {row['SS'][1]:>6.0f} {row['SS'][2]:>7.1f} "
                          f"{row['SS'][3]:>7.1f} {row['FF'][2]:>7.1f} {row['FF'][3]:>7.1f}  "
                          f"{narrowest:.1f}, {side} {args.pulse_ps:g}")
     table.append("")

@@ -248,8 +248,7 @@ close $sinks_out
 # ----------------------------------------------------------------------------
 # Narrowest high and low pulses over the link tree's sinks, and at phy_clk
 if {$mode ni {shift capture}} {
-  set narrowest_high 1e30
-  set narrowest_low  1e30
+  set narrowest [dict create]
   set clock ""
   foreach sink [dict get $domain_sinks link] {
     lassign $sink pin kind edge parity
@@ -258,12 +257,19 @@ if {$mode ni {shift capture}} {
     }
     set clock [the_clock $pin]
     lassign [pulse_widths $pin $parity $clock] high low
-    set narrowest_high [expr {min($narrowest_high, $high)}]
-    set narrowest_low  [expr {min($narrowest_low, $low)}]
+    foreach point [list link link_$kind] {
+      if {![dict exists $narrowest $point]} {
+        dict set narrowest $point [list 1e30 1e30]
+      }
+      lassign [dict get $narrowest $point] point_high point_low
+      dict set narrowest $point [list [expr {min($point_high, $high)}] [expr {min($point_low, $low)}]]
+    }
   }
   if {$clock ne ""} {
-    puts $figures [format "pulse link %s %.2f %.2f %.2f" [get_name $clock] \
-      [get_property $clock period] $narrowest_high $narrowest_low]
+    dict for {point widths} $narrowest {
+      puts $figures [format "pulse %s %s %.2f %.2f %.2f" $point [get_name $clock] \
+        [get_property $clock period] {*}$widths]
+    }
   }
 
   # The port's arrival is read at the pin that drives it
