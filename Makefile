@@ -96,7 +96,7 @@ model:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# Release 2.0 is the design now worked on: its bench quality checks, flow to
+# Release 3.0 is the design now worked on: its bench quality checks, flow to
 # detailed placement, equivalence proof and early sign-off run here. The
 # earlier releases' configurations get their lock, design and bench checks.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
@@ -121,30 +121,32 @@ ci:
 	$(MAKE) eco_src gating_src
 	signoff_gate $(BUILD)/signoff/ci_eco $(ECO_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_eco
 	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_capture
-	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_gating
+	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_gating
+	$(MAKE) speed_src
+	signoff_gate $(BUILD)/signoff/ci_speed $(SPEED_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_speed
 	$(MAKE) frames_wraps frames_wrap_case
-	$(MAKE) gating_place
-	$(MAKE) gating_ci_checks gating_ci_checks_case
-	$(MAKE) gating_check_floorplan gating_check_floorplan_case
-	$(MAKE) gating_equiv
-	signoff_gate $(BUILD)/signoff/early $(GATING_SIGNOFF_CFG) --early $(GATING_PLACED_DEF) --out $(BUILD)/signoff/early
+	$(MAKE) speed_place
+	$(MAKE) speed_ci_checks speed_ci_checks_case
+	$(MAKE) speed_check_floorplan speed_check_floorplan_case
+	$(MAKE) speed_equiv
+	signoff_gate $(BUILD)/signoff/early $(SPEED_SIGNOFF_CFG) --early $(SPEED_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-early: gating_place
-	signoff run $(GATING_SIGNOFF_CFG) --early $(GATING_PLACED_DEF) --out $(BUILD)/signoff/early
+early: speed_place
+	signoff run $(SPEED_SIGNOFF_CFG) --early $(SPEED_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
 # the routed netlist, for release 1.0, for the release 1.1 ECO on its layout,
-# for the release 1.2 capture fix on that one and for the release 2.0
-# layout. Every step runs, and the target fails if any failed or if a
-# sign-off ends other than SIGNOFF PASS.
+# for the release 1.2 capture fix on that one, for the release 2.0 layout
+# and for the release 3.0 layout at 1.2 GHz. Every step runs, and the
+# target fails if any failed or if a sign-off ends other than SIGNOFF PASS.
 OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
 CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 
-signoff: gds eco capture gating
+signoff: gds eco capture gating speed
 	@status=0
 	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log
@@ -165,6 +167,11 @@ signoff: gds eco capture gating
 	$(MAKE) gating_gate_mutants || { echo "signoff: the gate check missed a hand mutant"; status=1; }
 	$(MAKE) mutant_proofs_recorded || { echo "signoff: a mutant proof did not repeat"; status=1; }
 	$(MAKE) bench_period PERIOD_NS=0.8333 || { echo "signoff: the release 2.0 bench failed at 1.2 GHz"; status=1; }
+	signoff run $(SPEED_SIGNOFF_CFG) --out $(BUILD)/signoff/speed 2>&1 | tee $(BUILD)/signoff/speed.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/speed.log || { echo "signoff: release 3.0 is not signed off"; status=1; }
+	$(MAKE) speed_checks speed_enables || { echo "signoff: own checks on the release 3.0 netlist failed"; status=1; }
+	$(MAKE) speed_equiv || { echo "signoff: the release 3.0 netlist is not proved equal to its RTL"; status=1; }
+	$(MAKE) speed_bench SPEED_BENCH_NS=1.0 || { echo "signoff: the release 3.0 bench failed at 1.0 ns"; status=1; }
 	exit $$status
 
 clean:

@@ -137,3 +137,59 @@ speed_bench: $(SPEED_BENCH_BIN)
 	  [[ -n "$$period" && "$$(grep '^BENCH' $$log | tail -n 1)" == "BENCH PASS" && "$$result" != *"BENCH FAIL"* ]] || status=1
 	done < $(SPEED_BENCH_LOGS)/runs.txt
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 3.0 netlist and layout
+# ----------------------------------------------------------------------------
+# The gear switch runs at 833.3 ps with 10 fs precision and holds every
+# phy_clk pulse to half the faster gear period, 416.65 ps.
+SPEED_OWN_CHECKS := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
+SPEED_CASES      := check_floorplan_case check_gear_switch_case check_gear_switch_precision_case
+
+speed_checks: speed_gds
+	@status=0
+	for check in $(SPEED_OWN_CHECKS); do
+	  $(MAKE) --no-print-directory $$check $(SPEED_VARS) CHECK_LAYOUT_DEF=$(SPEED_FINAL_DEF) \
+	    || { echo "speed_checks: $$check failed"; status=1; }
+	done
+	for check in $(SPEED_CASES); do
+	  $(MAKE) --no-print-directory $$check $(SPEED_VARS) || { echo "speed_checks: $$check failed"; status=1; }
+	done
+	exit $$status
+
+# Register-file gate enables at SS and FF in every mode
+SPEED_GATE_BUILD := $(SPEED_DIR)/checks/gate_enables
+
+.PHONY: speed_enables
+speed_enables: speed_gds
+	@export MODE_SDC_DIR=$(SPEED_SDC_DIR); \
+	 $(call gate_enables_run,$(SPEED_FINAL_DEF),$(SPEED_GATE_BUILD),$(GATE_MODES),$(GATE_CORNERS))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 3.0
+# ----------------------------------------------------------------------------
+# Written from the release 3.0 layout with its own mode constraints, after
+# the release 2.0 hand-off, whose abstract and pin file they must equal.
+SPEED_HANDOFF_DIR := $(SPEED_DIR)/handoff
+
+.PHONY: speed_handoff
+speed_handoff: $(SPEED_SRC_STAMP)
+	@stamp=$$($(MAKE) --no-print-directory -s --eval 'speed_gds_stamp: ; @echo $$(GDS_STAMP)' speed_gds_stamp $(SPEED_VARS))
+	if [ -z "$$stamp" ] || [ ! -f "$$stamp" ]; then
+	  echo "FAIL  the release 3.0 layout is not built or not current (no stamp '$$stamp'), run make speed first"; exit 1
+	fi
+
+	$(MAKE) --no-print-directory gating_handoff || exit 1
+	$(MAKE) --no-print-directory -o $$stamp handoff $(SPEED_VARS) || exit 1
+
+	status=0
+	for view in $(GATING_SAME_VIEWS); do
+	  if cmp -s $(GATING_HANDOFF_DIR)/$$view $(SPEED_HANDOFF_DIR)/$$view; then
+	    echo "PASS  $$view equals release 2.0's"
+	  else
+	    echo "FAIL  $$view differs from release 2.0's"
+	    diff $(GATING_HANDOFF_DIR)/$$view $(SPEED_HANDOFF_DIR)/$$view | head -10
+	    status=1
+	  fi
+	done
+	exit $$status
