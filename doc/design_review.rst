@@ -135,3 +135,39 @@ layout must keep were named.
                    enable must meet the gate's setup one gate                                                      (skew and insertion with macro pins, four
                    delay ahead of the macro pin.                                                                   modes) (run r19)
    ====  ========  ==============================================  ==============================================  ==============================================
+
+5. Findings on the release 3.0 change
+=====================================
+
+The 1.2 GHz speed grade of release 3.0 was reviewed against the
+requirements, the plan and the locked limits by recomputing its budgets
+and working gear switches, resets, shift, capture, hold on the shared
+tree, the loss of duty cycle in the link tree, power and area through the
+change. Four findings were shown, none against the register or port
+budgets.
+
+.. table:: Findings Q1 to Q4
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Case                                            Fix or reason for none                          Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   Q1    high      At 1.2 GHz each steady high-gear phase is       The 500 ps bound stays the target of the 1.0    ``make speed_check_gear_switch`` on the
+                   416.65 ps, so a gear-switch simulation held to  GHz releases. Release 3.0 states its own by     synthesized and routed netlists, both ways
+                   500 ps fails on its first high-gear cycle.      the same rule, half the faster gear period      under traffic (run r24); the README's release
+                                                                   (416.65 ps), shown beside the 500 ps.           3.0 column
+   Q2    medium    A bound of 416.7 ps lies above the exact half   The simulation runs at 833.3 ps with 10 fs      ``check_gear_switch`` reads exact pulses and
+                   period, and at the bench's 1 ps precision the   precision everywhere, and the netlist check     the simulated period from a probe, and
+                   half period rounds to 417 ps, so the clock      holds every pulse to exactly half the period    ``check_gear_switch_precision_case`` rejects a
+                   runs at 834 ps, not at the signed-off 833.3.    it simulates.                                   1 ps run; the release 3.0 sign-off's bench
+                                                                                                                   runs at 10 fs, each run printing its period
+                                                                                                                   (run r24)
+   Q3    low       The plan's port table has no ``phy_clk``, so a  No design change: ``phy_clk`` has been          the release 3.0 sign-off's sdc and
+                   constraint on a forwarded clock could match     forwarded since release 1.0 and is timed as     constrained checks in func_hs and func_ls;
+                   nothing or fall outside the locked limits.      ``lclk_hs_phy`` and ``lclk_ls_phy``, which the  PHY port timing from both forwarded clocks
+                                                                   locked ``lclk_hs*`` and ``lclk_ls*`` limits     at SS and FF in ``make
+                                                                   match.                                          speed_check_clock_targets`` (run r24)
+   Q4    low       Workload power rises from 22.80 mW to about     The release 3.0 integration notes give the      ``power_mw`` and the static drop of the
+                   24.6 mW, about 8% more supply current, and the  workload power and the measured static drop     release 3.0 sign-off; integration notes,
+                   chip's share of the drop limit is built on the  beside the clock.                               release 3.0 section
+                   block's figure.
+   ====  ========  ==============================================  ==============================================  ==============================================
