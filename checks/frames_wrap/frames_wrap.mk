@@ -78,11 +78,39 @@ frames_wrap_case:
 # ----------------------------------------------------------------------------
 # Every release
 # ----------------------------------------------------------------------------
-# Release 1.0, releases 1.1 and 1.2 (one RTL), and release 2.0
+# Release 1.0, releases 1.1 and 1.2 (one RTL), release 2.0, and release 3.0
+# with its split counter
 .PHONY: frames_wraps
-frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP)
+frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP) $(SPEED_SRC_STAMP)
 	@status=0
 	for rtl in rtl $(ECO_SRC)/rtl $(GATING_SRC)/rtl; do
 	  $(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$$rtl || status=1
 	done
+	$(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$(SPEED_SRC)/rtl \
+	  FRAMES_WRAP_PRELOADER=$(FRAMES_WRAP_SPLIT_PRELOADER) || status=1
+	$(MAKE) --no-print-directory frames_wrap_split_case || status=1
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 3.0 split counter
+# ----------------------------------------------------------------------------
+# A copy of the release 3.0 RTL whose high half stops at 0xFFFF must fail at
+# the wrap with the split preload.
+FRAMES_WRAP_SPLIT_PRELOADER := checks/frames_wrap/frames_preload_split.sv
+FRAMES_WRAP_SPLIT_CASE      := $(FRAMES_WRAP_BUILD)/split_case
+FRAMES_WRAP_SPLIT_CASE_RTL  := $(FRAMES_WRAP_SPLIT_CASE)/rtl
+
+.PHONY: frames_wrap_split_case
+frames_wrap_split_case: $(SPEED_SRC_STAMP)
+	@rm -rf $(FRAMES_WRAP_SPLIT_CASE) && mkdir -p $(FRAMES_WRAP_SPLIT_CASE_RTL) || exit 1
+	@cp $(call FRAMES_WRAP_FILES,$(SPEED_SRC)/rtl) $(FRAMES_WRAP_SPLIT_CASE_RTL)/ || exit 1
+	@sed -i -E "s/if \(frames_low_full\) begin/if (frames_low_full \&\& frames_high != 16'hFFFF) begin/" \
+	  $(FRAMES_WRAP_SPLIT_CASE_RTL)/iqs_framer.sv
+	@! cmp -s $(SPEED_SRC)/rtl/iqs_framer.sv $(FRAMES_WRAP_SPLIT_CASE_RTL)/iqs_framer.sv \
+	  || { echo "frames_wrap_split_case: the stuck high half was not planted"; exit 1; }
+	$(call frames_wrap_run,$(FRAMES_WRAP_SPLIT_CASE)/stuck_high,$(FRAMES_WRAP_SPLIT_CASE_RTL),$(FRAMES_WRAP_SPLIT_PRELOADER))
+	@log=$(FRAMES_WRAP_SPLIT_CASE)/stuck_high/sim.log; \
+	if ! grep -q "^BENCH FAIL" $$log; then echo "frames_wrap_split_case: the stuck high half passed"; exit 1; fi; \
+	if ! grep -qE "FRAMES reads ffff0000 after [0-9]+ frames from $(FRAMES_WRAP_PRELOAD), expected 00000000" $$log; then \
+	  echo "frames_wrap_split_case: failed for another reason:"; grep "^BENCH FAIL" $$log | head -5; exit 1; fi; \
+	echo "frames_wrap_split_case: stuck high half rejected: $$(grep -m 1 -E 'FRAMES reads ffff0000' $$log)"
