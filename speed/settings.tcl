@@ -15,6 +15,15 @@ source gating/settings.tcl
 set port_register_ports  {phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid phy_tx_ready}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The tree and the wires took 40 to 60 ps of the placement margin at
+# 833.3 ps, and a repair that stops 10 ps above zero left about +20 ps
+# routed, so the repairs after the tree and after global routing aim for
+# 40 ps. SLVT is below 2% of the cells and has room.
+set setup_margin         40
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 # Capture is timed and repaired with the functional and shift paths
