@@ -79,3 +79,23 @@ bindweed_iqs_gating,setup_slack_ns,0.057095
 bindweed_iqs_gating,synth_cells,50277
 bindweed_iqs_gating,timed_endpoints,73274
 bindweed_iqs_gating,wire_length_um,341116
+bindweed_iqs_speed,bench_bchange_rounds,342
+bindweed_iqs_speed,bench_link_beats_per_kcycle,1000
+bindweed_iqs_speed,bench_nak_replay_cycles,7
+bindweed_iqs_speed,bench_nak_replay_cycles_stress,7
+bindweed_iqs_speed,bench_phy_clk_max_low_ps,6330
+bindweed_iqs_speed,bench_phy_clk_min_high_ps,417
+bindweed_iqs_speed,bench_phy_clk_min_low_ps,417
+bindweed_iqs_speed,cell_area_um2,8485.6
+bindweed_iqs_speed,core_area_um2,17469.1
+bindweed_iqs_speed,die_area_um2,18661.4
+bindweed_iqs_speed,excepted_endpoints,2006
+bindweed_iqs_speed,exceptions,70
+bindweed_iqs_speed,hold_slack_ns,0.020689
+bindweed_iqs_speed,max_delays_ns,19.7678
+bindweed_iqs_speed,period_ns,0.8333
+bindweed_iqs_speed,power_mw,23.4635
+bindweed_iqs_speed,setup_slack_ns,0.048828
+bindweed_iqs_speed,synth_cells,50465
+bindweed_iqs_speed,timed_endpoints,73458
+bindweed_iqs_speed,wire_length_um,340627
