@@ -94,8 +94,9 @@ frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP) $(SPEED_SRC_STAMP)
 # ----------------------------------------------------------------------------
 # Release 3.0 split counter
 # ----------------------------------------------------------------------------
-# A copy of the release 3.0 RTL whose high half stops at 0xFFFF must fail at
-# the wrap with the split preload.
+# A copy of the release 3.0 RTL whose high half never steps must fail at the
+# wrap with the split preload. It is the sign-off's default-draw survivor 8
+# of the release 3.0 sources, whose sign-off runs never reach 65,536 frames.
 FRAMES_WRAP_SPLIT_PRELOADER := checks/frames_wrap/frames_preload_split.sv
 FRAMES_WRAP_SPLIT_CASE      := $(FRAMES_WRAP_BUILD)/split_case
 FRAMES_WRAP_SPLIT_CASE_RTL  := $(FRAMES_WRAP_SPLIT_CASE)/rtl
@@ -104,7 +105,7 @@ FRAMES_WRAP_SPLIT_CASE_RTL  := $(FRAMES_WRAP_SPLIT_CASE)/rtl
 frames_wrap_split_case: $(SPEED_SRC_STAMP)
 	@rm -rf $(FRAMES_WRAP_SPLIT_CASE) && mkdir -p $(FRAMES_WRAP_SPLIT_CASE_RTL) || exit 1
 	@cp $(call FRAMES_WRAP_FILES,$(SPEED_SRC)/rtl) $(FRAMES_WRAP_SPLIT_CASE_RTL)/ || exit 1
-	@sed -i -E "s/if \(frames_low_full\) begin/if (frames_low_full \&\& frames_high != 16'hFFFF) begin/" \
+	@sed -i -E "s/if \(frames_low_full\) begin/if (1'b0 \&\& frames_low_full) begin/" \
 	  $(FRAMES_WRAP_SPLIT_CASE_RTL)/iqs_framer.sv
 	@! cmp -s $(SPEED_SRC)/rtl/iqs_framer.sv $(FRAMES_WRAP_SPLIT_CASE_RTL)/iqs_framer.sv \
 	  || { echo "frames_wrap_split_case: the stuck high half was not planted"; exit 1; }
