@@ -35,6 +35,8 @@ macro's 10% derate. A record of each run is kept beside this table.
    r19   d280b7c   sign-off pass    +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r19_gating``
    r20   55f6e4d   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r20_release``
    r22   b335381   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r22_release``
+   r23   a47255f   sign-off timing  +52 (CRC)       0             +19.7   19 edges   n/a   10,789 (62%)   ``r23_speed_measure``
+   r24   6fd100e   sign-off open    +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r24_speed_layout``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -62,7 +64,12 @@ scripts and documents. r21 is the bench of release 2.0.1, with the records
 ``r21_bench`` and ``r21_mutant_miters``, and has no layout of its own, so
 it has no row. r22 is the clean-clone sign-off of every release with the
 bench of release 2.0.1, whose figures repeated those of r10, r13, r16 and
-r19.
+r19. From r23 on the high-gear period is 833.3 ps. r23 is the measurement
+of release 3.0: its row gives the release 2.0 sources taken through the
+flow at the new period and timed by the sign-off's timing checks alone.
+r24 is the release 3.0 layout (the third of three in its record), whose
+whole sign-off passed every check but the mutants bar, which stands in
+the pending list.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
