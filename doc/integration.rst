@@ -748,3 +748,90 @@ section 3.2 are those of the release 2.0 hand-off, written from its routed
 layout. Release 2.0 was signed off in run r19 (SIGNOFF PASS, 28 checks
 passed, power 22.80 mW) and again from a fresh clone in run r20, where
 ``signoff run --release`` passed as well.
+
+13. Release 3.0
+===============
+
+13.1 Link clock
+---------------
+
+Release 3.0 runs the link at 1.2 GHz in high gear: ``lclk_hs`` has a
+period of 833.3 ps, with the 30 ps setup and 8 ps hold uncertainty of
+section 2.1. The low gear stays at 625 MHz, and ``dfe_clk``, ``pclk`` and
+``scan_clk`` are unchanged. The function, the registers, every cycle count
+of the interface specification, the ports, the pin file and the abstract
+are those of release 2.0, so nothing changes at the block's pins but the
+frequency of ``lclk_hs`` and of ``phy_clk`` in high gear. ``make
+speed_handoff`` shows the abstract and the pin file equal to release
+2.0's.
+
+The PHY budgets of section 3.1 stay as they are in picoseconds, counted
+from ``phy_clk`` at its pin (450 ps in and 400 ps out in high gear, 720
+and 640 ps in low gear), so the PHY keeps its own timing at the higher
+rate. ``phy_tx_ready`` then has 353.3 ps inside the block to the hold
+enable of the output register, and the block's registers on the transmit
+side sit under their pins. A gear switch never gives ``phy_clk`` a phase
+shorter than half the faster gear period, 416.65 ps at 1.2 GHz (500 ps
+for the 1.0 GHz releases).
+
+.. table:: Block timing at the PHY pins, release 3.0 (ps, run r24)
+
+   ========================  ==========  ==========  ==========  ==========
+   Figure                    func_hs SS  func_hs FF  func_ls SS  func_ls FF
+   ========================  ==========  ==========  ==========  ==========
+   phy_tx_* earliest change  99.0        39.9        99.0        39.9
+   phy_tx_* latest change    410.9       293.9       262.2       145.2
+   phy_tx_ready setup        502.7       369.4       354.0       220.7
+   phy_tx_ready hold         -147.2      -73.7       -147.2      -73.7
+   phy_rx_* setup            452.2       323.0       303.5       174.3
+   phy_rx_* hold             -134.2      -58.5       -134.2      -58.5
+   ========================  ==========  ==========  ==========  ==========
+
+The figures count as in section 3.2, with the uncertainty included.
+``phy_clk`` leaves its buffer 48.3 ps (SS) and 27.5 ps (FF) after the mean
+arrival of the link registers.
+
+13.2 Power and supply drop
+--------------------------
+
+The workload of section 7 fills about half of the high gear at 1.2 GHz
+(four carriers at B = 8). Power was found as before, at TT with the
+activity of the workload run on the routed release 3.0 netlist (run r24),
+and the static drop from ideal supplies on the M9 stripes.
+
+.. table:: Power and static drop at the workload, release 3.0
+
+   ========================  =============  ===============  ===========
+   Figure                    Release 2.0    Release 3.0      Limit
+   ========================  =============  ===============  ===========
+   Block power (TT)          22.80 mW       23.46 mW         30 mW
+   Register files            14.00 mW       13.97 mW         \-
+   Clock network             2.41 mW        2.66 mW          \-
+   Static drop, VDD          0.34%          0.40% (2.8 mV)   3%
+   Static drop, VSS          0.24%          0.35% (2.5 mV)   3%
+   ========================  =============  ===============  ===========
+
+The block draws 0.66 mW more than release 2.0 at the same workload, about
+3% more supply current, mostly in the clock network and the registers,
+which switch 1.2 times as often. The register files follow the sample
+rate and stay as they were. A chip budget for the block's share of the
+drop limit must be built on the release 3.0 figures. The
+register files' 1.5 mW each beyond their Liberty is assumed, as in
+section 7, and the figures inherit it.
+
+13.3 Layout and views
+---------------------
+
+Release 3.0 is a new netlist and a new layout on the outline, pins, pin
+order, floorplan, macro places and power grid of release 2.0, taken
+through the whole flow at 833.3 ps (run r24). Its views are those of
+section 8, written by ``make speed_handoff`` with the release 3.0
+constraints, one SDC a mode and corner. The timing models of release 3.0,
+like the earlier ones, carry no derate: the model writer sets derates
+aside, and a Liberty arc has one table for early and late analysis, which
+a 5% derate each way cannot share. A chip timer that uses the models must
+therefore derate the block's cell itself (``set_timing_derate -cell_delay
+-early 0.95 -late 1.05`` on its instance, and 0.90 and 1.10 on arcs that
+pass a register file, which has a typical view only), or time the block
+flat from its netlist and SPEF with the release 3.0 SDC of each mode and
+corner, which carries every derate.

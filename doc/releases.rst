@@ -9,13 +9,15 @@ Bindweed-IQS releases
 1. Releases
 ===========
 
-Bindweed-IQS has five releases, all of which are rebuilt and signed off
-from one checkout. Release 1.0 is the block as first laid out, releases 1.1
-and 1.2 are scripted ECOs on the layout of the release before, and release
-2.0 is a new netlist taken through the whole flow on the floorplan of
-release 1.2. Release 2.0.1 is a bench release on the release 2.0 design
-and layout. The table lists each release with the clean-clone sign-off
-run that released it.
+Bindweed-IQS has six releases, all of which are rebuilt from one
+checkout. Release 1.0 is the block as first laid out, releases 1.1 and 1.2
+are scripted ECOs on the layout of the release before, and release 2.0 is
+a new netlist taken through the whole flow on the floorplan of release
+1.2. Release 2.0.1 is a bench release on the release 2.0 design and
+layout. Release 3.0 is the 1.2 GHz speed grade, a new netlist and layout
+on the release 2.0 floorplan, and is not signed off: its configuration
+ends SIGNOFF OPEN on the mutants bar of its sources (section 7). The
+table lists each release with the clean-clone run that released it.
 
 .. table:: Releases
 
@@ -33,12 +35,14 @@ run that released it.
    2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``793d6aa``, r22
                         survivors, the ``FRAMES`` wrap and the CTRL
                         sweep, and follows the link clock period
+   3.0      ``v3.0``    the link at 1.2 GHz in high gear, new netlist and  COMMIT3, r25 (SIGNOFF OPEN, not signed
+                        layout on the release 2.0 floorplan                off)
    =======  ==========  =================================================  ==========================================
 
 RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
-beside it as ``eco/rtl.patch`` and the release 2.0 change as
-``gating/rtl.patch``, each applied to a copy of the sources and never to
-``rtl/``. A later RTL change needs a reason from a report, a review or a
+beside it as ``eco/rtl.patch``, the release 2.0 change as
+``gating/rtl.patch`` and the release 3.0 change as ``speed/rtl.patch``,
+each applied to a copy of the sources and never to ``rtl/``. A later RTL change needs a reason from a report, a review or a
 failing test, stated in its commit. The level is flat, so the project
 needs no flat-timing script across a hierarchy.
 
@@ -444,6 +448,8 @@ plusargs stand in each configuration's design description.
    ``bindweed_iqs_capture``      1.2          as release 1.1
    ``bindweed_iqs_gating``       2.0, 2.0.1   as release 1.1, with the register-file gate check
                                               (``REGFILE_GATE_CHECK``) in every run
+   ``bindweed_iqs_speed``        3.0          as release 2.0.1, at ``+period_ns=0.8333`` with
+                                              10 fs precision, each run printing its period
    ============================  ===========  ===================================================
 
 The bchange run has ``busy`` and ``clockstop`` in every configuration.
@@ -460,7 +466,110 @@ of the survivors (``runs/r21_mutant_miters.rst``). Run r22 on commit
 ``b335381`` is the clean-clone sign-off of all five releases, with the
 release run of the release 2.0 configuration.
 
-7. Targets and results
+7. Release 3.0
+==============
+
+7.1 Contents
+------------
+
+Release 3.0 runs the link at 1.2 GHz in high gear, with ``lclk_hs`` at
+833.3 ps, on the release 2.0 design. The function, every cycle count of
+the specifications, the low gear, ``dfe_clk``, ``pclk`` and ``scan_clk``,
+the outline, pins, pin order, macro places and power grid are those of
+release 2.0, and the abstract and the pin file are equal to release 2.0's.
+It is a new netlist and a new layout through the whole flow.
+
+The release 2.0 design was first measured at the new period (run r23):
+its routed layout failed 64 setup endpoints at 833.3 ps in five classes,
+and its sources met placement with +70.1 ps and signed off at +52.3 ps
+when taken through the flow unchanged. The RTL patch works at the cause
+of the classes where logic is the limit, with no stage added and every
+cycle count kept (design specification, sections 7 to 9):
+
+* the CRC window settings are registered from the block count, and the
+  ``FRAMES`` counter steps in two halves with a registered carry flag;
+* the start decision's inputs (credit above zero or one, a free entry, an
+  empty ring) are flags registered with their counts, one cycle from the
+  registered count as before, and the ring room counts from a registered
+  front-ahead flag;
+* each ring entry keeps its word count ready for the read, and the
+  ``REPLAYS`` counters step in two bytes with registered flags;
+* the transmitter computes its next beat from registered state, so
+  ``phy_tx_ready`` only loads or holds the output register.
+
+The flow fences the PHY transmit registers under their pins for the
+global placement and repairs setup to a 40 ps margin after the tree and
+after global routing (run r24).
+
+Release 3.0 adds the items below to those of release 2.0.1, which it keeps
+unchanged and which still build.
+
+* ``speed/rtl.patch``, applied after ``eco/rtl.patch`` and
+  ``gating/rtl.patch`` to a copy of the sources, with the release 2.0.1
+  bench, which is locked for this release.
+* The release's constraints (``speed/constraints``: ``lclk_hs``, the
+  crossing bounds into it and the ``link_rst_n`` bound at 833.3 ps), layout
+  settings (``speed/settings.tcl``), design description
+  (``speed/design.json``, the bench at 10 fs precision) and make include
+  (``speed/speed.mk``).
+* The sign-off configuration ``signoff/bindweed_iqs_speed.toml``: the four
+  modes of release 2.0 at 833.3 ps, the goals of 0.8334 ns or less for
+  the high-gear period and of 30 mW or less at the workload. The modes of
+  the 1.0 GHz releases moved from the block's sign-off file into
+  ``signoff/bindweed_iqs_modes.toml``.
+* The measurement at 833.3 ps (``make speed_measure``,
+  ``speed/measure_paths.tcl``, ``speed/measure_classes.py``), the port
+  register fence of the flow (``port_register_ports``), the gear-switch
+  check's exact pulses and simulated period (``checks/gear_switch``), the
+  ``FRAMES`` wrap on the split counter, and the records of runs r23 to r25.
+
+7.2 Rebuild
+-----------
+
+.. table:: Rebuild of release 3.0
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Sources                 ``make speed_src`` (``build/speed/src``, three patches applied)
+   Flow                    ``make speed_<stage>``, for example ``make speed_place``,
+                           ``make speed`` (``build/speed/``)
+   Equivalence             ``make speed_equiv`` (placed netlist against the patched RTL)
+   Sign-off configuration  ``signoff/bindweed_iqs_speed.toml``
+   Own checks              ``make speed_checks`` (four modes, with the gear switch at
+                           833.3 ps and its cases)
+   Gate enables            ``make speed_enables`` (four modes, SS and FF)
+   Bench                   ``make speed_bench`` (833.3 ps) and ``make speed_bench
+                           SPEED_BENCH_NS=1.0``
+   Measurement             ``make speed_measure`` (``build/speed_measure/``)
+   Hand-off                ``make speed_handoff`` (``build/speed/handoff/``)
+   Picture                 ``make speed_layout_picture`` (``doc/layout_speed.png``)
+   ======================  =====================================================================
+
+7.3 Layout
+----------
+
+.. image:: layout_speed.png
+   :width: 640
+
+The picture shows the routed block of release 3.0 from run r24, drawn
+from the routed DEF.
+
+7.4 Sign-off and run records
+----------------------------
+
+Run r23 is the measurement at 833.3 ps, and run r24 the three layouts at
+that period and the sign-off of the last. The release 3.0 configuration
+passes every check but mutants: the locked bench catches 25 of 30 mutants
+of the release 3.0 sources, below the 85% bar, and one of the five
+survivors, the ``FRAMES`` high half that never steps, needs more frames
+than any sign-off run closes. The ``FRAMES`` wrap check outside the
+sign-off rejects that change. The item stands in ``signoff/pending``, so
+the configuration ends SIGNOFF OPEN, ``signoff run --release`` cannot pass
+and release 3.0 is not signed off until a bench release after 3.0. Run
+r25 is the clean-clone run of ``make signoff`` over all five layouts.
+
+8. Targets and results
 ======================
 
 The table gives every target of the block against the results of each
@@ -527,7 +636,39 @@ from the first capture timing (run r16, section 3). Releases 1.0 and 1.1
 do not time capture, and the capture hold of their layout comes from run
 r16's first timing of the release 1.1 layout.
 
-8. Hand-off views
+Release 3.0 runs the high gear at 1.2 GHz, so its figures stand in a
+table of their own beside release 2.0's, with the targets that the speed
+grade sets. Its gear-switch target is half the faster gear period,
+416.65 ps, beside the 500 ps of the 1.0 GHz releases.
+
+.. table:: Release 3.0 against its targets (run r24)
+
+   ==============================  ==========================  ====================  ======================
+   Target                          Limit                       Release 2.0 (r19)     Release 3.0 (r24)
+   ==============================  ==========================  ====================  ======================
+   Sign-off, every mode            SIGNOFF PASS                SIGNOFF PASS (r20)    SIGNOFF OPEN (mutants)
+   High-gear period                0.8334 ns or less for 3.0   1.0 ns                0.8333 ns
+   Setup slack at SS               0 or more                   +57.1 ps              +48.8 ps
+   Hold slack at FF, four modes    0 or more                   +18.9 ps              +20.7 ps
+   PHY ports against phy_clk       0 or more                   +132.1 / +52.2 ps     +47.3 / +39.9 ps
+   Power at the workload           30 mW or less               22.80 mW              23.46 mW
+   Static IR drop per rail         3% or less                  0.34%, 0.24%          0.40%, 0.35%
+   Cells                           about 50,000                50,277                50,465
+   Routed utilization              \-                          61.5%                 61.7%
+   SLVT share                      35% or less                 1.99%                 1.98%
+   Clock skew per domain and mode  80 ps or less               24.7 ps               29.4 ps
+   lclk insertion, high / low      380 ps or less              234.7 / 233.1 ps      234.9 / 233.8 ps
+   dfe_clk insertion               350 ps or less              300.0 ps              301.6 ps
+   Gray pointer bus skew           400 ps or less              122.4 ps              107.7 ps
+   Link clock low phase at SS      reported                    486.7 ps of 500       402.2 ps of 416.65
+   Link beats per 1000 cycles      995 or more                 1000                  1000
+   NAK to first replayed beat      9 cycles or less            7                     7
+   Gear switch, narrowest pulse    half the faster period      500 ps                416.650 ps
+   Gate enables, setup / hold      0 or more                   +427.5 / +97.6 ps     +267.9 / +49.7 ps
+   Mutants caught, all / control   85% each                    26/30, 19/20          25/30, 19/20
+   ==============================  ==========================  ====================  ======================
+
+9. Hand-off views
 =================
 
 Each release's hand-off target writes the views below to its build
@@ -556,8 +697,8 @@ in the integration notes, section 8.
 
 ``make handoff_case`` shows the view check rejecting planted faults.
 
-9. Closed
-=========
+10. Closed
+==========
 
 Release 1.0 closed the specification and the protocol models, the RTL
 (frozen at ``80befad``), the testbench with 99.8% line and 99.7% branch
@@ -593,10 +734,17 @@ killed, two proved), the ``FRAMES`` wrap on every release's RTL, the CTRL
 sweep's window and a bench that follows the high-gear period (run r21),
 with the four layouts rebuilt byte for byte and signed off (run r22).
 
-10. Open items and known weaknesses
+Release 3.0 closes the measurement of release 2.0 at 833.3 ps with its
+classes of paths (run r23), the RTL patch at their causes, the layout at
+1.2 GHz with every timing, layout, power and bench check of its sign-off
+passed in four modes, its own checks with the gear switch held exactly to
+416.65 ps, the equivalence proof, the gate enables and the duty-cycle and
+PHY port report (run r24). Its sign-off itself stays open (section 11.4).
+
+11. Open items and known weaknesses
 ===================================
 
-10.1 Every release
+11.1 Every release
 ------------------
 
 The items below hold for every release unless one is named.
@@ -652,11 +800,11 @@ The items below hold for every release unless one is named.
   away, and the router moved 324 nets beyond the 803 whose pins changed
   (run r13).
 
-10.2 Release 2.0
+11.2 Release 2.0
 ----------------
 
 Release 2.0 has a clock tree and a layout of its own, so the items below
-give its own figures where those of section 10.1 came from an earlier
+give its own figures where those of section 11.1 came from an earlier
 layout.
 
 * The power saving rests on the register files' Liberty clock-pin energy
@@ -676,9 +824,9 @@ layout.
   release 2.0 layout (run r19). A window that no draw reached has
   not been checked.
 * The hand-off's timing models are written as before, one session a mode
-  and corner, and carry the limits of section 10.1.
+  and corner, and carry the limits of section 11.1.
 
-10.3 Release 2.0.1
+11.3 Release 2.0.1
 ------------------
 
 The items below concern the bench and checks of release 2.0.1.
@@ -695,7 +843,7 @@ The items below concern the bench and checks of release 2.0.1.
 * The ``clockstop`` phase reads "asserts at once" (design specification,
   section 5) as covering a dfe reset applied while ``dfe_clk`` is stopped,
   which no text forbids and none describes.
-* Fifteen mutant survivors stay open (section 10.1). No miter holds the
+* Fifteen mutant survivors stay open (section 11.1). No miter holds the
   link tracker or the front-end data path, the register miter's APB inputs
   follow no protocol, and the mutants are patches written from the
   sign-off's change text, not its mutated netlists. The two proofs cover
@@ -706,3 +854,39 @@ The items below concern the bench and checks of release 2.0.1.
   lets the symbols queued at the high-gear round trip go out before a
   switch to low gear, because the modem model counts its return delay in
   cycles of either gear (run r21).
+
+11.4 Release 3.0
+----------------
+
+The items below concern release 3.0.
+
+* Release 3.0 is not signed off. The locked bench catches 25 of 30
+  mutants of the release 3.0 sources (83.3%, bar 85%) and 19 of 20 in
+  control logic. Survivor 8, the ``FRAMES`` high half that never steps,
+  needs 65,536 closed frames, which no sign-off run reaches; the
+  ``FRAMES`` wrap check outside the sign-off rejects it. The item stands in
+  ``signoff/pending``, so the configuration ends SIGNOFF OPEN and ``signoff
+  run --release`` cannot pass until a bench release after 3.0 adds a test
+  (design specification, section 13, run r24).
+* Six survivors of the default draw on the release 3.0 sources are open,
+  four of them release 2.0's, and no miter or review draw was run on the
+  release 3.0 sources. Release 2.0's proof of survivor 1 holds for the
+  release 2.0 ring only.
+* The running link clock loses 14.5 ps of its low phase in the tree: the
+  narrowest low phase is 402.2 ps at SS against the 416.65 ps half period,
+  and ``phy_clk`` runs 429.4/403.9 ps at SS. The registers' minimum pulse
+  width (about 48 to 81 ps) and the sign-off's pulse-width check are met
+  with a wide margin (run r24).
+* ``phy_tx_ready`` into the output register is the worst path at SS
+  (+48.8 ps). Synthesis merges the reset and the idle term into the load
+  enable and spreads the data multiplexer over three to four gates, so the
+  path keeps four levels after the patch (run r24).
+* The bench prints its pulse figures in whole picoseconds (417 ps at
+  833.3 ps), and its own pulse bound rounds the half period down to 416 ps.
+  The netlist gear-switch check reads the exact pulses instead, and the
+  bench is locked for this release.
+* The timing models carry no derates, as before; the integration notes,
+  section 13.3, give what a chip timer must add.
+* The layout's figures vary by 20 ps or more between placements of closely
+  related netlists, as the three layouts of run r24 show, so the margin of
+  +48.8 ps is one result, not a bound.
