@@ -54,8 +54,24 @@ patch's logic was not the limit, the repair margin was.
 Layout C repairs setup to a 40 ps margin after the tree and after global
 routing (``speed/settings.tcl``). The tree still took 46 ps, which the
 repair could not win back on the port path, but the framer came to
-+83.2 ps and the ring to +100.1 ps, and no hold buffer is left on the
-``phy_tx_ready`` net. Layout C is release 3.0.
++83.2 ps and the ring to +100.1 ps. The port net itself carries no hold
+buffer now, but two still sit behind the first gate of the load enable,
+so the worst path at sign-off is again ``phy_tx_ready`` (+48.8 ps)::
+
+   0.4500    0.7033 v input external delay
+   0.0179    0.7241 v input3826/Y (BUFx6f_ASAP7_75t_SL)
+   0.0249    0.7490 v _087159_/Y (OR3x1_ASAP7_75t_SL)
+   0.0299    0.7790 v hold5282/Y (BUFx2_ASAP7_75t_R)
+   0.0304    0.8093 v hold5283/Y (BUFx2_ASAP7_75t_R)
+   ...
+   0.0001    0.9299 ^ u_tx.phy_tx_data[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+
+Global routing of layout C left 18 tracks of overflow on 15 gcell edges
+(release 2.0: 8 on 6). The congestion report puts the six worst edges in
+one row at y = 35.3 um, x = 100.9 to 110.0 um, just above the register
+files' top edge, where the ring and FIFO nets turn towards the macro pin
+channels. Detailed routing cleared them with no violation, as it did for
+release 2.0, so no change was made for them. Layout C is release 3.0.
 
 2. Sign-off
 ===========
