@@ -149,6 +149,7 @@ CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 signoff: gds eco capture gating speed
 	@status=0
 	mkdir -p $(BUILD)/signoff
+	$(MAKE) check_release_defs check_release_defs_case || { echo "signoff: a layout differs from its release"; status=1; }
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full 2>&1 | tee $(BUILD)/signoff/full.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/full.log || { echo "signoff: release 1.0 is not signed off"; status=1; }
 	for check in $(OWN_CHECKS); do
@@ -173,6 +174,30 @@ signoff: gds eco capture gating speed
 	$(MAKE) speed_equiv || { echo "signoff: the release 3.0 netlist is not proved equal to its RTL"; status=1; }
 	$(MAKE) speed_bench SPEED_BENCH_NS=1.0 || { echo "signoff: the release 3.0 bench failed at 1.0 ns"; status=1; }
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Released layouts
+# ----------------------------------------------------------------------------
+# Every release's routed DEF must rebuild byte for byte to the one that was
+# signed off: releases 1.0 (r10), 1.1 (r15), 1.2 (r16), 2.0 (r19), the
+# layout of 2.0.1 too, and 3.0 (r24). The case changes one byte of a copy
+# and must be rejected.
+RELEASE_DEFS := runs/release_defs.sha256
+
+.PHONY: check_release_defs check_release_defs_case
+check_release_defs:
+	@cd $(BUILD) && sha256sum --check $(abspath $(RELEASE_DEFS))
+
+check_release_defs_case:
+	@case=$(abspath $(BUILD))/release_defs_case
+	rm -rf $$case && mkdir -p $$case/speed/pnr || exit 1
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN bindweed_iqs_changed ;/' $(BUILD)/speed/pnr/final.def > $$case/speed/pnr/final.def || exit 1
+	grep speed/pnr/final.def $(RELEASE_DEFS) > $$case/speed.sha256
+	if (cd $$case && sha256sum --check speed.sha256 > check.log 2>&1); then
+	  echo "check_release_defs_case: the changed DEF passed"; exit 1
+	fi
+	grep -q "FAILED" $$case/check.log || { echo "check_release_defs_case: no failure reported"; exit 1; }
+	echo "check_release_defs rejects a changed release 3.0 DEF"
 
 clean:
 	rm -rf $(BUILD)/*
