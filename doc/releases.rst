@@ -882,9 +882,10 @@ The items below concern release 3.0.
   enable and spreads the data multiplexer over three to four gates, so the
   path keeps four levels after the patch (run r24).
 * The bench prints its pulse figures in whole picoseconds (417 ps at
-  833.3 ps), and its own pulse bound rounds the half period down to 416 ps.
-  The netlist gear-switch check reads the exact pulses instead, and the
-  bench is locked for this release.
+  833.3 ps) and the period of each run to three decimals (0.833 ns), and
+  its own pulse bound rounds the half period down to 416 ps. The netlist
+  gear-switch check reads the exact pulses and the simulated period
+  (833.300 ps) instead, and the bench is locked for this release.
 * The timing models carry no derates, as before; the integration notes,
   section 13.3, give what a chip timer must add.
 * The layout's figures vary by 20 ps or more between placements of closely
