@@ -194,7 +194,22 @@ their budgets counted from ``phy_clk`` at its pin
 ``phy_clk`` arrives 48.3 ps after the mean link register at SS (27.5 ps
 at FF). In low gear every PHY group keeps more than 530 ps of setup.
 
-5. Not done
+5. Hand-off
+===========
+
+``make speed_handoff`` wrote the views of release 3.0 from the routed
+layout with the release 3.0 constraints and checked them (commit
+``907ed00``, after the release 1.0 to 2.0 hand-offs that it chains): the
+abstract and the pin file equal release 2.0's byte for byte, the twelve
+SDCs (four modes at SS, TT and FF) each time to their source's figures
+with a largest difference of 0.0000 ps, and the six timing models hold
+the routed timing of their mode and corner within 1.21 ps on every
+checked arc (0 of the view checks failed). The sign-off derates, which
+the models leave to the chip, move those arcs by up to 22.0 ps, and the
+one clock-to-output arc a port lies up to 23.6 ps above the routed
+minimum, as in the earlier releases.
+
+6. Not done
 ===========
 
 No ECO stage was needed, since layout C met every timing and layout check
