@@ -567,7 +567,9 @@ than any sign-off run closes. The ``FRAMES`` wrap check outside the
 sign-off rejects that change. The item stands in ``signoff/pending``, so
 the configuration ends SIGNOFF OPEN, ``signoff run --release`` cannot pass
 and release 3.0 is not signed off until a bench release after 3.0. Run
-r25 is the clean-clone run of ``make signoff`` over all five layouts.
+r25 is the clean-clone run of ``make signoff`` over all five layouts, on
+commit ``e1e0d01``: every layout rebuilt byte for byte, releases 1.0 to 2.0
+signed off, and release 3.0 SIGNOFF OPEN with every other step passed.
 
 8. Targets and results
 ======================

@@ -37,6 +37,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r22   b335381   release pass     +57 (Gray)      0             +18.9   6 edges    0     10,690 (61%)   ``r22_release``
    r23   a47255f   sign-off timing  +52 (CRC)       0             +19.7   19 edges   n/a   10,789 (62%)   ``r23_speed_measure``
    r24   6fd100e   sign-off open    +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r24_speed_layout``
+   r25   e1e0d01   clean clone      +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r25_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -69,7 +70,9 @@ of release 3.0: its row gives the release 2.0 sources taken through the
 flow at the new period and timed by the sign-off's timing checks alone.
 r24 is the release 3.0 layout (the third of three in its record), whose
 whole sign-off passed every check but the mutants bar, which stands in
-the pending list.
+the pending list. r25 is the clean-clone run of all five releases, whose
+figures repeated those of r10, r13, r16, r19 and r24; release 3.0 ends
+SIGNOFF OPEN there too.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
