@@ -35,7 +35,7 @@ table lists each release with the clean-clone run that released it.
    2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``793d6aa``, r22
                         survivors, the ``FRAMES`` wrap and the CTRL
                         sweep, and follows the link clock period
-   3.0      ``v3.0``    the link at 1.2 GHz in high gear, new netlist and  COMMIT3, r25 (SIGNOFF OPEN, not signed
+   3.0      ``v3.0``    the link at 1.2 GHz in high gear, new netlist and  ``0ac021d``, r25 (SIGNOFF OPEN, not signed
                         layout on the release 2.0 floorplan                off)
    =======  ==========  =================================================  ==========================================
 
