@@ -112,7 +112,7 @@ ci:
 	  mkdir -p $(BUILD)/signoff
 	  signoff run $$config "$$@" 2>&1 | tee $$log || status=$$?
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d' ' -f2)
-	  if [ $$status -ne 0 ] || ! [[ $$verdict =~ ^(PASS|PARTIAL|OPEN)$$ ]]; then
+	  if [ $$status -ne 0 ] || ! [[ $$verdict =~ ^(PASS|PARTIAL)$$ ]]; then
 	    echo "ci: sign-off exit $$status, verdict '$$verdict'"; exit 1
 	  fi
 	}

@@ -4,7 +4,9 @@
 # Applied with patch -p1 to the release 1.0 tb/ and model/. The registers run
 # takes the saturation phase only with +saturate, so design.json must list it
 # as "+test=registers +saturate". Without +saturate the testbench is that of
-# release 1.0.
+# release 1.0. From release 3.0.1 the saturation phase also takes FRAMES
+# across the wrap of its low half, which makes it the longest run, so it is
+# listed last.
 diff -ruN a/model/iqs_model.py b/model/iqs_model.py
 --- a/model/iqs_model.py
 +++ b/model/iqs_model.py
@@ -120,7 +122,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
    // ==========================================================================
    // State and counters
    // ==========================================================================
-@@ -142,6 +149,8 @@
+@@ -145,6 +152,8 @@
    int          sb_mode    [4] = '{0, 0, 0, 0};
    int          sb_count   [4] = '{-1, -1, -1, -1};
    int          sb_frames  [4] = '{0, 0, 0, 0};
@@ -129,7 +131,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
  
    bit trace = 1'b0;
  
-@@ -223,6 +232,7 @@
+@@ -226,6 +235,7 @@
      sb_next[carrier]     = 0;
      sb_received[carrier] = 0;
      sb_skipped[carrier]  = 0;
@@ -137,7 +139,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      if (stream < 0) return;
      sb_blocks[carrier]  = int'(stream_table[5 * stream + 1]);
      sb_packets[carrier] = int'(stream_table[5 * stream + 3]);
-@@ -237,17 +247,34 @@
+@@ -240,17 +250,34 @@
      if (sb_stream[carrier] >= 0) sb_mode[carrier] = SB_RESYNC;
    endfunction
  
@@ -174,7 +176,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
      for (int j = 0; j < p; j++)
        if (frame[2 + j] !== sb_beats[base + j]) return 1'b0;
      return 1'b1;
-@@ -270,7 +297,7 @@
+@@ -273,7 +300,7 @@
      sb_frames[carrier]++;
  
      first = sb_next[carrier];
@@ -183,7 +185,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (payload_matches(carrier, k)) begin
          found = k;
          break;
-@@ -278,7 +305,7 @@
+@@ -281,7 +308,7 @@
        if (sb_mode[carrier] == SB_EXACT) break;
      end
      if (found < 0 && sb_mode[carrier] == SB_EXACT) begin
@@ -192,7 +194,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          if (payload_matches(carrier, k)) begin
            fail($sformatf("carrier %0d: packets %0d to %0d of stream %0d missing, next received is %0d",
                           carrier, first, k - 1, sb_stream[carrier], k));
-@@ -289,14 +316,14 @@
+@@ -292,14 +319,14 @@
      end
      if (found < 0) begin
        int p = payload_beats(sb_blocks[carrier]);
@@ -210,7 +212,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          fail($sformatf("carrier %0d: packet beyond the end of stream %0d", carrier, sb_stream[carrier]));
        sb_next[carrier] = first + 1;
        return;
-@@ -473,6 +500,14 @@
+@@ -480,6 +507,14 @@
        in_frame  = 1'b1;
        frame_len = 0;
        if (tx_data[15:14] == 2'b01 && tx_data[7:0] == expected) expected_seen = 1'b1;
@@ -225,7 +227,7 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
        if (nak_armed && tx_data[15:14] == 2'b01 && tx_data[7:0] == nak_seq) begin
          int latency = int'(cycle - nak_cycle - 1);
          nak_armed = 1'b0;
-@@ -545,7 +580,11 @@
+@@ -552,7 +587,11 @@
        end
  
        // return symbol
@@ -238,10 +240,30 @@ diff -ruN a/tb/iqs_modem.sv b/tb/iqs_modem.sv
          rx_symbol <= hold_symbol;
          rx_valid  <= 1'b1;
        end else if ((!queue_hold || release_count > 0 || release_rstack) && queue_head != queue_tail
+@@ -601,6 +640,19 @@
+     push(symbol);
+   endfunction
+ 
++  // Frees held buffers at once and returns them in one CREDIT symbol,
++  // whether or not they are due
++  function automatic void grant(input int count);
++    if (count < 1 || count > free_count) begin
++      fail($sformatf("%0d buffers to grant, %0d held", count, free_count));
++      return;
++    end
++    free_count -= count;
++    used       -= count;
++    push(SYM_CREDIT | 16'(count));
++    credits_sent += count;
++  endfunction
++
+   function automatic void link_reset_started();
+     cut_allowed = 1'b1;
+     link_up     = 1'b0;
 diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 --- a/tb/iqs_tb.sv
 +++ b/tb/iqs_tb.sv
-@@ -2327,10 +2327,351 @@
+@@ -2550,10 +2550,443 @@
      $display("FIGURE bchange_rounds %0d", bchange_rounds);
    endtask
  
@@ -253,6 +275,9 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +  localparam int          SAT_T_FAST  = 2;        // TIMEOUT, bulk timeouts
 +  localparam int          SAT_T_COUNT = 32;       // TIMEOUT, counted timeouts
 +  localparam int          SAT_DROPS   = 65_279;   // packets a carrier in the bulk
++  localparam int          SAT_SPARE   = 20_000;   // packets a carrier beyond it while FRAMES runs
++  localparam int          SAT_CREDIT  = 32;       // modem buffers while FRAMES runs
++  localparam int          SAT_WRAP    = 65_536;   // frames at the wrap of the FRAMES low half
 +  localparam logic [15:0] SAT_LIMIT   = 16'hFFFF;
 +
 +  // Same rule as event_counter() in the model
@@ -408,6 +433,82 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    expect_drops(drops, what);
 +  endtask
 +
++  // The link at rest after the last frame that the credit allows
++  task automatic sat_frames_rest(input string what);
++    int previous;
++    do begin
++      previous = u_modem.accepted;
++      link_cycles(100);
++    end while (u_modem.accepted != previous);
++    sat_at_rest(what);
++  endtask
++
++  task automatic sat_frames_read(input string what);
++    logic [31:0] data;
++    sat_read(REG_FRAMES, data);
++    $display("%0t saturate: FRAMES %h after %0d frames taken (%s)", $realtime, data, u_modem.accepted, what);
++    if (data !== 32'(u_modem.accepted))
++      fail($sformatf("%s: FRAMES reads %h, the modem took %0d frames since the restart", what, data,
++                     u_modem.accepted));
++  endtask
++
++  // FRAMES across the wrap of its low half. Every carrier sends B = 1
++  // frames on full credit until the count is a little below 0x10000, then
++  // one frame is let through at a time, with FRAMES read at rest before and
++  // after each, up to 0x10002. The carriers keep overflowing their FIFOs,
++  // so every frame is a later packet of its stream, found by the scoreboard.
++  task automatic sat_frames(output int taken [4]);
++    int      first [4];
++    int      stalled = 0;
++    realtime start = $realtime;
++    for (int c = 0; c < 4; c++) first[c] = u_modem.carrier_frames[c];
++    sat_timeout_value(4096);
++    sat_frames_read("before the bulk");
++
++    u_modem.full_credit = SAT_CREDIT;
++    u_modem.ack_hold    = 1'b0;
++    u_modem.inject(SYM_CREDIT | 16'(SAT_CREDIT - u_modem.used));
++    #0.1;
++    u_modem.credit_hold = 1'b0;
++    while (u_modem.accepted < SAT_WRAP - 2 * SAT_CREDIT) begin
++      int previous = u_modem.accepted;
++      link_cycles(10);
++      if (u_modem.accepted != previous) stalled = 0;
++      else if ((stalled += 10) >= 1000) begin
++        fail($sformatf("FRAMES bulk: no frame taken in 1000 link cycles, %0d taken", previous));
++        break;
++      end
++    end
++    #0.1;
++    u_modem.credit_hold = 1'b1;
++    sat_frames_rest("FRAMES bulk done");
++    sat_frames_read("below the wrap");
++
++    while (u_modem.accepted < SAT_WRAP - 3) begin
++      int previous = u_modem.accepted;
++      int grants = SAT_WRAP - 3 - previous;
++      u_modem.grant(grants < u_modem.free_count ? grants : u_modem.free_count);
++      sat_frames_rest("FRAMES up to 0xFFFD");
++      if (u_modem.accepted == previous) break;
++    end
++    sat_frames_read("three below the wrap");
++    while (u_modem.accepted < SAT_WRAP + 2) begin
++      int previous = u_modem.accepted;
++      u_modem.grant(1);
++      wait_count(u_modem.accepted, previous + 1, "frame on a granted credit");
++      if (u_modem.accepted == previous) break;
++      sat_frames_rest("FRAMES stepped");
++      sat_frames_read("one frame at a time");
++    end
++    if (u_modem.accepted != SAT_WRAP + 2) fail($sformatf("FRAMES steps ended at %0d frames", u_modem.accepted));
++
++    for (int c = 0; c < 4; c++) taken[c] = u_modem.carrier_frames[c] - first[c];
++    $display("saturate: %0d frames across the FRAMES wrap, %0d %0d %0d %0d of carriers 0 to 3, in %0.1f us",
++             u_modem.accepted, taken[0], taken[1], taken[2], taken[3], ($realtime - start) / 1000.0);
++    for (int c = 0; c < 4; c++)
++      if (taken[c] < 16000) fail($sformatf("carrier %0d: %0d frames across the FRAMES wrap", c, taken[c]));
++  endtask
++
 +  task automatic run_saturate();
 +    logic [31:0] data;
 +    longint naks;
@@ -419,6 +520,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    longint drops_total [4];
 +    logic [15:0] drop_before [4];
 +    int received_before [4];
++    int taken [4];
 +    int loop_samples;
 +    int accesses_before = u_apb.accesses;
 +    realtime start = $realtime;
@@ -450,9 +552,10 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +
 +    // Every carrier takes a sample a cycle while the link side runs. The
 +    // credit from the restart carries one frame and no more returns, so the
-+    // FIFOs fill and every later packet is dropped.
++    // FIFOs fill and every later packet is dropped. The end of the bulk is
++    // set once the frames of the FRAMES phase are known.
 +    for (int c = 0; c < 4; c++) begin
-+      u_fe.stop_at(c, 8 * SAT_DROPS);
++      u_fe.stop_at(c, 8 * (SAT_DROPS + SAT_SPARE));
 +      u_fe.go(c, 1);
 +    end
 +    wait_count(u_modem.accepted, 1, "first frame after the restart");
@@ -520,6 +623,16 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +    total_naks     += naks;
 +    total_timeouts += timeouts;
 +
++    // The bulk gives each carrier SAT_DROPS packets besides its frames
++    phase("saturate: FRAMES across the wrap of its low half");
++    sat_frames(taken);
++    expect_replays(timeouts, naks, "after the FRAMES wrap");
++    for (int c = 0; c < 4; c++) begin
++      if (u_fe.sent[c] > 8 * (SAT_DROPS + taken[c]))
++        fail($sformatf("carrier %0d sent %0d samples before the FRAMES wrap ended", c, u_fe.sent[c]));
++      u_fe.stop_at(c, 8 * (SAT_DROPS + taken[c]));
++    end
++
 +    // The link is at rest, so every packet closed from here on is dropped
 +    phase("saturate: DROP of every carrier past the limit");
 +    for (int c = 0; c < 4; c++) wait_samples_done(c);
@@ -567,6 +680,7 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 +                       c, closed, u_modem.sb_received[c], drained, drops[c]));
 +    end
 +    expect_replays(timeouts, naks, "after the drain");
++    sat_frames_read("at the end");
 +
 +    drops_total = drops;
 +    #0.7;
@@ -589,11 +703,11 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
      automatic int limit_us = 400;
 +    automatic bit saturate = $test$plusargs("saturate");
      void'($value$plusargs("test=%s", test_name));
-+    if (saturate) limit_us = 1600;
++    if (saturate) limit_us = 2400;
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("limit_us=%d", limit_us));
      void'($urandom(seed));
-@@ -2348,7 +2689,10 @@
+@@ -2571,7 +3004,10 @@
        "lowgear":   run_lowgear();
        "gearswitch": run_gearswitch();
        "resets":    run_resets();
@@ -608,12 +722,16 @@ diff -ruN a/tb/iqs_tb.sv b/tb/iqs_tb.sv
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -5,7 +5,7 @@
+@@ -5,7 +5,6 @@
  +test=lowgear
  +test=gearswitch +testmode
  +test=resets +corners
 -+test=registers
-++test=registers +saturate
  +test=replay
  +test=blocks
  +test=protocol +symbols
+@@ -13,3 +12,4 @@
+ +test=blocks +seed=3
+ +test=lowgear +seed=4
+ +test=bchange +busy +clockstop
+++test=registers +saturate

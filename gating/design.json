@@ -91,14 +91,14 @@
       "+test=lowgear",
       "+test=gearswitch +testmode",
       "+test=resets +corners",
-      "+test=registers +saturate",
       "+test=replay",
       "+test=blocks",
       "+test=protocol +symbols",
       "+test=replay +seed=2",
       "+test=blocks +seed=3",
       "+test=lowgear +seed=4",
-      "+test=bchange +busy +clockstop"
+      "+test=bchange +busy +clockstop",
+      "+test=registers +saturate"
     ]
   },
   "spec": "doc/plan.rst",

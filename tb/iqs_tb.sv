@@ -855,7 +855,7 @@ module iqs_tb;
   // down to the 1 ps grid on which the bench places the clock edges.
   task automatic run_gearswitch();
     real faster  = lclk_hs_period < lclk_ls_period ? lclk_hs_period : lclk_ls_period;
-    int  min_ps  = int'($floor(faster * 500.0 + 0.001));
+    real min_ns  = faster / 2.0;
     int  high_ps;
     int  low_ps;
     u_modem.drop_pct = 5;
@@ -888,10 +888,17 @@ module iqs_tb;
     check_quiet_link();
     high_ps = int'(u_phy_clk_monitor.min_high * 1000.0);
     low_ps  = int'(u_phy_clk_monitor.min_low * 1000.0);
+    $display("phy_clk narrowest high %0.2f ps, narrowest low %0.2f ps, last period %0.5f ns, bound %0.2f ps",
+             u_phy_clk_monitor.min_high * 1000.0, u_phy_clk_monitor.min_low * 1000.0,
+             u_phy_clk_monitor.last_period, min_ns * 1000.0);
     $display("FIGURE phy_clk_min_high_ps %0d", high_ps);
     $display("FIGURE phy_clk_min_low_ps %0d", low_ps);
     $display("FIGURE phy_clk_max_low_ps %0d", int'(u_phy_clk_monitor.max_low * 1000.0));
-    if (high_ps < min_ps || low_ps < min_ps) fail($sformatf("phy_clk pulse narrower than %0d ps", min_ps));
+
+    // Edges fall on the time grid, so the narrowest pulse equals the bound
+    // exactly. The 1 fs allowance only absorbs real arithmetic.
+    if (u_phy_clk_monitor.min_high < min_ns - 1.0e-6 || u_phy_clk_monitor.min_low < min_ns - 1.0e-6)
+      fail($sformatf("phy_clk pulse narrower than %0.2f ps", min_ns * 1000.0));
     if (u_phy_clk_monitor.max_low >= 10.0) fail("phy_clk low for 10 ns or more at a gear switch");
   endtask
   // ==========================================================================
@@ -2550,7 +2557,7 @@ module iqs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("limit_us=%d", limit_us));
     void'($urandom(seed));
-    $display("test %s, seed %0d, lclk_hs period %0.3f ns", test_name, seed, lclk_hs_period);
+    $display("test %s, seed %0d, lclk_hs period %0.5f ns", test_name, seed, lclk_hs_period);
     fork
       begin
         #(limit_us * 1000.0);
