@@ -140,8 +140,9 @@ early: speed_place
 # The whole sign-off of the routed block, then the project's own checks on
 # the routed netlist, for release 1.0, for the release 1.1 ECO on its layout,
 # for the release 1.2 capture fix on that one, for the release 2.0 layout
-# and for the release 3.0 layout at 1.2 GHz. Every step runs, and the
-# target fails if any failed or if a sign-off ends other than SIGNOFF PASS.
+# and for the release 3.0 layout at 1.2 GHz. Releases 2.0 and 3.0 run with
+# the release bars. Every step runs, and the target fails if any failed or
+# if a sign-off ends other than SIGNOFF PASS.
 OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
 CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
@@ -161,14 +162,14 @@ signoff: gds eco capture gating speed
 	signoff run $(CAPTURE_SIGNOFF_CFG) --out $(BUILD)/signoff/capture 2>&1 | tee $(BUILD)/signoff/capture.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/capture.log || { echo "signoff: release 1.2 is not signed off"; status=1; }
 	$(MAKE) capture_checks || { echo "signoff: own checks on the release 1.2 netlist failed"; status=1; }
-	signoff run $(GATING_SIGNOFF_CFG) --out $(BUILD)/signoff/gating 2>&1 | tee $(BUILD)/signoff/gating.log
+	signoff run $(GATING_SIGNOFF_CFG) --release --out $(BUILD)/signoff/gating 2>&1 | tee $(BUILD)/signoff/gating.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/gating.log || { echo "signoff: release 2.0 is not signed off"; status=1; }
 	$(MAKE) gating_checks gating_enables || { echo "signoff: own checks on the release 2.0 netlist failed"; status=1; }
 	$(MAKE) frames_wraps frames_wrap_case || { echo "signoff: the FRAMES wrap check failed"; status=1; }
 	$(MAKE) gating_gate_mutants || { echo "signoff: the gate check missed a hand mutant"; status=1; }
 	$(MAKE) mutant_proofs_recorded || { echo "signoff: a mutant proof did not repeat"; status=1; }
 	$(MAKE) bench_period PERIOD_NS=0.8333 || { echo "signoff: the release 2.0 bench failed at 1.2 GHz"; status=1; }
-	signoff run $(SPEED_SIGNOFF_CFG) --out $(BUILD)/signoff/speed 2>&1 | tee $(BUILD)/signoff/speed.log
+	signoff run $(SPEED_SIGNOFF_CFG) --release --out $(BUILD)/signoff/speed 2>&1 | tee $(BUILD)/signoff/speed.log
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/speed.log || { echo "signoff: release 3.0 is not signed off"; status=1; }
 	$(MAKE) speed_checks speed_enables || { echo "signoff: own checks on the release 3.0 netlist failed"; status=1; }
 	$(MAKE) speed_equiv || { echo "signoff: the release 3.0 netlist is not proved equal to its RTL"; status=1; }

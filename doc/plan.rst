@@ -771,7 +771,10 @@ name (``test=NAME``), and the runs are listed below.
                65,536 dropped packets and the link past 65,535 NAKs and
                65,535 timeouts, reads ``DROP`` and ``REPLAYS`` below, at and
                past 0xFFFF, and checks the other counters, ``FRAMES`` and
-               every frame.
+               every frame. From the release 3.0.1 bench it also closes
+               65,538 data frames of B = 1 from all four carriers while the
+               ``DROP`` bulk runs and reads ``FRAMES`` at rest from 0xFFFD
+               to 0x10002, one frame at a time, and at the end.
    replay      NAK during a replay, timeout during a replay, credit at zero, ACKs
                of frames not in the ring, and a NAK at the largest round trip in
                each gear and after each switch.
@@ -802,12 +805,18 @@ name (``test=NAME``), and the runs are listed below.
    ==========  ===================================================================
 
 The replay, blocks and lowgear runs are also repeated with other seeds.
+From the release 3.0.1 bench the registers run with ``saturate`` is listed
+last, because it is the longest (1.34 ms of simulated time, 20 s of the
+31 s that the twelve runs take together on the RTL), so that a mutant
+which a short run catches fails before it. The bench's time in the design
+files stays at 40 s for that reason.
 
 Every wait and limit of the bench that stands for a time follows the
 high-gear period given with ``period_ns``, and the low gear stays at
-1.6 ns. The pulse check of the gearswitch run takes half the faster gear
-period, rounded down to the 1 ps grid of the bench's clock edges. The
-modem model counts its return delay in link cycles of either gear, so the
+1.6 ns. The pulse check of the gearswitch run takes exactly half the
+faster gear period (416.65 ps at 833.3 ps, 500 ps at 1.0 ns), and the run
+prints the narrowest pulses and the last period to 10 fs. A bench built at
+1 ps cannot hold 416.65 ps edges and runs at 834 ps. The modem model counts its return delay in link cycles of either gear, so the
 replay run sets the high-gear round trip from the period and lets the
 symbols queued with it go out before a switch to low gear.
 
@@ -882,9 +891,10 @@ on the routed one at sign-off.
                   section 1).
    =============  ===================================================================
 
-The wrap of ``FRAMES`` is checked on the RTL alone and outside sign-off,
-because it needs the counter preset near the wrap, which a sign-off bench
-may not do. A bound module sets the counter to 0xFFFF_FFF9 once after the
+The carry of ``FRAMES`` from bit 15 to bit 16 is checked by the sign-off
+bench itself (registers run with ``saturate``). Its wrap at 2^32 is
+checked on the RTL alone and outside sign-off, because it needs the
+counter preset near the wrap, which a sign-off bench may not do. A bound module sets the counter to 0xFFFF_FFF9 once after the
 first link reset, and the workload run with ``frames_preload`` then reads
 ``FRAMES`` before the first data frame, after each of 12 frames, six on
 each side of the wrap, and after the link reset that follows, which must

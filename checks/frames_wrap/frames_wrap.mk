@@ -95,8 +95,9 @@ frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP) $(SPEED_SRC_STAMP)
 # Release 3.0 split counter
 # ----------------------------------------------------------------------------
 # A copy of the release 3.0 RTL whose high half never steps must fail at the
-# wrap with the split preload. It is the sign-off's default-draw survivor 8
-# of the release 3.0 sources, whose sign-off runs never reach 65,536 frames.
+# wrap with the split preload. It is the sign-off's default-draw mutant 8 of
+# the release 3.0 sources, which the saturation phase of the sign-off bench
+# also catches from release 3.0.1, after 65,536 frames.
 FRAMES_WRAP_SPLIT_PRELOADER := checks/frames_wrap/frames_preload_split.sv
 FRAMES_WRAP_SPLIT_CASE      := $(FRAMES_WRAP_BUILD)/split_case
 FRAMES_WRAP_SPLIT_CASE_RTL  := $(FRAMES_WRAP_SPLIT_CASE)/rtl
