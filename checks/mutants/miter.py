@@ -273,7 +273,7 @@ def tie(work, multiclock, writes, every_step):
     extra.cell('$not', {'A_SIGNED': 0, 'A_WIDTH': 1, 'Y_WIDTH': 1}, {'A': initial, 'Y': later})
     holds = [name for name in widths if re.fullmatch(r'\\gold\.(\S+\.)?started', name)
              and 'power_up' in name]
-    if not holds:
+    if not holds and not every_step:
         sys.exit('miter: the top has no power-up hold')
     for hold in holds:
         both = extra.wire()
@@ -351,6 +351,8 @@ def main():
     parser.add_argument('--source', default='build/gating/src')
     parser.add_argument('--work', default='build/mutants')
     parser.add_argument('--logs', default=str(HERE / 'logs'))
+    parser.add_argument('--patches', default=str(HERE / 'patches'))
+    parser.add_argument('--made-by', default='')
     parser.add_argument('--timeout', type=int, default=900)
     parser.add_argument('--bmc-timeout', type=int, default=600)
     args = parser.parse_args()
@@ -366,7 +368,7 @@ def main():
     work.mkdir(parents=True)
 
     # Two copies, one patched
-    copy_sources(source_dir, HERE / 'patches' / f'{row["patch"]}.patch', work)
+    copy_sources(source_dir, pathlib.Path(args.patches) / f'{row["patch"]}.patch', work)
     abstract = row['macro'] in ('abstract', 'written')
     writes = row['macro'] == 'written'
     multiclock = row['clocks'] == 'multi'
@@ -380,7 +382,8 @@ def main():
     pairs, unpaired, words, written = tie(work, multiclock, writes, every_step)
 
     # Unbounded proof, then a bounded run where it does not close
-    summary = [f'mutant     {args.name}',
+    summary = [f'made by    {args.made_by}'] if args.made_by else []
+    summary += [f'mutant     {args.name}',
                f'patch      {row["patch"]}',
                f'top        {row["top"]} ({row["clocks"]} clock, macro {row["macro"]}, compared {row["compare"]})',
                f'start      {pairs} register pairs from one shared state, {len(unpaired)} unpaired {" ".join(unpaired)}',

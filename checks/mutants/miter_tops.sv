@@ -949,3 +949,186 @@ module fifo_top (
   iqs_carrier_fifo u_fifo (.*);
 
 endmodule
+
+// ============================================================================
+// Release 3.0 replay ring, word fields seen only with word_valid
+// ============================================================================
+// The release 3.0 ring takes the credit as two flags that the link tracker
+// registers with the count. Both are derived here from a free count, so that
+// they are never apart in a way that the tracker cannot give.
+module speed_ring_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        ring_write_valid,
+  input  logic [63:0] ring_write_data,
+  input  logic        frame_close,
+  input  logic [6:0]  frame_length_beats,
+  input  logic [7:0]  frame_seq,
+  input  logic        frame_abort,
+  output logic        may_start,
+  input  logic [7:0]  credit_count,
+  input  logic        restarting,
+  input  logic        symbol_ack,
+  input  logic        symbol_nak,
+  input  logic [7:0]  symbol_seq,
+  input  logic        timeout_rewind,
+  output logic        ack_freed,
+  output logic        nak_taken,
+  output logic [5:0]  frames_outstanding,
+  output logic        rewind,
+  output logic        word_valid,
+  output logic [68:0] word_seen,
+  input  logic        word_taken,
+  input  logic        test_enable
+);
+
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_last_beat;
+  logic        credit_above_zero;
+  logic        credit_above_one;
+  logic        started;
+  logic        rst_n;
+
+  power_up u_power_up (.clk (clk), .started (started));
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  assign credit_above_zero = credit_count != 8'd0;
+  assign credit_above_one  = credit_count > 8'd1;
+
+  iqs_replay_ring u_ring (.*);
+
+  // The transmitter pushes these only with word_valid
+  assign word_seen = word_valid ? {word_first, word_last, word_last_beat, word_data, 1'b1} : '0;
+
+endmodule
+
+// ============================================================================
+// Release 3.0 replay ring and transmitter, every output in every cycle
+// ============================================================================
+module speed_ring_transmitter_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        ring_write_valid,
+  input  logic [63:0] ring_write_data,
+  input  logic        frame_close,
+  input  logic [6:0]  frame_length_beats,
+  input  logic [7:0]  frame_seq,
+  input  logic        frame_abort,
+  output logic        may_start,
+  input  logic [7:0]  credit_count,
+  input  logic        restarting,
+  input  logic        symbol_ack,
+  input  logic        symbol_nak,
+  input  logic [7:0]  symbol_seq,
+  input  logic        timeout_rewind,
+  output logic        ack_freed,
+  output logic        nak_taken,
+  output logic [5:0]  frames_outstanding,
+  output logic        rewind,
+  input  logic        restart_send,
+  input  logic        restart_epoch,
+  output logic [15:0] phy_tx_data,
+  output logic        phy_tx_sop,
+  output logic        phy_tx_eop,
+  output logic        phy_tx_abort,
+  output logic        phy_tx_valid,
+  input  logic        phy_tx_ready,
+  input  logic        test_enable
+);
+
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_last_beat;
+  logic        word_taken;
+  logic        credit_above_zero;
+  logic        credit_above_one;
+  logic        started;
+  logic        rst_n;
+
+  power_up u_power_up (.clk (clk), .started (started));
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  assign credit_above_zero = credit_count != 8'd0;
+  assign credit_above_one  = credit_count > 8'd1;
+
+  iqs_replay_ring u_ring (.*);
+
+  iqs_transmitter u_tx (.*);
+
+endmodule
+
+// ============================================================================
+// Framer from any state, no power-up reset
+// ============================================================================
+// Every register starts from a shared free value and the reset pin is free
+// from the first step, so a counter can start at its wrap as the FRAMES wrap
+// check presets it. Start states that no reset reaches are allowed too, so
+// a difference here shows only that the two copies can part.
+module framer_free_start_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [3:0]  enables,
+  input  logic [15:0] blocks_config,
+  input  logic [6:0]  packets_waiting_0,
+  input  logic [6:0]  packets_waiting_1,
+  input  logic [6:0]  packets_waiting_2,
+  input  logic [6:0]  packets_waiting_3,
+  input  logic [63:0] read_data_0,
+  input  logic [63:0] read_data_1,
+  input  logic [63:0] read_data_2,
+  input  logic [63:0] read_data_3,
+  input  logic        read_flush_0,
+  input  logic        read_flush_1,
+  input  logic        read_flush_2,
+  input  logic        read_flush_3,
+  output logic        read_enable_0,
+  output logic        read_enable_1,
+  output logic        read_enable_2,
+  output logic        read_enable_3,
+  output logic        packet_taken_0,
+  output logic        packet_taken_1,
+  output logic        packet_taken_2,
+  output logic        packet_taken_3,
+  input  logic        may_start,
+  output logic        ring_write_valid,
+  output logic [63:0] write_data_seen,
+  output logic        frame_close,
+  output logic [6:0]  length_seen,
+  output logic        frame_abort,
+  output logic [3:0]  link_idle,
+  output logic [31:0] frames_closed
+);
+
+  logic [63:0] ring_write_data;
+  logic [6:0]  frame_length_beats;
+  logic [7:0]  frame_seq;
+  logic [15:0] blocks_applied;
+  logic        rst_n;
+
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  iqs_framer u_framer (.*);
+
+  assign write_data_seen = ring_write_valid ? ring_write_data : '0;
+  assign length_seen     = frame_close ? frame_length_beats : '0;
+
+endmodule
