@@ -965,29 +965,32 @@ survivors are those of the bars' allowance, which every draw meets
 Release 3.0 keeps the release 2.0.1 bench, which is locked for it, so its
 survivors stay open for a bench release after 3.0. The sign-off's default
 draw on the release 3.0 sources catches 25 of 30 over all modules, below
-the bar of 85%, and 19 of 20 in control logic (run r24). The table gives
-its survivors. No miter was run on the release 3.0 sources, and the
-review draws (seeds 2 to 6) were not run on them.
+the bar of 85%, and 19 of 20 in control logic (run r24). Each survivor
+has a miter of the release 3.0 RTL against the mutant (``make
+speed_mutant_proofs``, run r26), and the table gives the answers. The
+review draws (seeds 2 to 6) were not run on the release 3.0 sources.
 
 .. table:: Survivors of the default draw on the release 3.0 sources
 
-   ========================================  =====  ==================================================
-   Mutant                                    Draw   Reason left open
-   ========================================  =====  ==================================================
-   ring bank read enable, reset and          1      Proved on the release 2.0 RTL (run r21); the
-   rewind term stuck at 0                           release 3.0 ring was not put in a miter.
-   dfe bridge deferred flag stuck at 0       7      As release 2.0's default 7.
-   ``FRAMES`` high half never steps          8      Needs 65,536 closed frames, which no sign-off run
-   (``closing`` stuck at 0 in its logic)            reaches. The ``FRAMES`` wrap check outside the
-                                                    sign-off rejects it (``make
-                                                    frames_wrap_split_case``).
-   row 3 coefficient gate on row 0's         14     As release 2.0's default 14.
+   ========================================  =====  ========  ==================================================
+   Mutant                                    Draw   Answer    Proof, or reason left open
+   ========================================  =====  ========  ==================================================
+   ring bank read enable, reset and          1      proof     Release 3.0 ring and transmitter, every output
+   rewind term stuck at 0                                     equal in every cycle (unbounded, run r26)
+   dfe bridge deferred flag stuck at 0       7      open      As release 2.0's default 7. Bridge alone:
+                                                              difference at step 45. APB registers and both
+                                                              bridges: none to step 22.
+   ``FRAMES`` high half never steps          8      open      Needs 65,536 closed frames, which no sign-off run
+   (``closing`` stuck at 0 in its logic)                      reaches. The ``FRAMES`` wrap check outside the
+                                                              sign-off rejects it (``make
+                                                              frames_wrap_split_case``).
+   row 3 coefficient gate on row 0's         14     open      As release 2.0's default 14 (step 13).
    inverted clock
-   packer 0 room for B = 7 taken as for      27     As release 2.0's default 26: the free count seen
-   B = 6                                            at a packet start is not specified.
-   framer idle ignores the frame being       97     As release 2.0's default 98 (``STATUS[c]`` rises
-   written (control)                                a few link cycles earlier).
-   ========================================  =====  ==================================================
+   packer 0 room for B = 7 read as 19        27     open      As release 2.0's default 26 (step 8): the free
+   words                                                      count seen at a packet start is not specified.
+   framer idle ignores the frame being       97     open      As release 2.0's default 98 (step 10):
+   written (control)                                          ``STATUS[c]`` rises a few link cycles earlier.
+   ========================================  =====  ========  ==================================================
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the

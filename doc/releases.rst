@@ -870,10 +870,13 @@ The items below concern release 3.0.
   ``signoff/pending``, so the configuration ends SIGNOFF OPEN and ``signoff
   run --release`` cannot pass until a bench release after 3.0 adds a test
   (design specification, section 13, run r24).
-* Six survivors of the default draw on the release 3.0 sources are open,
-  four of them release 2.0's, and no miter or review draw was run on the
-  release 3.0 sources. Release 2.0's proof of survivor 1 holds for the
-  release 2.0 ring only.
+* Five survivors of the default draw on the release 3.0 sources are open,
+  four of them release 2.0's, and no review draw was run on the release
+  3.0 sources. Survivor 1 is proved equal at the ring and transmitter
+  outputs on the release 3.0 RTL. The miters of the other five find
+  differences only within their parts, as in release 2.0, or none in the
+  steps reached (``make speed_mutant_proofs``, run r26). The proof does
+  not change the sign-off's count of 25 of 30.
 * The running link clock loses 14.5 ps of its low phase in the tree: the
   narrowest low phase is 402.2 ps at SS against the 416.65 ps half period,
   and ``phy_clk`` runs 429.4/403.9 ps at SS. The registers' minimum pulse

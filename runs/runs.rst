@@ -72,7 +72,9 @@ r24 is the release 3.0 layout (the third of three in its record), whose
 whole sign-off passed every check but the mutants bar, which stands in
 the pending list. r25 is the clean-clone run of all five releases, whose
 figures repeated those of r10, r13, r16, r19 and r24; release 3.0 ends
-SIGNOFF OPEN there too.
+SIGNOFF OPEN there too. r26 puts the survivors of the release 3.0 mutant
+draw in miters (record ``r26_mutant_miters_30``) and has no layout of its
+own, so it has no row.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
