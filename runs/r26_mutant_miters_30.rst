@@ -52,8 +52,9 @@ in a miter.
 2. Results
 ==========
 
-The table gives every row of the last ``make speed_mutant_proofs``. A
-result "open" means that the proof ran out of time and the bounded run
+The table gives every row of the last ``make speed_mutant_proofs``, run
+with ``SPEED_MUTANT_LOGS=checks/mutants/logs_speed`` so that its logs are
+the committed ones. A result "open" means that the proof ran out of time and the bounded run
 found no difference up to the step given. Depths are steps of the miter,
 which are clock cycles with one clock and single clock changes with
 several.
