@@ -173,6 +173,7 @@ signoff: gds eco capture gating speed
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/speed.log || { echo "signoff: release 3.0 is not signed off"; status=1; }
 	$(MAKE) speed_checks speed_enables || { echo "signoff: own checks on the release 3.0 netlist failed"; status=1; }
 	$(MAKE) speed_equiv || { echo "signoff: the release 3.0 netlist is not proved equal to its RTL"; status=1; }
+	$(MAKE) speed_mutant_proofs_recorded || { echo "signoff: a release 3.0 mutant proof did not repeat"; status=1; }
 	$(MAKE) speed_bench SPEED_BENCH_NS=1.0 || { echo "signoff: the release 3.0 bench failed at 1.0 ns"; status=1; }
 	exit $$status
 
