@@ -1132,3 +1132,201 @@ module framer_free_start_top (
   assign length_seen     = frame_close ? frame_length_beats : '0;
 
 endmodule
+
+// ============================================================================
+// Release 3.0 transmitter alone, every output in every cycle
+// ============================================================================
+// The ring words, rewind and the restart inputs are free, so a proof here
+// holds in any ring. A difference may need words that the ring never gives.
+module transmitter_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        word_valid,
+  input  logic [63:0] word_data,
+  input  logic        word_first,
+  input  logic        word_last,
+  input  logic [1:0]  word_last_beat,
+  output logic        word_taken,
+  input  logic        rewind,
+  input  logic        restart_send,
+  input  logic        restart_epoch,
+  input  logic        restarting,
+  output logic [15:0] phy_tx_data,
+  output logic        phy_tx_sop,
+  output logic        phy_tx_eop,
+  output logic        phy_tx_abort,
+  output logic        phy_tx_valid,
+  input  logic        phy_tx_ready
+);
+
+  logic started;
+  logic rst_n;
+
+  power_up u_power_up (.clk (clk), .started (started));
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  iqs_transmitter u_tx (.*);
+
+endmodule
+
+// ============================================================================
+// Resampler of carrier 0, output words seen only with out_valid
+// ============================================================================
+// Functional mode only, with scan_en low. The inputs come from flops of
+// dfe_clk in the block, so they are registered here at the same edge. The
+// coefficient row is free, since the table answers whatever phase is asked.
+module resampler_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        active,
+  input  logic        sample_valid,
+  input  logic [15:0] sample_i,
+  input  logic [15:0] sample_q,
+  input  logic [15:0] step,
+  input  logic [59:0] coef_row,
+  output logic [3:0]  coef_phase,
+  output logic        out_valid,
+  output logic [31:0] out_seen
+);
+
+  logic        rst_n;
+  logic        started;
+  logic        active_q;
+  logic        sample_valid_q;
+  logic [15:0] sample_i_q;
+  logic [15:0] sample_q_q;
+  logic [15:0] step_q;
+  logic [59:0] coef_row_q;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+
+  power_up u_power_up (.clk (clk), .started (started));
+
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    active_q       <= active;
+    sample_valid_q <= sample_valid;
+    sample_i_q     <= sample_i;
+    sample_q_q     <= sample_q;
+    step_q         <= step;
+    coef_row_q     <= coef_row;
+  end
+
+  iqs_resampler #(
+    .TAPS (5)
+  ) u_resampler (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (1'b0),
+    .active       (active_q),
+    .sample_valid (sample_valid_q),
+    .sample_i     (sample_i_q),
+    .sample_q     (sample_q_q),
+    .step         (step_q),
+    .coef_phase   (coef_phase),
+    .coef_row     (coef_row_q),
+    .out_valid    (out_valid),
+    .out_i        (out_i),
+    .out_q        (out_q)
+  );
+
+  // The compressor takes these only with out_valid
+  assign out_seen = out_valid ? {out_i, out_q} : '0;
+
+endmodule
+
+// ============================================================================
+// Release 3.0 framer and replay ring, as the link domain wires them
+// ============================================================================
+// The credit flags are derived from a free count as in speed_ring_top.
+module speed_link_write_top (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [3:0]  enables,
+  input  logic [15:0] blocks_config,
+  input  logic [6:0]  packets_waiting_0,
+  input  logic [6:0]  packets_waiting_1,
+  input  logic [6:0]  packets_waiting_2,
+  input  logic [6:0]  packets_waiting_3,
+  input  logic [63:0] read_data_0,
+  input  logic [63:0] read_data_1,
+  input  logic [63:0] read_data_2,
+  input  logic [63:0] read_data_3,
+  input  logic        read_flush_0,
+  input  logic        read_flush_1,
+  input  logic        read_flush_2,
+  input  logic        read_flush_3,
+  output logic        read_enable_0,
+  output logic        read_enable_1,
+  output logic        read_enable_2,
+  output logic        read_enable_3,
+  output logic        packet_taken_0,
+  output logic        packet_taken_1,
+  output logic        packet_taken_2,
+  output logic        packet_taken_3,
+  output logic [3:0]  link_idle,
+  output logic [31:0] frames_closed,
+  input  logic [7:0]  credit_count,
+  input  logic        restarting,
+  input  logic        symbol_ack,
+  input  logic        symbol_nak,
+  input  logic [7:0]  symbol_seq,
+  input  logic        timeout_rewind,
+  output logic        ack_freed,
+  output logic        nak_taken,
+  output logic [5:0]  frames_outstanding,
+  output logic        rewind,
+  output logic        frame_close,
+  output logic        word_valid,
+  output logic [68:0] word_seen,
+  input  logic        word_taken,
+  input  logic        test_enable
+);
+
+  logic        may_start;
+  logic        ring_write_valid;
+  logic [63:0] ring_write_data;
+  logic [6:0]  frame_length_beats;
+  logic [7:0]  frame_seq;
+  logic        frame_abort;
+  logic [15:0] blocks_applied;
+  logic [63:0] word_data;
+  logic        word_first;
+  logic        word_last;
+  logic [1:0]  word_last_beat;
+  logic        credit_above_zero;
+  logic        credit_above_one;
+  logic        rst_n;
+  logic        started;
+
+  power_up u_power_up (.clk (clk), .started (started));
+
+  iqs_reset_sync u_reset (
+    .clk         (clk),
+    .rst_async_n (reset_n & started),
+    .test_mode   (1'b0),
+    .rst_sync_n  (rst_n)
+  );
+
+  assign credit_above_zero = credit_count != 8'd0;
+  assign credit_above_one  = credit_count > 8'd1;
+
+  iqs_framer u_framer (.*);
+
+  iqs_replay_ring u_ring (.*);
+
+  // The transmitter pushes these only with word_valid
+  assign word_seen = word_valid ? {word_first, word_last, word_last_beat, word_data, 1'b1} : '0;
+
+endmodule
