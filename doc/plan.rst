@@ -972,35 +972,86 @@ difference found in a part may still be hidden at the ports. The open
 survivors are those of the bars' allowance, which every draw meets
 (run r21, section 3).
 
-Release 3.0 keeps the release 2.0.1 bench, which is locked for it, so its
-survivors stay open for a bench release after 3.0. The sign-off's default
-draw on the release 3.0 sources catches 25 of 30 over all modules, below
-the bar of 85%, and 19 of 20 in control logic (run r24). Each survivor
-has a miter of the release 3.0 RTL against the mutant (``make
-speed_mutant_proofs``, run r26), and the table gives the answers. The
-review draws (seeds 2 to 6) were not run on the release 3.0 sources.
+From release 3.0.1 the bench closes 65,538 frames in the registers run
+with ``saturate``, which catches the survivor 8 of release 3.0's default
+draw, and the default draw on the release 3.0 sources gives 26 of 30 over
+all modules and 19 of 20 in control logic (run r27). Each remaining
+survivor has a miter of the release 3.0 RTL against the mutant (``make
+speed_mutant_proofs``, run r26), and the table gives the answers.
 
 .. table:: Survivors of the default draw on the release 3.0 sources
 
    ========================================  =====  ========  ==================================================
-   Mutant                                    Draw   Answer    Proof, or reason left open
+   Mutant                                    Draw   Answer    Test, proof or reason left open
    ========================================  =====  ========  ==================================================
    ring bank read enable, reset and          1      proof     Release 3.0 ring and transmitter, every output
    rewind term stuck at 0                                     equal in every cycle (unbounded, run r26)
    dfe bridge deferred flag stuck at 0       7      open      As release 2.0's default 7. Bridge alone:
                                                               difference at step 45. APB registers and both
                                                               bridges: none to step 22.
-   ``FRAMES`` high half never steps          8      open      Needs 65,536 closed frames, which no sign-off run
-   (``closing`` stuck at 0 in its logic)                      reaches. The ``FRAMES`` wrap check outside the
-                                                              sign-off rejects it (``make
-                                                              frames_wrap_split_case``).
+   ``FRAMES`` high half never steps          8      test      registers with ``saturate``: ``FRAMES`` read
+   (``closing`` stuck at 0 in its logic)                      after each frame across 0x10000 (run r27)
    row 3 coefficient gate on row 0's         14     open      As release 2.0's default 14 (step 13).
    inverted clock
    packer 0 room for B = 7 read as 19        27     open      As release 2.0's default 26 (step 8): the free
-   words                                                      count seen at a packet start is not specified.
+   words                                                      count seen at a packet start is not specified,
+                                                              and whole packets of 17 words never leave 17 or
+                                                              18 free.
    framer idle ignores the frame being       97     open      As release 2.0's default 98 (step 10):
-   written (control)                                          ``STATUS[c]`` rises a few link cycles earlier.
+   written (control)                                          ``STATUS[c]`` rises a few link cycles earlier,
+                                                              once the FIFO is empty, which the interface
+                                                              specification (section 8.2) allows.
    ========================================  =====  ========  ==================================================
+
+The review draws of seeds 2 to 6 on the release 3.0 sources with the
+release 3.0.1 bench meet the sign-off's bars, and seed 6 misses the
+review bar of 85% in control logic with 16 of 20 (run r27). The table
+gives their survivors. Those in ring and transmitter logic that release
+3.0 changed, and the resampler's, have miters on the release 3.0 sources
+(run r27, ``r27_draw_miters``), and the others repeat release 2.0
+survivors in logic that release 3.0 left as it was.
+
+.. table:: Survivors of the review draws on the release 3.0 sources
+
+   ========================================  ==============  ========  ==================================================
+   Mutant                                    Draws           Answer    Test, proof or reason left open
+   ========================================  ==============  ========  ==================================================
+   ring read start ignores a rewind          s2 94           proof     Release 3.0 ring and transmitter, every output
+                                                                       equal in every cycle (unbounded)
+   transmitter ``next_in_flight`` low at a   s4 91, s6 92    open      Transmitter at the ports: a rewind in the cycle
+   skid beat (term stuck at 1 or 0)                                    after a held beat leaves ends the frame without
+                                                                       its abort beat (step 11). The bench has no run
+                                                                       that aims a NAK at that cycle yet.
+   resampler 0 gate enable with ``active``   s3 30           open      The sample of the first dfe_clk cycle of an
+   inverted                                                            enable is lost (step 15). The cycle in which a
+                                                                       carrier turns active is not visible at the
+                                                                       ports, so no run can expect that sample.
+   ring ``front_ahead`` ignores the sign of  s3 2            open      Ring alone: difference at step 12 with frames of
+   the lead                                                            fewer than four words. Framer and ring: none to
+                                                                       step 27.
+   ring open-frame flag stuck at 0           s4 98           open      Ring alone: difference at step 8. Framer and
+                                                                       ring: none to step 27, nor in a longer run.
+   framer holdoff runs 2 to 0                s2 24           open      As release 2.0's s2 23 (framer and ring,
+                                                                       step 12).
+   framer read state not cleared by link     s2 90           open      As release 2.0's s2 90.
+   reset
+   gear reset synchronizer, stage 2 not      s2 107, s4 110  open      As release 2.0's s2 108.
+   reset
+   framer tail loaded at stream index W      s3 0            open      As release 2.0's s3 0.
+   framer idle ignores the frame being       s3 96           open      As the default draw's 97.
+   written
+   packer 0 takes up B with a packet open    s6 30           open      As release 2.0's s6 30.
+   link bridge snapshot reloaded every       s6 97           open      As release 2.0's s6 97.
+   cycle
+   dfe bridge write data loaded without a    s6 102          open      As release 2.0's s6 102.
+   take
+   link bridge takes again while             s6 108          open      As release 2.0's s6 108.
+   acknowledging
+   ========================================  ==============  ========  ==================================================
+
+The two transmitter survivors are the one release 3.0 change in the
+review draws that a directed test could reach, and they are left for the
+next bench release.
 
 Two Murphi models, checked with rumur outside CI (``make model``), cover the
 protocol. The message model holds the block, the

@@ -9,15 +9,16 @@ Bindweed-IQS releases
 1. Releases
 ===========
 
-Bindweed-IQS has six releases, all of which are rebuilt from one
+Bindweed-IQS has seven releases, all of which are rebuilt from one
 checkout. Release 1.0 is the block as first laid out, releases 1.1 and 1.2
 are scripted ECOs on the layout of the release before, and release 2.0 is
 a new netlist taken through the whole flow on the floorplan of release
 1.2. Release 2.0.1 is a bench release on the release 2.0 design and
 layout. Release 3.0 is the 1.2 GHz speed grade, a new netlist and layout
-on the release 2.0 floorplan, and is not signed off: its configuration
-ends SIGNOFF OPEN on the mutants bar of its sources (section 7). The
-table lists each release with the clean-clone run that released it.
+on the release 2.0 floorplan (section 7). Its configuration ended SIGNOFF
+OPEN on the mutants bar of its sources with the bench of release 2.0.1,
+and release 3.0.1, a bench release, signs it off (section 8). The table
+lists each release with the clean-clone run that released it.
 
 .. table:: Releases
 
@@ -35,8 +36,11 @@ table lists each release with the clean-clone run that released it.
    2.0.1    ``v2.0.1``  the bench checks the gates, answers the mutant     ``793d6aa``, r22
                         survivors, the ``FRAMES`` wrap and the CTRL
                         sweep, and follows the link clock period
-   3.0      ``v3.0``    the link at 1.2 GHz in high gear, new netlist and  ``0ac021d``, r25 (SIGNOFF OPEN, not signed
-                        layout on the release 2.0 floorplan                off)
+   3.0      ``v3.0``    the link at 1.2 GHz in high gear, new netlist and  ``0ac021d``, r25 (SIGNOFF OPEN); signed off
+                        layout on the release 2.0 floorplan                with the release 3.0.1 bench, r28
+   3.0.1    ``v3.0.1``  the bench closes 65,538 frames and reads           ``7e6b2ab``, r28
+                        ``FRAMES`` across its low half's wrap, exact
+                        gear-switch pulse bound, release 3.0 signed off
    =======  ==========  =================================================  ==========================================
 
 RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
@@ -570,8 +574,52 @@ and release 3.0 is not signed off until a bench release after 3.0. Run
 r25 is the clean-clone run of ``make signoff`` over all five layouts, on
 commit ``e1e0d01``: every layout rebuilt byte for byte, releases 1.0 to 2.0
 signed off, and release 3.0 SIGNOFF OPEN with every other step passed.
+The bench of release 3.0.1 closes that item, and release 3.0 is signed
+off with it (section 8).
 
-8. Targets and results
+8. Release 3.0.1
+================
+
+8.1 Contents
+------------
+
+Release 3.0.1 is a bench release. It changes the bench and its checks,
+and nothing of the design: the RTL, the release patches, the netlists,
+the constraints and the five layouts are those of releases 1.0 to 3.0,
+and every layout rebuilds byte for byte (run r28). With it, release 3.0
+is signed off.
+
+* The saturation phase of the registers run closes 65,538 data frames of
+  B = 1 from all four carriers while its ``DROP`` bulk runs, and reads
+  ``FRAMES`` at rest from 0xFFFD to 0x10002 one frame at a time and at the
+  end, each against the modem's count (design specification, section 13).
+  The run grows from 1.18 to 1.44 ms and is listed last. This catches
+  survivor 8 of release 3.0's default draw, the ``FRAMES`` high half that
+  never steps (run r27).
+* The gearswitch run bounds the pulses by exactly half the faster gear
+  period and prints the pulses and the period to 10 fs.
+* The survivors of release 3.0's default draw have miters on the release
+  3.0 sources (``make speed_mutant_proofs``). Survivor 1 is proved at the
+  ring and transmitter outputs (run r26).
+* The review draws of seeds 2 to 6 ran on the release 3.0 sources with
+  the new bench (run r27, section 5).
+* ``make signoff`` runs releases 2.0 and 3.0 with the release bars and
+  repeats the recorded release 3.0 miters. CI no longer accepts SIGNOFF
+  OPEN.
+
+The release 1.0 configuration runs the new bench without ``saturate``, so
+its registers run is unchanged. Every other configuration takes the new
+saturation phase.
+
+8.2 Sign-off and run records
+----------------------------
+
+Run r26 records the miters and run r27 the measurement, the bench change,
+the release 3.0 sign-off with the new bench (26 of 30 and 19 of 20
+mutants, SIGNOFF PASS) and the review draws. Run r28 is the clean-clone
+run of ``make signoff`` over all five layouts with the new bench.
+
+9. Targets and results
 ======================
 
 The table gives every target of the block against the results of each
@@ -640,38 +688,39 @@ r16's first timing of the release 1.1 layout.
 
 Release 3.0 runs the high gear at 1.2 GHz, so its figures stand in a
 table of their own beside release 2.0's, with the targets that the speed
-grade sets. Its gear-switch target is half the faster gear period,
+grade sets. Release 3.0.1 signs off the release 3.0 layout with a new
+bench, so its column repeats the layout figures of run r24 (run r28). Its gear-switch target is half the faster gear period,
 416.65 ps, beside the 500 ps of the 1.0 GHz releases.
 
-.. table:: Release 3.0 against its targets (run r24)
+.. table:: Release 3.0 against its targets (runs r24, r27 and r28)
 
-   ==============================  ==========================  ====================  ======================
-   Target                          Limit                       Release 2.0 (r19)     Release 3.0 (r24)
-   ==============================  ==========================  ====================  ======================
-   Sign-off, every mode            SIGNOFF PASS                SIGNOFF PASS (r20)    SIGNOFF OPEN (mutants)
-   High-gear period                0.8334 ns or less for 3.0   1.0 ns                0.8333 ns
-   Setup slack at SS               0 or more                   +57.1 ps              +48.8 ps
-   Hold slack at FF, four modes    0 or more                   +18.9 ps              +20.7 ps
-   PHY ports against phy_clk       0 or more                   +132.1 / +52.2 ps     +47.3 / +39.9 ps
-   Power at the workload           30 mW or less               22.80 mW              23.46 mW
-   Static IR drop per rail         3% or less                  0.34%, 0.24%          0.40%, 0.35%
-   Cells                           about 50,000                50,277                50,465
-   Routed utilization              \-                          61.5%                 61.7%
-   SLVT share                      35% or less                 1.99%                 1.98%
-   Clock skew per domain and mode  80 ps or less               24.7 ps               29.4 ps
-   lclk insertion, high / low      380 ps or less              234.7 / 233.1 ps      234.9 / 233.8 ps
-   dfe_clk insertion               350 ps or less              300.0 ps              301.6 ps
-   Gray pointer bus skew           400 ps or less              122.4 ps              107.7 ps
-   Link clock low phase at SS      reported                    486.7 ps of 500       402.2 ps of 416.65
-   Link beats per 1000 cycles      995 or more                 1000                  1000
-   NAK to first replayed beat      9 cycles or less            7                     7
-   Gear switch, narrowest pulse    half the faster period      500 ps                416.650 ps
-   Gate enables, setup / hold      0 or more                   +427.5 / +97.6 ps     +267.9 / +49.7 ps
-   Mutants caught, all / control   85% each                    26/30, 19/20          25/30, 19/20
-   ==============================  ==========================  ====================  ======================
+   ==============================  ==========================  ====================  ======================  ========================
+   Target                          Limit                       Release 2.0 (r19)     Release 3.0 (r24)       Release 3.0.1 (r27, r28)
+   ==============================  ==========================  ====================  ======================  ========================
+   Sign-off, every mode            SIGNOFF PASS                SIGNOFF PASS (r20)    SIGNOFF OPEN (mutants)  SIGNOFF PASS, release
+   High-gear period                0.8334 ns or less for 3.0   1.0 ns                0.8333 ns               0.8333 ns
+   Setup slack at SS               0 or more                   +57.1 ps              +48.8 ps                +48.8 ps
+   Hold slack at FF, four modes    0 or more                   +18.9 ps              +20.7 ps                +20.7 ps
+   PHY ports against phy_clk       0 or more                   +132.1 / +52.2 ps     +47.3 / +39.9 ps        the same
+   Power at the workload           30 mW or less               22.80 mW              23.46 mW                23.46 mW
+   Static IR drop per rail         3% or less                  0.34%, 0.24%          0.40%, 0.35%            the same
+   Cells                           about 50,000                50,277                50,465                  50,465
+   Routed utilization              \-                          61.5%                 61.7%                   61.7%
+   SLVT share                      35% or less                 1.99%                 1.98%                   1.98%
+   Clock skew per domain and mode  80 ps or less               24.7 ps               29.4 ps                 29.4 ps
+   lclk insertion, high / low      380 ps or less              234.7 / 233.1 ps      234.9 / 233.8 ps        the same
+   dfe_clk insertion               350 ps or less              300.0 ps              301.6 ps                301.6 ps
+   Gray pointer bus skew           400 ps or less              122.4 ps              107.7 ps                107.7 ps
+   Link clock low phase at SS      reported                    486.7 ps of 500       402.2 ps of 416.65      the same
+   Link beats per 1000 cycles      995 or more                 1000                  1000                    1000
+   NAK to first replayed beat      9 cycles or less            7                     7                       7
+   Gear switch, narrowest pulse    half the faster period      500 ps                416.650 ps              416.65 ps, bench too
+   Gate enables, setup / hold      0 or more                   +427.5 / +97.6 ps     +267.9 / +49.7 ps       the same
+   Mutants caught, all / control   85% each                    26/30, 19/20          25/30, 19/20            26/30, 19/20
+   ==============================  ==========================  ====================  ======================  ========================
 
-9. Hand-off views
-=================
+10. Hand-off views
+==================
 
 Each release's hand-off target writes the views below to its build
 folder and checks each against the routed layout. The views are described
@@ -699,7 +748,7 @@ in the integration notes, section 8.
 
 ``make handoff_case`` shows the view check rejecting planted faults.
 
-10. Closed
+11. Closed
 ==========
 
 Release 1.0 closed the specification and the protocol models, the RTL
@@ -741,12 +790,21 @@ classes of paths (run r23), the RTL patch at their causes, the layout at
 1.2 GHz with every timing, layout, power and bench check of its sign-off
 passed in four modes, its own checks with the gear switch held exactly to
 416.65 ps, the equivalence proof, the gate enables and the duty-cycle and
-PHY port report (run r24). Its sign-off itself stays open (section 11.4).
+PHY port report (run r24). Its sign-off stayed open with the bench of
+release 2.0.1.
 
-11. Open items and known weaknesses
+Release 3.0.1 closes the sign-off of release 3.0: a bench run that closes
+65,538 frames and reads ``FRAMES`` across the wrap of its low half, the
+exact gear-switch pulse bound with pulses printed to 10 fs, the miters of
+the release 3.0 survivors with survivor 1 proved, the review draws on the
+release 3.0 sources (runs r26 and r27), and every release rebuilt and
+signed off from a clean clone, releases 2.0 and 3.0 with the release bars
+(run r28).
+
+12. Open items and known weaknesses
 ===================================
 
-11.1 Every release
+12.1 Every release
 ------------------
 
 The items below hold for every release unless one is named.
@@ -802,11 +860,11 @@ The items below hold for every release unless one is named.
   away, and the router moved 324 nets beyond the 803 whose pins changed
   (run r13).
 
-11.2 Release 2.0
+12.2 Release 2.0
 ----------------
 
 Release 2.0 has a clock tree and a layout of its own, so the items below
-give its own figures where those of section 11.1 came from an earlier
+give its own figures where those of section 12.1 came from an earlier
 layout.
 
 * The power saving rests on the register files' Liberty clock-pin energy
@@ -826,9 +884,9 @@ layout.
   release 2.0 layout (run r19). A window that no draw reached has
   not been checked.
 * The hand-off's timing models are written as before, one session a mode
-  and corner, and carry the limits of section 11.1.
+  and corner, and carry the limits of section 12.1.
 
-11.3 Release 2.0.1
+12.3 Release 2.0.1
 ------------------
 
 The items below concern the bench and checks of release 2.0.1.
@@ -845,7 +903,7 @@ The items below concern the bench and checks of release 2.0.1.
 * The ``clockstop`` phase reads "asserts at once" (design specification,
   section 5) as covering a dfe reset applied while ``dfe_clk`` is stopped,
   which no text forbids and none describes.
-* Fifteen mutant survivors stay open (section 11.1). No miter holds the
+* Fifteen mutant survivors stay open (section 12.1). No miter holds the
   link tracker or the front-end data path, the register miter's APB inputs
   follow no protocol, and the mutants are patches written from the
   sign-off's change text, not its mutated netlists. The two proofs cover
@@ -857,26 +915,17 @@ The items below concern the bench and checks of release 2.0.1.
   switch to low gear, because the modem model counts its return delay in
   cycles of either gear (run r21).
 
-11.4 Release 3.0
+12.4 Release 3.0
 ----------------
 
 The items below concern release 3.0.
 
-* Release 3.0 is not signed off. The locked bench catches 25 of 30
-  mutants of the release 3.0 sources (83.3%, bar 85%) and 19 of 20 in
-  control logic. Survivor 8, the ``FRAMES`` high half that never steps,
-  needs 65,536 closed frames, which no sign-off run reaches; the
-  ``FRAMES`` wrap check outside the sign-off rejects it. The item stands in
-  ``signoff/pending``, so the configuration ends SIGNOFF OPEN and ``signoff
-  run --release`` cannot pass until a bench release after 3.0 adds a test
-  (design specification, section 13, run r24).
-* Five survivors of the default draw on the release 3.0 sources are open,
-  four of them release 2.0's, and no review draw was run on the release
-  3.0 sources. Survivor 1 is proved equal at the ring and transmitter
-  outputs on the release 3.0 RTL. The miters of the other five find
-  differences only within their parts, as in release 2.0, or none in the
-  steps reached (``make speed_mutant_proofs``, run r26). The proof does
-  not change the sign-off's count of 25 of 30.
+* Four survivors of 30 and one of 20 of the default draw on the release
+  3.0 sources are open, all of them release 2.0's, with their miters'
+  differences only within their parts or none in the steps reached.
+  Survivor 1 is proved equal at the ring and transmitter outputs on the
+  release 3.0 RTL, and survivor 8 is caught by the release 3.0.1 bench
+  (design specification, section 13, runs r26 and r27).
 * The running link clock loses 14.5 ps of its low phase in the tree: the
   narrowest low phase is 402.2 ps at SS against the 416.65 ps half period,
   and ``phy_clk`` runs 429.4/403.9 ps at SS. The registers' minimum pulse
@@ -886,13 +935,40 @@ The items below concern release 3.0.
   (+48.8 ps). Synthesis merges the reset and the idle term into the load
   enable and spreads the data multiplexer over three to four gates, so the
   path keeps four levels after the patch (run r24).
-* The bench prints its pulse figures in whole picoseconds (417 ps at
-  833.3 ps) and the period of each run to three decimals (0.833 ns), and
-  its own pulse bound rounds the half period down to 416 ps. The netlist
-  gear-switch check reads the exact pulses and the simulated period
-  (833.300 ps) instead, and the bench is locked for this release.
+* The bench's ``FIGURE`` lines still give the pulses in whole
+  picoseconds (417 ps at 833.3 ps), because the sign-off records them. The
+  run prints the exact pulses and period beside them, and its bound is the
+  exact half period from release 3.0.1 on.
 * The timing models carry no derates, as before; the integration notes,
   section 13.3, give what a chip timer must add.
 * The layout's figures vary by 20 ps or more between placements of closely
   related netlists, as the three layouts of run r24 show, so the margin of
   +48.8 ps is one result, not a bound.
+
+12.5 Release 3.0.1
+------------------
+
+The items below concern the bench of release 3.0.1.
+
+* The review draws on the release 3.0 sources meet the sign-off's bars,
+  and seed 6 misses the review bar of 85% in control logic with 16 of 20.
+  Of their sixteen survivors one is proved and fifteen are open. Two of
+  them, the transmitter's ``next_in_flight`` term stuck at 1 or at 0 (seed
+  4 91, seed 6 92), differ at the ports in a transmitter miter when a
+  rewind follows a held beat by one cycle, and no bench run aims a NAK at
+  that cycle yet (design specification, section 13, run r27).
+* The ``FRAMES`` run reads the count at rest only, one frame at a time
+  around 0x10000. A read that meets a frame's close in the same cycle is
+  not aimed at, and the wrap at 2^32 is checked only with a preset counter
+  outside the sign-off (``make frames_wraps``).
+* The registers run with ``saturate`` is now 1.44 ms long. Its gate-level
+  runs take about 235 s on the synthesized and 780 s on the final netlist
+  of release 3.0 for each of the four starts, the longest items of the
+  sign-off's gate-level check (run r27).
+* The miter of survivor 8 starts from a free state, because a reset start
+  would need 65,536 frames, so it only shows that the mutant differs. The
+  bench run is its test (runs r26 and r27).
+* The release 1.0 configuration runs the new bench without ``saturate``,
+  so its ``FRAMES`` counter is not taken past 65,536 frames in its
+  sign-off. Its counter is a plain 32-bit count, and the wrap check
+  outside the sign-off covers its RTL.

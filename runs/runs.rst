@@ -74,7 +74,12 @@ the pending list. r25 is the clean-clone run of all five releases, whose
 figures repeated those of r10, r13, r16, r19 and r24; release 3.0 ends
 SIGNOFF OPEN there too. r26 puts the survivors of the release 3.0 mutant
 draw in miters (record ``r26_mutant_miters_30``) and has no layout of its
-own, so it has no row.
+own, so it has no row. r27 is the bench of release 3.0.1, which closes
+65,538 frames in the registers run, with the sign-off of release 3.0 that
+it passes and the review draws of the mutants, and has no layout of its
+own either. r28 is the clean-clone sign-off of all five releases with
+that bench, whose figures repeated those of r10, r13, r16, r19 and r24;
+release 3.0 is signed off there.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
