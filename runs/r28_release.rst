@@ -63,8 +63,8 @@ coverage check 223 s.
 
 A first clone, of commit ``74a9d3a``, was stopped when its release 1.0
 sign-off began beside the release 3.0 sign-off of run r27, to keep one
-whole sign-off at a time. Its layouts had rebuilt byte for byte. The run
-above is a second, fresh clone started after that sign-off ended.
+whole sign-off at a time. The run above is a second, fresh clone started
+after that sign-off ended.
 
 Not run here: the hand-offs, which the bench release leaves unchanged
 (run r24 wrote and checked release 3.0's on the same layout), the open
