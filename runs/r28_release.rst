@@ -66,6 +66,14 @@ sign-off began beside the release 3.0 sign-off of run r27, to keep one
 whole sign-off at a time. The run above is a second, fresh clone started
 after that sign-off ended.
 
+CI passed again on a fresh clone of ``c0ac188``, with the records and the
+miters of the review draws, on an otherwise idle machine in 23.4 minutes.
+The five configurations' bench checks took 130 to 170 s each, mostly the
+bench's build, and the release 3.0 coverage and mutants checks 181 and
+503 s. The longer registers run adds its time to each bench check and to
+the mutants that reach it, so CI is about 5 minutes longer than release
+2.0.1's. Nothing was moved out of CI.
+
 Not run here: the hand-offs, which the bench release leaves unchanged
 (run r24 wrote and checked release 3.0's on the same layout), the open
 rows of the mutant miters, and DRC windows beyond each sign-off's own
