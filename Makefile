@@ -22,6 +22,7 @@ include eco/eco.mk
 include capture/capture.mk
 include gating/gating.mk
 include speed/speed.mk
+include compact/compact.mk
 include checks/frames_wrap/frames_wrap.mk
 include checks/mutants/mutants.mk
 include checks/power/power.mk
@@ -96,9 +97,10 @@ model:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# Release 3.0 is the design now worked on: its bench quality checks, flow to
-# detailed placement, equivalence proof and early sign-off run here. The
-# earlier releases' configurations get their lock, design and bench checks.
+# Release 4.0 is the design now worked on: its bench quality checks, flow to
+# detailed placement with the floorplan and spare checks, equivalence proof
+# and early sign-off run here. The earlier releases' configurations get
+# their lock, design and bench checks.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_RELEASE_CHECKS := lock,design,bench
 
@@ -123,31 +125,34 @@ ci:
 	signoff_gate $(BUILD)/signoff/ci_capture $(CAPTURE_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_capture
 	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_gating
 	$(MAKE) speed_src
-	signoff_gate $(BUILD)/signoff/ci_speed $(SPEED_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_speed
+	signoff_gate $(BUILD)/signoff/ci_speed $(SPEED_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_speed
+	$(MAKE) compact_netlist
+	signoff_gate $(BUILD)/signoff/ci_compact $(COMPACT_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_compact
 	$(MAKE) frames_wraps frames_wrap_case
-	$(MAKE) speed_place
-	$(MAKE) speed_ci_checks speed_ci_checks_case
-	$(MAKE) speed_check_floorplan speed_check_floorplan_case
-	$(MAKE) speed_equiv
-	signoff_gate $(BUILD)/signoff/early $(SPEED_SIGNOFF_CFG) --early $(SPEED_PLACED_DEF) --out $(BUILD)/signoff/early
+	$(MAKE) compact_place
+	$(MAKE) compact_ci_checks compact_ci_checks_case
+	$(MAKE) compact_check_floorplan compact_check_floorplan_case compact_spares_case
+	$(MAKE) compact_equiv
+	signoff_gate $(BUILD)/signoff/early $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-early: speed_place
-	signoff run $(SPEED_SIGNOFF_CFG) --early $(SPEED_PLACED_DEF) --out $(BUILD)/signoff/early
+early: compact_place
+	signoff run $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
 # the routed netlist, for release 1.0, for the release 1.1 ECO on its layout,
 # for the release 1.2 capture fix on that one, for the release 2.0 layout
-# and for the release 3.0 layout at 1.2 GHz. Releases 2.0 and 3.0 run with
-# the release bars. Every step runs, and the target fails if any failed or
-# if a sign-off ends other than SIGNOFF PASS.
+# for the release 3.0 layout at 1.2 GHz and for the release 4.0 compact
+# layout with its spare cells. Releases 2.0, 3.0 and 4.0 run with the
+# release bars. Every step runs, and the target fails if any failed or if a
+# sign-off ends other than SIGNOFF PASS.
 OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
 CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 
-signoff: gds eco capture gating speed
+signoff: gds eco capture gating speed compact
 	@status=0
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) check_release_defs check_release_defs_case || { echo "signoff: a layout differs from its release"; status=1; }
@@ -175,6 +180,11 @@ signoff: gds eco capture gating speed
 	$(MAKE) speed_equiv || { echo "signoff: the release 3.0 netlist is not proved equal to its RTL"; status=1; }
 	$(MAKE) speed_mutant_proofs_recorded || { echo "signoff: a release 3.0 mutant proof did not repeat"; status=1; }
 	$(MAKE) speed_bench SPEED_BENCH_NS=1.0 || { echo "signoff: the release 3.0 bench failed at 1.0 ns"; status=1; }
+	signoff run $(COMPACT_SIGNOFF_CFG) --release --out $(BUILD)/signoff/compact 2>&1 | tee $(BUILD)/signoff/compact.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/compact.log || { echo "signoff: release 4.0 is not signed off"; status=1; }
+	$(MAKE) compact_checks compact_enables || { echo "signoff: own checks on the release 4.0 netlist failed"; status=1; }
+	$(MAKE) compact_equiv compact_equiv_final || { echo "signoff: the release 4.0 netlists are not proved equal to the RTL"; status=1; }
+	$(MAKE) compact_handoff || { echo "signoff: the release 4.0 hand-off views were not built"; status=1; }
 	exit $$status
 
 # ----------------------------------------------------------------------------

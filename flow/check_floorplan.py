@@ -3,6 +3,7 @@
 # check_floorplan.py : floorplan and scan checks of a placed DEF
 # ----------------------------------------------------------------------------
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -59,7 +60,7 @@ def read_lef(paths):
 # DEF
 # ----------------------------------------------------------------------------
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {},
+    design = {"rows": [], "components": {}, "status": {}, "pins": {}, "nets": {},
               "special_layers": defaultdict(set), "net_layers": defaultdict(set)}
     with open(path) as handle:
         text = handle.read()
@@ -78,8 +79,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                           statement, re.S)
         if match:
-            name, master, _, x, y, orientation = match.groups()
+            name, master, status, x, y, orientation = match.groups()
             design["components"][plain(name)] = (master, int(x) / units, int(y) / units, orientation)
+            design["status"][plain(name)] = status
         else:
             match = re.search(r"-\s+(\S+)\s+(\S+)", statement)
             if match:
@@ -343,6 +345,23 @@ def trace_domain(design, masters, drivers, instance):
     return None
 
 
+def connectivity(design, masters):
+    if "pin_net" not in design:
+        pin_net = {}
+        drivers = {}
+        for net, members in design["nets"].items():
+            for instance, pin in members:
+                pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    continue
+                master = design["components"].get(instance, ("",))[0]
+                if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                    drivers[net] = (instance, pin)
+        design["pin_net"] = pin_net
+        design["drivers"] = drivers
+    return design["pin_net"], design["drivers"]
+
+
 def check_scan(report, design, masters, args):
     with open(args.chains) as handle:
         listing = json.load(handle)
@@ -350,17 +369,7 @@ def check_scan(report, design, masters, args):
     report.check("scan chain count", len(chains) == args.scan_chains,
                  f"{len(chains)} chains, {args.scan_chains} expected")
 
-    pin_net = {}
-    drivers = {}
-    for net, members in design["nets"].items():
-        for instance, pin in members:
-            pin_net[(instance, pin)] = net
-            if instance == "PIN":
-                continue
-            master = design["components"].get(instance, ("",))[0]
-            if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
-                drivers[net] = (instance, pin)
-    design["pin_net"] = pin_net
+    pin_net, drivers = connectivity(design, masters)
 
     scan_flops = {name for name, value in design["components"].items() if value[0].startswith("SDFH")}
     listed = [flop for chain in chains for flop in chain["flops"]]
@@ -442,6 +451,115 @@ def check_scan(report, design, masters, args):
                  if not unbuffered else ", ".join(unbuffered[:4]))
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def spare_clock(design, drivers, instance):
+    """Domain and gate count on the way from a spare flop's clock pin back to
+    its test clock mux, through tree buffers and inverters only."""
+    net = design["pin_net"].get((instance, "CLK"))
+    gates = 0
+    for _ in range(32):
+        if net is None or net not in drivers:
+            return None, gates
+        source, _ = drivers[net]
+        match = TEST_MUX.match(source)
+        if match:
+            return match.group(1), gates
+        master = design["components"][source][0]
+        if master.startswith("ICG"):
+            gates += 1
+            net = design["pin_net"].get((source, "CLK"))
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = design["pin_net"].get((source, "A"))
+        else:
+            return None, gates
+    return None, gates
+
+
+def fence_boxes(design, core, args):
+    pins = design["pins"]
+    boxes = []
+    link = [pins[name]["location"][1] for name in args.link_clock_pins
+            if name in pins and pins[name]["location"]]
+    if link:
+        boxes.append(("link clock root fence", (core[2] - args.link_root_width, min(link) - args.fence_margin,
+                                                core[2], max(link) + args.fence_margin)))
+    ports = [pins[name]["location"][0] for name in pins if pins[name]["location"]
+             and any(fnmatch.fnmatchcase(name, pattern) for pattern in args.port_register_ports)]
+    if ports:
+        boxes.append(("port-register band", (min(ports) - args.fence_margin, core[3] - args.port_register_depth,
+                                             max(ports) + args.fence_margin, core[3])))
+    return boxes
+
+
+def check_spares(report, design, masters, args, core):
+    spares = {name: value for name, value in design["components"].items() if name.startswith(args.spare_prefix)}
+    if not spares and not args.spare_area:
+        return
+    report.check("spare count", bool(spares) and bool(args.spare_area),
+                 f"{len(spares)} spare cells" if spares and args.spare_area
+                 else "spare cells without spare areas" if spares else "no spare cell, areas are listed")
+    if not spares:
+        return
+    pin_net, drivers = connectivity(design, masters)
+    with open(args.chains) as handle:
+        chained = {flop for chain in json.load(handle)["chains"] for flop in chain["flops"]}
+
+    # Every logic input on its own cluster's tie cell
+    loose = []
+    for name, (master, *_rest) in spares.items():
+        cluster = name[:name.rfind("_") + 1]
+        for pin, direction in masters.get(master, {}).get("pins", {}).items():
+            if direction != "INPUT" or pin == "CLK" or pin in ("VDD", "VSS"):
+                continue
+            net = pin_net.get((name, pin))
+            source = drivers.get(net)
+            if source is None or not design["components"][source[0]][0].startswith("TIE") \
+                    or not source[0].startswith(cluster):
+                loose.append(f"{name}/{pin}")
+    report.check("spare ties", not loose, "every logic input on its cluster's tie cell" if not loose
+                 else f"{len(loose)} inputs not tied, first {loose[:3]}")
+
+    unfixed = sorted(name for name in spares if design["status"].get(name) != "FIXED")
+    report.check("spare fixed", not unfixed, "every spare cell FIXED" if not unfixed
+                 else f"{len(unfixed)} not fixed, first {unfixed[:3]}")
+
+    scanned = sorted(name for name in spares if name in chained or spares[name][0].startswith("SDF"))
+    report.check("spare scan", not scanned, "no spare cell swapped or in a chain" if not scanned
+                 else f"{len(scanned)} in scan, first {scanned[:3]}")
+
+    # Each flop on an ungated clock of the domain that owns its place
+    areas = []
+    for text in args.spare_area:
+        name, domain, *bounds = text.split(":")
+        fx0, fy0, fx1, fy1 = (float(value) for value in bounds)
+        width, height = core[2] - core[0], core[3] - core[1]
+        areas.append((name, domain, (core[0] + fx0 * width, core[1] + fy0 * height,
+                                     core[0] + fx1 * width, core[1] + fy1 * height)))
+    wrong = []
+    flops = 0
+    for name, (master, x, y, _) in spares.items():
+        if not masters.get(master, {}).get("pins", {}).get("CLK"):
+            continue
+        flops += 1
+        owner = next((area for area in areas if area[2][0] <= x < area[2][2] and area[2][1] <= y < area[2][3]), None)
+        domain, gates = spare_clock(design, drivers, name)
+        if owner is None or domain != owner[1] or gates:
+            wrong.append(f"{name} on {domain}{' behind a gate' if gates else ''}"
+                         f" in {owner[0] if owner else 'no area'}")
+    report.check("spare clocks", flops and not wrong,
+                 f"{flops} flops, each on an ungated clock of its area" if flops and not wrong
+                 else f"{len(wrong)} flops off their area's clock, first {wrong[:3]}" if wrong else "no spare flop")
+
+    inside = []
+    for label, box in fence_boxes(design, core, args):
+        inside += [f"{name} in the {label}" for name in spares
+                   if spares[name][1] is not None and overlaps(cell_box(design, masters, name), box)]
+    report.check("spare fences", not inside, "no spare cell in a fence" if not inside
+                 else f"{len(inside)} inside, first {inside[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -462,17 +580,26 @@ def main():
     parser.add_argument("--tap-distance", type=float, default=30.0)
     parser.add_argument("--scan-chains", type=int, default=8)
     parser.add_argument("--scan-fanout", type=int, default=32)
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spare-area", action="append", default=[],
+                        help="NAME:DOMAIN:X0:Y0:X1:Y1, fractions of the core, earlier areas first")
+    parser.add_argument("--link-clock-pins", nargs="+", default=["lclk_hs", "lclk_ls", "link_rst_n"])
+    parser.add_argument("--link-root-width", type=float, default=8.0)
+    parser.add_argument("--fence-margin", type=float, default=4.0)
+    parser.add_argument("--port-register-ports", nargs="*", default=[])
+    parser.add_argument("--port-register-depth", type=float, default=4.0)
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
     report = Report()
-    check_outline(report, design, masters, args)
+    core = check_outline(report, design, masters, args)
     check_macros(report, design, masters, args)
     check_pins(report, design)
     check_layers(report, design)
     check_taps(report, design, masters, args)
     check_scan(report, design, masters, args)
+    check_spares(report, design, masters, args, core)
     print(f"{report.failures} checks failed")
     return 1 if report.failures else 0
 

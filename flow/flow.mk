@@ -45,6 +45,7 @@ script_6_scan_swap    := flow/scan_swap.tcl
 script_7_global_place := flow/place.tcl
 script_8_scan_stitch  := flow/scan_stitch.tcl
 script_9_detail_place := flow/detail.tcl
+inputs_5_taps         := flow/spares.tcl
 inputs_9_detail_place := flow/timing.tcl
 
 # Each stage's stamp, with the stamps of the stages after it
@@ -169,8 +170,10 @@ route: $(12_detail_route_STAMP)
 finish: $(13_finish_STAMP) $(GDS_STAMP)
 gds: $(GDS_STAMP)
 
+# A release with its own utilization window or spare cells names them
+FLOORPLAN_CHECK_ARGS ?=
 check_floorplan: $(9_detail_place_STAMP)
-	@python3 flow/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
+	@python3 flow/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) $(FLOORPLAN_CHECK_ARGS)
 
 # The faulty case must fail on its planted faults, not on a crash
 FLOORPLAN_CASE := tests/cases/floorplan_bad

@@ -39,16 +39,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # straps, which stay whole over the macros; its own M7 straps join those M6
 # straps and the core M8 straps above. The core M5 and M7 straps give way
 # over the macro outline only, where they fed nothing but the macro.
-define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
-  -orient {R0 MY} -halo 0
-add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch \
-  -offset $macro_m5_offset
-add_pdn_stripe -grid macros -layer M7 -width $macro_m7_width -pitch $macro_m7_pitch \
-  -offset $macro_m7_offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
-add_pdn_connect -grid macros -layers {M7 M8}
+if {!$macro_grid_channel} {
+  define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+    -orient {R0 MY} -halo 0
+  set macro_grids {macros}
+} else {
+  # The keep-out reaches half a pin channel beyond the pin edge, west of an
+  # R0 macro and east of a mirrored one, and up to the first row above the
+  # north edge, so no core M5 or M7 strap crosses a channel or its mouth.
+  # The macros stand on the core's south edge.
+  set half_channel [expr {$macro_channel / 2}]
+  set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getHeight]]
+  set north_gap [expr {ceil($macro_height / $row_height - 1e-6) * $row_height - $macro_height}]
+  define_pdn_grid -name macros_r0 -macro -cells $macro_master -voltage_domains CORE \
+    -orient {R0} -halo [list $half_channel 0 0 $north_gap]
+  define_pdn_grid -name macros_my -macro -cells $macro_master -voltage_domains CORE \
+    -orient {MY} -halo [list 0 0 $half_channel $north_gap]
+  set macro_grids {macros_r0 macros_my}
+}
+foreach grid $macro_grids {
+  add_pdn_stripe -grid $grid -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch \
+    -offset $macro_m5_offset
+  add_pdn_stripe -grid $grid -layer M7 -width $macro_m7_width -pitch $macro_m7_pitch \
+    -offset $macro_m7_offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 

@@ -60,7 +60,7 @@ proc clock_domain {inst} {
 
 set domain_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [plain [$inst getName]]]} {
     continue
   }
   set domain [clock_domain $inst]

@@ -16,8 +16,11 @@ if {$scan_enable eq "NULL"} {
 
 # Names come back with their brackets escaped
 proc excluded {name} {
-  global scan_exclude
+  global scan_exclude spare_prefix
   set plain_name [string map {\\ {}} $name]
+  if {[string match ${spare_prefix}* $plain_name]} {
+    return 1
+  }
   foreach pattern $scan_exclude {
     if {[regexp $pattern $plain_name]} {
       return 1

@@ -73,6 +73,9 @@ set mesh_pitch           21.6
 set m8_pitch             10.8
 set m6_m7_cut_pitch      0.078
 set m8_m9_cut_pitch      0.114
+# Whether the macro grid keeps the core M5 and M7 straps out of the pin
+# channels as well as off the macros
+set macro_grid_channel   0
 # Register-file straps, placed from each macro's lower left corner (8.36 um
 # wide). M5 lands on every M4 supply pin with four straps of each net, M7
 # takes them up to M8 with two of each net. Both stay 0.35 um and more
@@ -99,6 +102,15 @@ set scan_exclude         {{\.stage[12](\[[0-9]+\])?\$} {^u_clocks\.}}
 set test_mux_pattern     {^u_clocks\.u_([a-z]+)_test_mux\.}
 set scan_buffer          BUFx4_ASAP7_75t_R
 set scan_fanout          24
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# None unless a release lists areas for them. Scan and the checks pass over
+# every cell whose name starts with the prefix.
+set spare_prefix         spare_
+set spare_areas          {}
+set spare_cluster        {}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -38,4 +38,9 @@ if {$bare} {
   error "taps: $bare row pieces have no tap"
 }
 
+# Spare cells go in before placement, clear of the taps
+if {[llength $spare_areas]} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 save_stage 5_taps
