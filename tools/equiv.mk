@@ -5,6 +5,8 @@ EQUIV_TOOL     := eqcheck
 EQUIV_JOB      := tools/equiv_job.yaml
 EQUIV_NETLIST  := tools/equiv_netlist.tcl
 EQUIV_DIR      := $(BUILD_DIR)/equiv
+# The placed database unless a release proves a later one too
+EQUIV_ODB      ?= $(PNR_DIR)/9_detail_place.odb
 EQUIV_REMOVED  := scan_out
 
 # Slow-corner views, as synthesis reads them
@@ -37,7 +39,7 @@ equiv: $(SYNTH_STAMP) $(9_detail_place_STAMP)
 	  || { tail -20 $$run/ref.log; echo "equiv: the reference was not written"; exit 1; }
 
 	echo "equiv: placed netlist"
-	PLACED_ODB=$(PNR_DIR)/9_detail_place.odb EQUIV_NETLIST=$$run/in/placed.v \
+	PLACED_ODB=$(EQUIV_ODB) EQUIV_NETLIST=$$run/in/placed.v \
 	  $(PNR) $(EQUIV_NETLIST) > $$run/netlist.log 2>&1 \
 	  || { tail -20 $$run/netlist.log; echo "equiv: the placed netlist was not written"; exit 1; }
 
