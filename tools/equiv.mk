@@ -38,7 +38,7 @@ equiv: $(SYNTH_STAMP) $(9_detail_place_STAMP)
 	  --findings $$run/in/ref.findings -o $$run/in/ref.v $(RTL) > $$run/ref.log 2>&1 \
 	  || { tail -20 $$run/ref.log; echo "equiv: the reference was not written"; exit 1; }
 
-	echo "equiv: placed netlist"
+	echo "equiv: netlist of $(notdir $(EQUIV_ODB))"
 	PLACED_ODB=$(EQUIV_ODB) EQUIV_NETLIST=$$run/in/placed.v \
 	  $(PNR) $(EQUIV_NETLIST) > $$run/netlist.log 2>&1 \
 	  || { tail -20 $$run/netlist.log; echo "equiv: the placed netlist was not written"; exit 1; }
