@@ -192,8 +192,8 @@ signoff: gds eco capture gating speed compact
 # ----------------------------------------------------------------------------
 # Every release's routed DEF must rebuild byte for byte to the one that was
 # signed off: releases 1.0 (r10), 1.1 (r15), 1.2 (r16), 2.0 (r19), the
-# layout of 2.0.1 too, and 3.0 (r24). The case changes one byte of a copy
-# and must be rejected.
+# layout of 2.0.1 too, 3.0 (r24) and 4.0 (r30). The case changes one byte
+# of a copy and must be rejected.
 RELEASE_DEFS := runs/release_defs.sha256
 
 .PHONY: check_release_defs check_release_defs_case

@@ -163,9 +163,9 @@ compact_spare_list:
 	status=0
 	for pid in $$pids; do wait $$pid || status=1; done
 	test $$status -eq 0 || { tail -5 $(COMPACT_HANDOFF_DIR)/work/spares_*.log; echo "compact_spare_list: a timer session failed"; exit 1; }
-	awk 'NR == FNR { fast[$$1] = $$NF; next } { print $$0 "  " fast[$$1] }' \
+	awk 'NR == FNR { fast[$$1] = $$NF; next } /^#/ { print; next } { print $$0 "  " fast[$$1] }' \
 	  $(COMPACT_HANDOFF_DIR)/work/spares_FF.txt $(COMPACT_HANDOFF_DIR)/work/spares_SS.txt > $(COMPACT_SPARE_LIST)
-	echo "wrote $(COMPACT_SPARE_LIST), $$(($$(wc -l < $(COMPACT_SPARE_LIST)) - 1)) spare cells"
+	echo "wrote $(COMPACT_SPARE_LIST), $$(grep -c '^spare_' $(COMPACT_SPARE_LIST)) spare cells"
 
 # Setup endpoints of the measurement layout below 100 ps, placed (with
 # placement parasitics and ideal clocks) and routed, sorted by unit and cause

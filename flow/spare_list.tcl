@@ -46,6 +46,7 @@ report_worst_slack -max -digits 1
 # late at the slow corner, early at the fast one
 set block [ord::get_db_block]
 set out [open $list_out w]
+puts $out "# Spare cells of $top, written by flow/spare_list.tcl from [file tail $layout_def]"
 puts $out [format "%-18s %-22s %9s %9s %-4s %-28s %-14s %s" \
   name master x_um y_um orient clock_net clock arrival_${corner}_ps]
 set count 0
