@@ -171,3 +171,51 @@ budgets.
                    chip's share of the drop limit is built on the  beside the clock.                               release 3.0 section
                    block's figure.
    ====  ========  ==============================================  ==============================================  ==============================================
+
+6. Findings on the release 4.0 change
+=====================================
+
+The compact derivative of release 4.0 was reviewed against the
+requirements, the whole plan and the release 3.0 scripts and records. The
+outline, utilization, pin pitch and macro-row figures were recomputed, and
+the spare cells were followed through scan, the clock trees, the checks,
+the static drop and a later metal-only change. Three serious findings and
+four minor ones were shown. The area, pin-pitch and macro-row arithmetic
+was found sound.
+
+.. table:: Findings D1 to D7
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Case                                            Fix or reason for none                          Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   D1    high      At the 54% starting utilization of the          The 54% rule stays the outline rule of          ``make compact_check_floorplan`` (60% to 80%,
+                   floorplan rule a 16,000 um2 outline holds at    releases 1.0 to 3.0. The outline of release     70.0% placed) with the 50% to 70% of the
+                   most 8,044 um2 against 9,424 um2 of cells and   4.0 follows from the chip's area, its starting  earlier releases unchanged; the measurement
+                   macros, and the floorplan check (50% to 70%)    utilization (63.6%) is derived in the           in the new outline (run r29); placement
+                   and the placement density (0.62) reject it.     specification, and each release's check and     density 0.78 (specification, section 15.7)
+                                                                   density take their own window.
+   D2    high      Scan-type spare flops with tied pins stop the   Spare flops are the plain master, named         the floorplan check's spare rule and scan
+                   stitch, fail scan coverage and the scan_en      ``spare_``, never swapped or stitched, and      checks, ``make compact_check_scan_shift``
+                   tree check, and with tied clock pins leave      clocked by the tree from an ungated leaf of     through every chain, the sign-off's
+                   unclocked registers for the constraint checks.  their area with data tied. The scan scripts     constrained check in all four modes (run
+                                                                   and the check select spares by prefix, inert    r30); releases 1.0 to 3.0 rebuilt byte for
+                                                                   where none exists.                              byte (``runs/release_defs.sha256``)
+   D3    high      The plan read 0.40% of a 3% limit as room for   Release 4.0 holds the static drop to the        the ``ir_drop_pct`` goal of 0.9 in
+                   thinning straps, but the integration notes     block's share of 0.9% a rail as a goal. Only    ``signoff/bindweed_iqs_compact.toml``, the
+                   leave the block 0.9% a rail; straps thinned to  the core M5 and M7 straps may give way, and     sign-off's grid and drop checks (run r30);
+                   1.5% would give the chip 3.6%.                  the M6 straps stay whole over the macros.       integration notes, section 14.2
+   D4    medium    A spare list that names the nearest clock leaf  Spare flops are joined to their domain's root   the spare rule's ungated-leaf test and its
+                   can point a metal-only change at a leaf behind  before the tree is built, and the list gives    case (``tests/cases/spares_bad``); the
+                   a resampler or table-row gate, which stops the  each one's leaf net, clock and arrival at SS    spare list of the hand-off
+                   new flop whenever that gate is off.             and FF.                                         (``make compact_handoff``)
+   D5    low       The example core of 155.628 x 95.58 um is       Core 154.224 x 96.39 um (2,856 sites, 357       the floorplan check's outline and ratio
+                   1.628:1, while every release puts the 1.6:1 on  rows), die 158.544 x 100.71 um, 15,967 um2.     (1.604 by the rows); ``die_area_um2`` of the
+                   the core.                                                                                       sign-off
+   D6    low       The sign-off configuration was placed in        ``signoff/bindweed_iqs_compact.toml``, with     the release 4.0 sign-off (run r30)
+                   ``compact/``, but every other configuration is  the release's own files in ``compact/``.
+                   in ``signoff/``.
+   D7    low       Denser spare clusters in the link area can      The spare grid stays out of both fence boxes.   the spare rule's fence test and its case;
+                   land in the exclusive link-root fence or the                                                    the placed-design check
+                   PHY port-register band, which are tight for                                                     (``make compact_ci_checks``)
+                   their members.
+   ====  ========  ==============================================  ==============================================  ==============================================

@@ -835,3 +835,92 @@ therefore derate the block's cell itself (``set_timing_derate -cell_delay
 pass a register file, which has a typical view only), or time the block
 flat from its netlist and SPEF with the release 3.0 SDC of each mode and
 corner, which carries every derate.
+
+14. Release 4.0
+===============
+
+14.1 Outline and pins
+---------------------
+
+Release 4.0 is the release 3.0 block in the area that the chip's
+floorplan gives it. The function, the registers, the clocks, every cycle
+count of the interface specification and the timing of sections 2 and 13
+are those of release 3.0. The outline, the pin positions and the abstract
+are new, so the chip takes the release 4.0 LEF and pin file. Every port
+keeps its edge, layer and order.
+
+.. table:: Outline and pins, release 4.0 against release 3.0
+
+   ========================  =========================  =========================
+   Figure                    Release 3.0                Release 4.0
+   ========================  =========================  =========================
+   Die                       171.504 x 108.81 um,       158.544 x 100.71 um,
+                             18,661.4 um2               15,967.0 um2
+   North edge, front end     132 pins, M5               132 pins, M5, 0.768 um
+                                                        pitch from x = 2.556 um
+   North edge, PHY           39 pins, M5                39 pins, M5, 1.296 um
+                                                        pitch to x = 155.724 um
+   West edge                 104 pins, M4               104 pins, M4, y = 2.604
+                                                        to 98.076 um
+   East edge                 3 pins, M4                 3 pins, M4, y = 43.644
+                                                        to 57.084 um
+   Supply pins               16 M9 straps               14 M9 straps (7 a net)
+   ========================  =========================  =========================
+
+The front-end pins stand over the west two thirds of the north edge and
+the PHY pins over the east third, as before. ``bindweed_iqs.pins`` in the
+hand-off gives every position.
+
+14.2 Power and supply drop
+--------------------------
+
+The workload of section 7 and the 1.2 GHz link give the power below (TT,
+the activity of the workload run on the routed release 4.0 netlist, run
+r30), and the static drop is found from ideal supplies on the block's M9
+straps. The block's share of the chip's drop limit is 0.9% a rail (section
+7). The release 4.0 sign-off holds the drop to that share as a goal, and
+the chip's own grid down to the M9 straps comes on top.
+
+.. table:: Power and static drop at the workload, release 4.0
+
+   ========================  ===============  ===============  ===============
+   Figure                    Release 3.0      Release 4.0      Limit
+   ========================  ===============  ===============  ===============
+   Block power (TT)          23.46 mW         23.57 mW         30 mW
+   Register files            13.97 mW         13.97 mW         \-
+   Clock network             2.66 mW          2.70 mW          \-
+   Static drop, VDD          0.40% (2.8 mV)   0.43% (3.0 mV)   0.9% share, 3%
+   Static drop, VSS          0.35% (2.5 mV)   0.58% (4.1 mV)   0.9% share, 3%
+   ========================  ===============  ===============  ===============
+
+The worst drop of both rails lies at a link clock buffer in the link area
+(x = 109.7 um, y = 47.8 um). The clock network draws 0.04 mW more than
+in release 3.0, and its trees have 112 more sinks, the spare flops. The
+register files' assumed 1.5 mW each carries over from section 7.
+
+14.3 Spare cells
+----------------
+
+The block carries 56 clusters of spare cells for a later metal-only
+change, each an inverter, a buffer, a NAND2, a NOR2, an AOI21, an OAI22,
+two plain flops and a tie cell (design specification, section 15.8). Every
+input is tied low and every output is open, so the spares draw leakage
+only and change no function: the equivalence proofs of the placed and
+routed netlists hold with them in. Their flops are clocked by the tree
+and count among its sinks in every skew and insertion figure.
+
+``bindweed_iqs.spares`` in the hand-off lists each spare's name, master,
+place and orientation, and for each flop its leaf net, clock and rise
+arrival at the clock pin (late at SS, early at FF), which a change's
+timing starts from. A metal-only change may rewire M2 to M7 and the vias
+below them. The cells, the power grid, the pins and the clock trees stay
+as they are, and the changed block needs its own sign-off.
+
+14.4 Layout and views
+---------------------
+
+Release 4.0 is the release 3.0 netlist on a new floorplan, grid and layout
+(run r30). Its views are those of section 8, written by ``make
+compact_handoff`` with the release 3.0 constraints, one SDC a mode and
+corner, and the spare list. The timing models carry no derates, as in
+section 13.3, which says what a chip timer must add.

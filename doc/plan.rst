@@ -1294,6 +1294,129 @@ about 10 ps after the input may change. Release 1.2 puts one BUFx2 delay
 cell before each of the eleven that had less than 5 ps of hold, beside its
 register.
 
+15.7 Release 4.0 outline
+------------------------
+
+Release 4.0 puts the release 3.0 netlist in the block area that a chip's
+floorplan gives it, 16,000 um2 at most. The 54% starting utilization of
+section 15.1 stays the outline rule of releases 1.0 to 3.0. The outline of
+release 4.0 follows from the area instead: a 1.6:1 core on the site grid
+with the 2.16 um margin, as large as the die allows. The release 3.0
+synthesis (7,205.6 um2 of cells by their LEF sizes and 2,247.2 um2 of
+macros) then starts at 63.6% of the core.
+
+.. table:: Release 4.0 outline
+
+   ========================  =============================================
+   Figure                    Value
+   ========================  =============================================
+   Core                      154.224 x 96.39 um (2,856 sites, 357 rows),
+                             14,865.7 um2
+   Die                       158.544 x 100.71 um, 15,967.0 um2
+   Starting utilization      63.6% (release 3.0: 54.1%)
+   Placed, routed            70.0%, 72.8% (run r30)
+   Floorplan check window    60% to 80% placed (release 1.0 to 3.0: 50% to
+                             70%)
+   Placement density         0.78 (release 3.0: 0.62)
+   ========================  =============================================
+
+The window of the floorplan check keeps the rule of the earlier releases,
+4 points below the starting utilization to 16 above it, and each release's
+check takes its own window. The placer reported a minimum feasible density
+of 0.73 for the release 3.0 cells in this core, and 0.78 leaves the
+timing-driven placement room to spread cells, as 0.62 did over 0.59 in
+release 3.0. Pins keep their order and edges (section 15.3) on the shorter
+edges, and the macro row keeps its arrangement (section 15.2). It spans
+99.9 um of the 154.2 um core, and the ring row (48.4 um) fits in the link
+third (51.4 um).
+
+A measurement decided the layout changes (run r29): the release 3.0
+netlist and settings placed and routed in this outline met timing at every
+stage, and every global-route overflow lay at the top of two pin channels.
+Each channel carried a core M5 strap and part of a core M7 strap, which fed
+no cell there. From release 4.0 the register-file grid keeps the core M5
+and M7 straps out of the pin channels, up to the first row above the
+macros, and the core M6 straps stay whole over the macros. The static drop
+is 0.58% at most (run r30), within the block's share of 0.9% a rail
+(integration notes, section 14).
+
+15.8 Spare cells
+----------------
+
+Release 4.0 carries spare cells, so that a later change can be made in
+the metal layers alone. They come in identical clusters of nine cells on a
+regular grid over the standard-cell area. The mix follows the cell
+histogram of the netlist: the most used inverter, buffer, two-input NAND
+and NOR, AOI and OAI, two plain flops of the master that the registers have
+before the scan swap, and a tie cell.
+
+.. table:: Spare cluster
+
+   ======================  ======  =======================================
+   Master                  Count   Reason
+   ======================  ======  =======================================
+   INVx1_ASAP7_75t_R       1       10,749 of 50,465 synthesized cells
+   BUFx2_ASAP7_75t_R       1       3,015 of the routed release 3.0 buffers
+   NAND2x1_ASAP7_75t_R     1       408
+   NOR2x1_ASAP7_75t_R      1       519
+   AOI21x1_ASAP7_75t_R     1       241 of 256 AOI cells
+   OAI22x1_ASAP7_75t_R     1       529 of 703 OAI cells
+   DFFHQNx1_ASAP7_75t_R    2       8,821 of 8,910 registers
+   TIELOx1_ASAP7_75t_R     1       ties every logic input of the cluster
+   ======================  ======  =======================================
+
+A cluster is 4.374 um long in one row and 1.18 um2. One per cent of the
+50,465 synthesized cells is about 505, so the block has 56 clusters, 504
+cells and 112 flops. Control logic is where a functional change is
+likeliest, so the grid is denser in the register block and the link area.
+The areas are taken in order of priority as fractions of the core, and a
+grid point falls to the first area that holds it.
+
+.. table:: Spare areas
+
+   ==========  ============================  =======  ============  ========
+   Area        Place (fractions of core)     Clock    Pitch (um)    Clusters
+   ==========  ============================  =======  ============  ========
+   Registers   x 0 to 0.25, y 0.48 to 0.70   pclk     9.72 x 8.1    12
+   Link        x 0.667 to 1                  link     12.96 x 10.8  22
+   Front end   x 0 to 0.667                  dfe_clk  21.6 x 16.2   22
+   ==========  ============================  =======  ============  ========
+
+The register area is the register block beside the APB pins (run r29
+placed ``u_regs`` at x 4 to 37 um, y 50 to 63 um). A grid point whose
+cluster would leave its row, meet a tap or the macro halos, or enter the
+link clock root fence or the PHY port-register band of section 15.2 moves
+east along its row or is dropped. The clusters are placed, fixed and kept
+from every repair before global placement (the tap stage), and their cells
+are named ``spare_NN_role``. The scan swap and stitch pass over every cell
+named ``spare_``, so no spare is a scan flop or in a chain.
+
+Every logic input of a cluster is on the net of its own tie cell, and every
+output is open. The spare flops' clock pins are joined to the root of the
+domain whose area they stand in, the output of that domain's test mux
+(section 2), before the trees are built. The tree builder then makes them
+sinks like any register, on ungated leaves, so no resampler, table-row or
+register-file gate stops them. The flops have no reset pin; their data
+pins are tied low. The floorplan check holds the placed design to this:
+every spare input on its cluster's tie cell, every spare fixed, none
+swapped or in a chain, every spare flop on an ungated leaf of its area's
+domain, and none in a fence. The hand-off lists each spare with its master
+and place, and each flop with its leaf net, clock and rise arrival (late at
+SS, early at FF).
+
+A metal-only change may change M2 to M7 and the vias V1 to V7: the routes,
+and the tie and pin connections of the spares. Everything under M1, the
+cells' M1, the placement, the power grid (M1 and M2 rails and the M5 to M9
+straps), the pins and the clock trees down to every leaf net stay frozen.
+A spare flop joins the function by cutting its D pin from the tie net,
+connecting D to the new logic and QN to its loads, and keeps its clock pin
+on its leaf. Its setup is timed against the listed late arrival at SS and
+its hold against the early one at FF, and a hold miss takes a spare buffer
+of a nearby cluster. A spare gate is used in the same way, with its unused
+inputs left on the tie net, and an inverted function takes the inverter of
+the cluster. The change then needs a new route of the touched nets, the
+block's sign-off and its own equivalence proof against the changed RTL.
+
 16. Register files and their clocks
 ===================================
 

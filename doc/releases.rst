@@ -9,7 +9,7 @@ Bindweed-IQS releases
 1. Releases
 ===========
 
-Bindweed-IQS has seven releases, all of which are rebuilt from one
+Bindweed-IQS has eight releases, all of which are rebuilt from one
 checkout. Release 1.0 is the block as first laid out, releases 1.1 and 1.2
 are scripted ECOs on the layout of the release before, and release 2.0 is
 a new netlist taken through the whole flow on the floorplan of release
@@ -17,7 +17,9 @@ a new netlist taken through the whole flow on the floorplan of release
 layout. Release 3.0 is the 1.2 GHz speed grade, a new netlist and layout
 on the release 2.0 floorplan (section 7). Its configuration ended SIGNOFF
 OPEN on the mutants bar of its sources with the bench of release 2.0.1,
-and release 3.0.1, a bench release, signs it off (section 8). The table
+and release 3.0.1, a bench release, signs it off (section 8). Release
+4.0 is a compact derivative of release 3.0, its netlist in a 16,000 um2
+outline with spare cells for metal-only changes (section 9). The table
 lists each release with the clean-clone run that released it.
 
 .. table:: Releases
@@ -41,6 +43,9 @@ lists each release with the clean-clone run that released it.
    3.0.1    ``v3.0.1``  the bench closes 65,538 frames and reads           ``7e6b2ab``, r28
                         ``FRAMES`` across its low half's wrap, exact
                         gear-switch pulse bound, release 3.0 signed off
+   4.0      ``v4.0``    the release 3.0 netlist in a die of 15,967 um2     see section 9.4
+                        with 56 spare-cell clusters, new floorplan,
+                        grid and layout
    =======  ==========  =================================================  ==========================================
 
 RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
@@ -619,8 +624,95 @@ the release 3.0 sign-off with the new bench (26 of 30 and 19 of 20
 mutants, SIGNOFF PASS) and the review draws. Run r28 is the clean-clone
 run of ``make signoff`` over all five layouts with the new bench.
 
-9. Targets and results
-======================
+9. Release 4.0
+==============
+
+9.1 Contents
+------------
+
+Release 4.0 is the release 3.0 design for a chip whose floorplan gives the
+block at most 16,000 um2. The function, the RTL with every patch, the
+synthesized netlist, the constraints of the four modes, ``lclk_hs`` at
+833.3 ps and every cycle count are those of release 3.0, and the bench is
+that of release 3.0.1. The pin order and edges, the eight register files
+and the arrangement of the floorplan stay. It is a new layout from the
+floorplan on, with a new outline, abstract and pin file (design
+specification, sections 15.7 and 15.8):
+
+* core 154.224 x 96.39 um and die 158.544 x 100.71 um (15,967.0 um2,
+  about 14% less than release 3.0), starting at 63.6% utilization, with
+  its own floorplan-check window (60% to 80% placed) and a placement
+  density of 0.78;
+* the register-file grid keeps the core M5 and M7 straps out of the pin
+  channels, where the measurement found every global-route overflow (run
+  r29), and the core M6 straps stay whole over the macros;
+* 56 spare-cell clusters of nine cells (504 cells, 112 flops), denser in
+  the register and link areas, fixed before global placement, with every
+  input on the cluster's tie cell and each flop on an ungated leaf of its
+  area's domain.
+
+Release 4.0 adds the items below to those of release 3.0.1, which it
+keeps unchanged and which still build byte for byte.
+
+* ``compact/``: the measurement settings (``measure.tcl``), the layout
+  settings (``settings.tcl``) and the make include (``compact.mk``).
+  Synthesis is a copy of release 3.0's, so the netlist is the one signed
+  off there.
+* ``flow/spares.tcl`` (the spare grid, sourced by the tap stage where a
+  release lists spare areas), the spare prefix in the scan swap and
+  stitch, the channel keep-out of the register-file grid
+  (``macro_grid_channel``), the floorplan check's spare rule and
+  per-release window, ``flow/spare_list.tcl`` and the case
+  ``tests/cases/spares_bad``. Each is inert for releases 1.0 to 3.0.
+* The sign-off configuration ``signoff/bindweed_iqs_compact.toml``: the
+  four modes of release 3.0 with its constraints, the goals of release 3.0
+  (high-gear period 0.8334 ns or less, 30 mW or less) and two more, a die
+  of 16,000 um2 or less and a static drop of 0.9% or less a rail, the
+  block's share of the chip's limit (integration notes, section 14).
+* The records of runs r29 to r31.
+
+9.2 Rebuild
+-----------
+
+.. table:: Rebuild of release 4.0
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Netlist                 ``make compact_netlist`` (release 3.0's synthesis, copied)
+   Flow                    ``make compact_<stage>``, for example ``make compact_place``,
+                           ``make compact`` (``build/compact/``)
+   Equivalence             ``make compact_equiv`` (placed) and ``make compact_equiv_final``
+                           (routed, spare cells in)
+   Sign-off configuration  ``signoff/bindweed_iqs_compact.toml``
+   Own checks              ``make compact_checks`` (four modes, the floorplan check with the
+                           spare rule, the gear switch at 833.3 ps and the cases)
+   Gate enables            ``make compact_enables`` (four modes, SS and FF)
+   Measurement             ``make compact_measure``, ``compact_measure_finish`` and
+                           ``compact_measure_paths`` (``build/compact_measure/``)
+   Hand-off                ``make compact_handoff`` (``build/compact/handoff/``, with
+                           ``bindweed_iqs.spares``)
+   Picture                 ``make compact_layout_picture`` (``doc/layout_compact.png``)
+   ======================  =====================================================================
+
+9.3 Layout
+----------
+
+.. image:: layout_compact.png
+   :width: 640
+
+The picture shows the routed block of release 4.0 from run r30, drawn
+from the routed DEF.
+
+9.4 Sign-off and run records
+----------------------------
+
+Run r29 is the measurement of the release 3.0 netlist in the new outline,
+and run r30 the layout attempts and the sign-off of the last. Run r31 is
+the clean-clone run of ``make signoff`` over all six layouts.
+
+10. Targets and results
+=======================
 
 The table gives every target of the block against the results of each
 release, each where it differs from the release before. Each release
@@ -719,7 +811,7 @@ bench, so its column repeats the layout figures of run r24 (run r28). Its gear-s
    Mutants caught, all / control   85% each                    26/30, 19/20          25/30, 19/20            26/30, 19/20
    ==============================  ==========================  ====================  ======================  ========================
 
-10. Hand-off views
+11. Hand-off views
 ==================
 
 Each release's hand-off target writes the views below to its build
@@ -748,7 +840,7 @@ in the integration notes, section 8.
 
 ``make handoff_case`` shows the view check rejecting planted faults.
 
-11. Closed
+12. Closed
 ==========
 
 Release 1.0 closed the specification and the protocol models, the RTL
@@ -801,10 +893,10 @@ release 3.0 sources (runs r26 and r27), and every release rebuilt and
 signed off from a clean clone, releases 2.0 and 3.0 with the release bars
 (run r28).
 
-12. Open items and known weaknesses
+13. Open items and known weaknesses
 ===================================
 
-12.1 Every release
+13.1 Every release
 ------------------
 
 The items below hold for every release unless one is named.
@@ -860,11 +952,11 @@ The items below hold for every release unless one is named.
   away, and the router moved 324 nets beyond the 803 whose pins changed
   (run r13).
 
-12.2 Release 2.0
+13.2 Release 2.0
 ----------------
 
 Release 2.0 has a clock tree and a layout of its own, so the items below
-give its own figures where those of section 12.1 came from an earlier
+give its own figures where those of section 13.1 came from an earlier
 layout.
 
 * The power saving rests on the register files' Liberty clock-pin energy
@@ -884,9 +976,9 @@ layout.
   release 2.0 layout (run r19). A window that no draw reached has
   not been checked.
 * The hand-off's timing models are written as before, one session a mode
-  and corner, and carry the limits of section 12.1.
+  and corner, and carry the limits of section 13.1.
 
-12.3 Release 2.0.1
+13.3 Release 2.0.1
 ------------------
 
 The items below concern the bench and checks of release 2.0.1.
@@ -903,7 +995,7 @@ The items below concern the bench and checks of release 2.0.1.
 * The ``clockstop`` phase reads "asserts at once" (design specification,
   section 5) as covering a dfe reset applied while ``dfe_clk`` is stopped,
   which no text forbids and none describes.
-* Fifteen mutant survivors stay open (section 12.1). No miter holds the
+* Fifteen mutant survivors stay open (section 13.1). No miter holds the
   link tracker or the front-end data path, the register miter's APB inputs
   follow no protocol, and the mutants are patches written from the
   sign-off's change text, not its mutated netlists. The two proofs cover
@@ -915,7 +1007,7 @@ The items below concern the bench and checks of release 2.0.1.
   switch to low gear, because the modem model counts its return delay in
   cycles of either gear (run r21).
 
-12.4 Release 3.0
+13.4 Release 3.0
 ----------------
 
 The items below concern release 3.0.
@@ -945,7 +1037,7 @@ The items below concern release 3.0.
   related netlists, as the three layouts of run r24 show, so the margin of
   +48.8 ps is one result, not a bound.
 
-12.5 Release 3.0.1
+13.5 Release 3.0.1
 ------------------
 
 The items below concern the bench of release 3.0.1.

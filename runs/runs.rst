@@ -38,6 +38,9 @@ macro's 10% derate. A record of each run is kept beside this table.
    r23   a47255f   sign-off timing  +52 (CRC)       0             +19.7   19 edges   n/a   10,789 (62%)   ``r23_speed_measure``
    r24   6fd100e   sign-off open    +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r24_speed_layout``
    r25   e1e0d01   clean clone      +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r25_release``
+   r28   7e6b2ab   clean clone      +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r28_release``
+   r29   669a295   detailed route   +31 (PHY port)  0             +20.0   10 edges   0     10,759 (72%)   ``r29_compact_measure``
+   r30   f33f6dd   sign-off pass    +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r30_compact_layout``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -79,7 +82,14 @@ own, so it has no row. r27 is the bench of release 3.0.1, which closes
 it passes and the review draws of the mutants, and has no layout of its
 own either. r28 is the clean-clone sign-off of all five releases with
 that bench, whose figures repeated those of r10, r13, r16, r19 and r24;
-release 3.0 is signed off there.
+release 3.0 is signed off there. From r29 on the die is 15,967 um2. r29
+is the measurement of release 4.0, the release 3.0 netlist and settings in
+the new outline, timed by the flow and the release 3.0 path scripts and
+not signed off, so its WNS and hold are the flow's and its DRC count is
+the router's. r30 is the release 4.0 layout with spare cells (the third of
+four attempts in its record). Its overflow, like every row's, is the first
+pass of the global route. The last pass, after repair, left 14 edges in
+r29 and 1 in r30 (release 3.0: 8).
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for

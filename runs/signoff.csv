@@ -39,6 +39,26 @@ bindweed_iqs_capture,setup_slack_ns,0.056864
 bindweed_iqs_capture,synth_cells,50279
 bindweed_iqs_capture,timed_endpoints,73210
 bindweed_iqs_capture,wire_length_um,310191
+bindweed_iqs_compact,bench_bchange_rounds,342
+bindweed_iqs_compact,bench_link_beats_per_kcycle,1000
+bindweed_iqs_compact,bench_nak_replay_cycles,7
+bindweed_iqs_compact,bench_nak_replay_cycles_stress,7
+bindweed_iqs_compact,bench_phy_clk_max_low_ps,6330
+bindweed_iqs_compact,bench_phy_clk_min_high_ps,417
+bindweed_iqs_compact,bench_phy_clk_min_low_ps,417
+bindweed_iqs_compact,cell_area_um2,8523.61
+bindweed_iqs_compact,core_area_um2,14865.7
+bindweed_iqs_compact,die_area_um2,15967
+bindweed_iqs_compact,excepted_endpoints,2006
+bindweed_iqs_compact,exceptions,70
+bindweed_iqs_compact,hold_slack_ns,0.019323
+bindweed_iqs_compact,max_delays_ns,19.7678
+bindweed_iqs_compact,period_ns,0.8333
+bindweed_iqs_compact,power_mw,23.5704
+bindweed_iqs_compact,setup_slack_ns,0.059791
+bindweed_iqs_compact,synth_cells,50465
+bindweed_iqs_compact,timed_endpoints,73458
+bindweed_iqs_compact,wire_length_um,313195
 bindweed_iqs_eco,bench_bchange_rounds,288
 bindweed_iqs_eco,bench_link_beats_per_kcycle,1000
 bindweed_iqs_eco,bench_nak_replay_cycles,7
