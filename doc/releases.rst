@@ -811,6 +811,44 @@ bench, so its column repeats the layout figures of run r24 (run r28). Its gear-s
    Mutants caught, all / control   85% each                    26/30, 19/20          25/30, 19/20            26/30, 19/20
    ==============================  ==========================  ====================  ======================  ========================
 
+Release 4.0 puts the release 3.0 netlist in a smaller outline with spare
+cells, so its figures stand in a table of their own beside release
+3.0.1's, with the goals that the compact configuration adds (a die of
+16,000 um2 or less and a static drop within the block's share of 0.9% a
+rail).
+
+.. table:: Release 4.0 against its targets (run r30)
+
+   ==============================  ==========================  ========================  ==========================
+   Target                          Limit                       Release 3.0.1 (r28)       Release 4.0 (r30)
+   ==============================  ==========================  ========================  ==========================
+   Sign-off, every mode            SIGNOFF PASS                SIGNOFF PASS, release     SIGNOFF PASS
+   Die area                        16,000 um2 or less for 4.0  18,661.4 um2              15,967.0 um2
+   Starting, routed utilization    \-                          54.1%, 61.7%              63.6%, 72.8%
+   High-gear period                0.8334 ns or less           0.8333 ns                 0.8333 ns
+   Setup slack at SS               0 or more                   +48.8 ps                  +59.8 ps
+   Hold slack at FF, four modes    0 or more                   +20.7 ps                  +19.3 ps
+   PHY ports against phy_clk       0 or more                   +47.3 / +39.9 ps          +58.9 / +35.9 ps
+   Power at the workload           30 mW or less               23.46 mW                  23.57 mW
+   Static IR drop per rail         0.9% or less for 4.0, 3%    0.40%, 0.35%              0.43%, 0.58%
+   Spare cells                     about 1% of the cells       \-                        504 (56 clusters), 1.0%
+   SLVT share                      35% or less                 1.98%                     2.19%
+   Clock skew per domain and mode  80 ps or less               29.4 ps                   31.0 ps
+   lclk insertion, high / low      380 ps or less              234.9 / 233.8 ps          238.7 / 240.3 ps
+   dfe_clk insertion               350 ps or less              301.6 ps                  298.8 ps
+   Gray pointer bus skew           400 ps or less              107.7 ps                  104.5 ps
+   Link clock low phase at SS      reported                    402.2 ps of 416.65        403.2 ps of 416.65
+   Link beats per 1000 cycles      995 or more                 1000                      1000
+   NAK to first replayed beat      9 cycles or less            7                         7
+   Gear switch, narrowest pulse    half the faster period      416.65 ps, bench too      416.650 ps, 0 lost beats
+   Gate enables, setup / hold      0 or more                   +267.9 / +49.7 ps         +288.3 / +98.9 ps
+   Mutants caught, all / control   85% / 70%                   26/30, 19/20              26/30, 19/20
+   ==============================  ==========================  ========================  ==========================
+
+The PHY row of release 4.0 gives the worst setup and hold slack of the PHY
+port groups in the own check's report (``rx`` setup at SS, ``output`` hold
+at FF).
+
 11. Hand-off views
 ==================
 
@@ -833,6 +871,9 @@ in the integration notes, section 8.
    Timing models     ``bindweed_iqs_<mode>_<corner>.lib``         func_hs and func_ls at SS, TT and FF, within
                                                                   2 ps or 1% of the routed timing
    Pin file          ``bindweed_iqs.pins``                        edge, layer and position of every port
+   Spare cells       ``bindweed_iqs.spares``                      release 4.0: each spare's master and place,
+                                                                  each flop's leaf net, clock and arrival at SS
+                                                                  and FF
    Routed database   ``bindweed_iqs.odb``, ``bindweed_iqs.def``   the routed block for changes and other tools
    Run records       ``runs/``                                    how the layout was reached and signed off
    Check report      ``work/handoff_check.rpt``                   results of the view checks, arc by arc
@@ -892,6 +933,15 @@ the release 3.0 survivors with survivor 1 proved, the review draws on the
 release 3.0 sources (runs r26 and r27), and every release rebuilt and
 signed off from a clean clone, releases 2.0 and 3.0 with the release bars
 (run r28).
+
+Release 4.0 closes the measurement of the release 3.0 netlist in the
+16,000 um2 outline with its overflow sorted by place and cause (run r29),
+the register-file grid kept out of the pin channels, the 56 spare-cell
+clusters with their floorplan-check rule and its case, the layout with
+SIGNOFF PASS and every goal met (die 15,967.0 um2, static drop 0.58% at
+most), its own checks, both equivalence proofs with the spares in, the
+spare list and the hand-off (run r30), and the clean-clone run of all six
+layouts (run r31).
 
 13. Open items and known weaknesses
 ===================================
@@ -1064,3 +1114,33 @@ The items below concern the bench of release 3.0.1.
   so its ``FRAMES`` counter is not taken past 65,536 frames in its
   sign-off. Its counter is a plain 32-bit count, and the wrap check
   outside the sign-off covers its RTL.
+
+13.6 Release 4.0
+----------------
+
+The items below concern the compact layout of release 4.0. The items of
+releases 3.0 and 3.0.1 (sections 13.4 and 13.5) stand for it too, since
+its RTL, netlist and bench are theirs.
+
+* The global route is not free of overflow before detailed routing. Its
+  first pass leaves 13 gcell edges over their adjusted capacity and its
+  last pass after repair one edge by one track, with free tracks, at the
+  top of the pin channel of FIFO pair 2 (release 3.0: 15 and 8 edges).
+  Detailed routing ended with no violation. A soft placement blockage
+  over the channel mouths was tried and dropped, since it left four edges
+  and 22 ps less slack (run r30).
+* The VSS drop rose from 0.35% to 0.58%, at a link clock buffer in the
+  link area, within the block's share of 0.9%. The core straps are those
+  of release 3.0 but for the pin channels, and no strap was spaced out.
+* The spare cells have not been used by a metal-only change. Their use
+  rests on the list and the procedure of the design specification,
+  section 15.8, and a changed block needs its own sign-off and proof.
+* The spare list gives the flops' clock arrivals in the high gear only
+  (func_hs). The link spares' low-gear arrivals differ by the tree's
+  gear difference, 1.6 ps at SS in the insertion figures.
+* The spare areas are fixed fractions of the core, chosen from the
+  measurement's placement of the register block, and the floorplan check
+  takes them as arguments (``COMPACT_SPARE_AREAS`` in ``compact/compact.mk``)
+  beside the settings, so the two must be changed together.
+* The high-gear link clock's low phase in the tree is 403.2 ps at SS
+  against the 416.65 ps half period, reported as in release 3.0.

@@ -112,4 +112,9 @@ top and the core M6 straps stay whole over the macros.
 ==============================
 
 The measurement was not signed off and had no spare cells. Its routed
-layout was timed by the flow and by the release 3.0 path scripts only.
+layout was timed by the flow and by the release 3.0 path scripts. Its
+power and static drop were found afterwards by the sign-off's power and
+ir checks alone, run with a copy of ``signoff/bindweed_iqs_compact.toml``
+whose files name the measurement's build (``--only power,ir``): 23.47 mW,
+and a drop of 0.45% on VDD and 0.43% on VSS, both at a link clock buffer
+(x = 139.6 um, y = 51.6 um).

@@ -67,7 +67,8 @@ The remaining edge lies at the top of the channel of FIFO pair 2
 (x = 94.6 um, y = 35.3 um), over a core M5 strap that starts in the first
 row above the channel and feeds the rows there. Detailed routing of
 attempt 3 ended with no violation, +58.8 setup and +20.1 hold in the
-flow's timing.
+flow's timing, so the sign-off found no violation for a scripted ECO
+stage to fix, and none was run.
 
 2. Spare cells and checks
 =========================
@@ -102,7 +103,16 @@ A few lines of the report::
    drop/VDD 0.43029 % (at most 3), 3.01 mV at clkbuf_2_3__f__009425_ (109.674, 47.79)
    drop/VSS 0.57829 % (at most 3), 4.05 mV at clkbuf_2_3__f__009425_ (109.674, 47.52)
 
-The record check is not applicable in a recording run. The figures
+The record check is not applicable in a recording run. The grid change
+was measured on the routed layout: the drop was 0.45% on VDD and 0.43% on
+VSS with the release 3.0 grid in the measurement (run r29), and is 0.43%
+and 0.58% with the straps out of the channels. The worst point of both
+rails moved to another link clock buffer (x = 109.7 um, y = 47.8 um),
+above the first ring bank and away from the channels. The placement
+changed with the spare cells as well, so the run does not separate the
+two causes of the rise on VSS. Both rails stay within the block's share
+of 0.9%. The grid of attempt 1 never reached routing and
+was not measured. The figures
 against release 3.0's are given in the table (sign-off figures; own
 checks from ``make compact_checks`` and ``compact_enables``).
 
