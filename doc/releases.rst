@@ -43,7 +43,7 @@ lists each release with the clean-clone run that released it.
    3.0.1    ``v3.0.1``  the bench closes 65,538 frames and reads           ``7e6b2ab``, r28
                         ``FRAMES`` across its low half's wrap, exact
                         gear-switch pulse bound, release 3.0 signed off
-   4.0      ``v4.0``    the release 3.0 netlist in a die of 15,967 um2     see section 9.4
+   4.0      ``v4.0``    the release 3.0 netlist in a die of 15,967 um2     ``66ba1e6``, r31
                         with 56 spare-cell clusters, new floorplan,
                         grid and layout
    =======  ==========  =================================================  ==========================================
@@ -708,8 +708,11 @@ from the routed DEF.
 ----------------------------
 
 Run r29 is the measurement of the release 3.0 netlist in the new outline,
-and run r30 the layout attempts and the sign-off of the last. Run r31 is
-the clean-clone run of ``make signoff`` over all six layouts.
+and run r30 the layout attempts and the sign-off of the last (SIGNOFF
+PASS, 28 passed). Run r31 is the clean-clone run of ``make signoff`` over
+all six layouts on commit ``66ba1e6``: every layout rebuilt byte for byte
+and every release signed off, releases 2.0, 3.0 and 4.0 with the release
+bars.
 
 10. Targets and results
 =======================
