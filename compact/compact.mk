@@ -15,9 +15,10 @@ COMPACT_INPUTS       := compact/settings.tcl compact/measure.tcl $(SPEED_SETTING
 
 # Floorplan check of release 4.0: the utilization window around its own
 # starting utilization (63.6 %, 4 points below to 16 points above, the rule
-# that gave 50 to 70 % around 54 %), and the spare rule with the areas and
-# fences of compact/settings.tcl and the placement stage
-COMPACT_SPARE_AREAS    := registers:pclk:0.0:0.48:0.25:0.70 link:link:0.667:0.0:1.0:1.0 front_end:dfe:0.0:0.0:0.667:1.0
+# that gave 50 to 70 % around 54 %), and the spare rule with the areas of
+# compact/settings.tcl, read from it by flow/spare_areas.py (an empty answer
+# fails the rule's spare count), and the fences of the placement stage
+COMPACT_SPARE_AREAS     = $(shell python3 flow/spare_areas.py $(COMPACT_SETTINGS))
 COMPACT_FLOORPLAN_ARGS := --min-utilization 0.60 --max-utilization 0.80 \
   $(addprefix --spare-area ,$(COMPACT_SPARE_AREAS)) \
   --port-register-ports phy_tx_data* phy_tx_sop phy_tx_eop phy_tx_abort phy_tx_valid phy_tx_ready
@@ -67,6 +68,15 @@ compact_measure: $(SPEED_SRC_STAMP)
 compact_measure_%: $(SPEED_SRC_STAMP)
 	@$(MAKE) --no-print-directory $* $(COMPACT_MEASURE_VARS)
 
+# The release 4.0 settings without spare cells, to GDS, for comparison only
+COMPACT_NOSPARES_DIR  := $(BUILD_DIR)/compact_nospares
+COMPACT_NOSPARES_VARS := $(call compact_vars,$(COMPACT_NOSPARES_DIR),compact/nospares.tcl)
+
+.PHONY: compact_nospares
+compact_nospares: $(SPEED_SRC_STAMP)
+	@$(call compact_netlist,$(COMPACT_NOSPARES_DIR))
+	$(MAKE) --no-print-directory gds $(COMPACT_NOSPARES_VARS) FLOW_INPUTS="$(COMPACT_INPUTS) compact/nospares.tcl"
+
 # ----------------------------------------------------------------------------
 # Flow stages of release 4.0
 # ----------------------------------------------------------------------------
@@ -89,7 +99,7 @@ compact: compact_gds
 COMPACT_OWN_CHECKS := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 COMPACT_CASES      := check_floorplan_case check_gear_switch_case check_gear_switch_precision_case
 
-.PHONY: compact_checks compact_enables compact_equiv_final compact_spares_case
+.PHONY: compact_checks compact_enables compact_equiv_final compact_spares_case compact_spare_list_case
 compact_checks: compact_gds
 	@status=0
 	for check in $(COMPACT_OWN_CHECKS); do
@@ -100,6 +110,7 @@ compact_checks: compact_gds
 	  $(MAKE) --no-print-directory $$check $(COMPACT_VARS) || { echo "compact_checks: $$check failed"; status=1; }
 	done
 	$(MAKE) --no-print-directory compact_spares_case || status=1
+	$(MAKE) --no-print-directory compact_spare_list_case || status=1
 	exit $$status
 
 # Register-file gate enables at SS and FF in every mode
@@ -136,10 +147,12 @@ compact_spares_case:
 # Hand-off views of release 4.0
 # ----------------------------------------------------------------------------
 # The views of every release, with the spare-cell list: each spare's master
-# and place, and for each flop its leaf net, clock and rise arrival at the
-# clock pin, late at SS and early at FF, from one timer session a corner.
+# and place, and for each flop its leaf net and, in each gear, its clock and
+# rise arrival at the clock pin, late at SS and early at FF, from one timer
+# session a mode and corner.
 COMPACT_HANDOFF_DIR := $(COMPACT_DIR)/handoff
 COMPACT_SPARE_LIST  := $(COMPACT_HANDOFF_DIR)/$(TOP).spares
+COMPACT_SPARE_MODES := func_hs func_ls
 
 .PHONY: compact_handoff compact_spare_list
 compact_handoff: compact_netlist
@@ -153,19 +166,34 @@ compact_handoff: compact_netlist
 compact_spare_list:
 	@mkdir -p $(COMPACT_HANDOFF_DIR)/work || exit 1
 	pids=""
-	for corner in SS FF; do
-	  BUILD_DIR=$(COMPACT_DIR) FLOW_SDC=$(SPEED_SDC_DIR)/flow.sdc FLOW_SETTINGS=$(COMPACT_SETTINGS) SPARE_CORNER=$$corner \
-	    SPARE_DEF=$(COMPACT_FINAL_DEF) SPARE_SPEF=$(COMPACT_DIR)/pnr/final.spef SPARE_SDC=$(SPEED_SDC_DIR)/func_hs.sdc \
-	    SPARE_OUT=$(COMPACT_HANDOFF_DIR)/work/spares_$$corner.txt \
-	    openroad -no_init -exit flow/spare_list.tcl > $(COMPACT_HANDOFF_DIR)/work/spares_$$corner.log 2>&1 &
-	  pids="$$pids $$!"
+	for mode in $(COMPACT_SPARE_MODES); do
+	  for corner in SS FF; do
+	    BUILD_DIR=$(COMPACT_DIR) FLOW_SDC=$(SPEED_SDC_DIR)/flow.sdc FLOW_SETTINGS=$(COMPACT_SETTINGS) SPARE_CORNER=$$corner \
+	      SPARE_MODE=$$mode SPARE_DEF=$(COMPACT_FINAL_DEF) SPARE_SPEF=$(COMPACT_DIR)/pnr/final.spef \
+	      SPARE_SDC=$(SPEED_SDC_DIR)/$$mode.sdc SPARE_OUT=$(COMPACT_HANDOFF_DIR)/work/spares_$${mode}_$$corner.txt \
+	      openroad -no_init -exit flow/spare_list.tcl > $(COMPACT_HANDOFF_DIR)/work/spares_$${mode}_$$corner.log 2>&1 &
+	    pids="$$pids $$!"
+	  done
 	done
 	status=0
 	for pid in $$pids; do wait $$pid || status=1; done
 	test $$status -eq 0 || { tail -5 $(COMPACT_HANDOFF_DIR)/work/spares_*.log; echo "compact_spare_list: a timer session failed"; exit 1; }
-	awk 'NR == FNR { fast[$$1] = $$NF; next } /^#/ { print; next } { print $$0 "  " fast[$$1] }' \
-	  $(COMPACT_HANDOFF_DIR)/work/spares_FF.txt $(COMPACT_HANDOFF_DIR)/work/spares_SS.txt > $(COMPACT_SPARE_LIST)
-	echo "wrote $(COMPACT_SPARE_LIST), $$(grep -c '^spare_' $(COMPACT_SPARE_LIST)) spare cells"
+	python3 flow/spare_list_merge.py --modes $(COMPACT_SPARE_MODES) --out $(COMPACT_SPARE_LIST) \
+	  $(foreach mode,$(COMPACT_SPARE_MODES),$(foreach corner,SS FF,$(COMPACT_HANDOFF_DIR)/work/spares_$(mode)_$(corner).txt))
+
+# Session lists in which one flop lost its arrival must stop the merge
+SPARE_LIST_CASE := tests/cases/spare_list_bad
+
+.PHONY: compact_spare_list_case
+compact_spare_list_case:
+	@mkdir -p $(COMPACT_DIR) || exit 1
+	python3 flow/spare_list_merge.py --modes $(COMPACT_SPARE_MODES) --out $(COMPACT_DIR)/spare_list_case.txt \
+	  $(foreach mode,$(COMPACT_SPARE_MODES),$(foreach corner,SS FF,$(SPARE_LIST_CASE)/spares_$(mode)_$(corner).txt)) \
+	  > $(COMPACT_DIR)/spare_list_case.log 2>&1; test $$? -eq 1 \
+	  || { cat $(COMPACT_DIR)/spare_list_case.log; echo "compact_spare_list_case: the faulty lists were merged"; exit 1; }
+	grep -q "flop spare_30_flop1 without a clock or an arrival" $(COMPACT_DIR)/spare_list_case.log \
+	  || { cat $(COMPACT_DIR)/spare_list_case.log; echo "compact_spare_list_case: not rejected for the lost arrival"; exit 1; }
+	echo "spare_list_merge rejects $(SPARE_LIST_CASE)"
 
 # Setup endpoints of the measurement layout below 100 ps, placed (with
 # placement parasitics and ideal clocks) and routed, sorted by unit and cause

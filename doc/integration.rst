@@ -910,9 +910,15 @@ routed netlists hold with them in. Their flops are clocked by the tree
 and count among its sinks in every skew and insertion figure.
 
 ``bindweed_iqs.spares`` in the hand-off lists each spare's name, master,
-place and orientation, and for each flop its leaf net, clock and rise
-arrival at the clock pin (late at SS, early at FF), which a change's
-timing starts from. A metal-only change may rewire M2 to M7 and the vias
+place and orientation, and for each flop its leaf net and, in each gear
+(modes ``func_hs`` and ``func_ls``), its clock and rise arrival at the
+clock pin (late at SS, early at FF), which a change's timing starts from.
+A link-area flop is on ``lclk_hs`` in the high gear and on ``lclk_ls`` in
+the low gear, behind the same leaf; in the r30 layout its arrivals in the
+two gears differ by 1.6 ps or less at SS and 0.4 ps at FF (run r32). The list is joined from one timer
+session a mode and corner by ``flow/spare_list_merge.py``, which stops
+unless every session lists the same cells on the same places and leaf
+nets, with an arrival for every flop. A metal-only change may rewire M2 to M7 and the vias
 below them. The cells, the power grid, the pins and the clock trees stay
 as they are, and the changed block needs its own sign-off.
 

@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# spare_list.tcl : spare cells and their clock arrivals at one corner
+# spare_list.tcl : spare cells and their clock arrivals in one mode and corner
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/settings.tcl
 
 set_thread_count 1
 
 set corner      $::env(SPARE_CORNER)
+set mode        $::env(SPARE_MODE)
 set layout_def  $::env(SPARE_DEF)
 set layout_spef $::env(SPARE_SPEF)
 set mode_sdc    $::env(SPARE_SDC)
@@ -47,8 +48,9 @@ report_worst_slack -max -digits 1
 set block [ord::get_db_block]
 set out [open $list_out w]
 puts $out "# Spare cells of $top, written by flow/spare_list.tcl from [file tail $layout_def]"
+puts $out "# mode $mode ([file tail $mode_sdc]), corner $corner"
 puts $out [format "%-18s %-22s %9s %9s %-4s %-28s %-14s %s" \
-  name master x_um y_um orient clock_net clock arrival_${corner}_ps]
+  name master x_um y_um orient clock_net clock arrival_${mode}_${corner}_ps]
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   set name [$inst getName]
