@@ -1401,8 +1401,10 @@ pins are tied low. The floorplan check holds the placed design to this:
 every spare input on its cluster's tie cell, every spare fixed, none
 swapped or in a chain, every spare flop on an ungated leaf of its area's
 domain, and none in a fence. The hand-off lists each spare with its master
-and place, and each flop with its leaf net, clock and rise arrival (late at
-SS, early at FF).
+and place, and each flop with its leaf net and, in each gear, its clock and
+rise arrival (late at SS, early at FF; both gears from release 4.0.1). The
+spare areas are written once, in the release's layout settings, and the
+floorplan check reads them from there.
 
 A metal-only change may change M2 to M7 and the vias V1 to V7: the routes,
 and the tie and pin connections of the spares. Everything under M1, the
@@ -1411,7 +1413,8 @@ straps), the pins and the clock trees down to every leaf net stay frozen.
 A spare flop joins the function by cutting its D pin from the tie net,
 connecting D to the new logic and QN to its loads, and keeps its clock pin
 on its leaf. Its setup is timed against the listed late arrival at SS and
-its hold against the early one at FF, and a hold miss takes a spare buffer
+its hold against the early one at FF, in each gear where it is a link
+flop, and a hold miss takes a spare buffer
 of a nearby cluster. A spare gate is used in the same way, with its unused
 inputs left on the tie net, and an inverted function takes the inverter of
 the cluster. The change then needs a new route of the touched nets, the

@@ -9,7 +9,7 @@ Bindweed-IQS releases
 1. Releases
 ===========
 
-Bindweed-IQS has eight releases, all of which are rebuilt from one
+Bindweed-IQS has nine releases, all of which are rebuilt from one
 checkout. Release 1.0 is the block as first laid out, releases 1.1 and 1.2
 are scripted ECOs on the layout of the release before, and release 2.0 is
 a new netlist taken through the whole flow on the floorplan of release
@@ -19,8 +19,9 @@ on the release 2.0 floorplan (section 7). Its configuration ended SIGNOFF
 OPEN on the mutants bar of its sources with the bench of release 2.0.1,
 and release 3.0.1, a bench release, signs it off (section 8). Release
 4.0 is a compact derivative of release 3.0, its netlist in a 16,000 um2
-outline with spare cells for metal-only changes (section 9). The table
-lists each release with the clean-clone run that released it.
+outline with spare cells for metal-only changes (section 9), and release
+4.0.1 a hand-off release on its layout (section 9.5). The table lists
+each release with the clean-clone run that released it.
 
 .. table:: Releases
 
@@ -46,6 +47,9 @@ lists each release with the clean-clone run that released it.
    4.0      ``v4.0``    the release 3.0 netlist in a die of 15,967 um2     ``66ba1e6``, r31
                         with 56 spare-cell clusters, new floorplan,
                         grid and layout
+   4.0.1    ``v4.0.1``  the spare list in both gears, the spare areas      ``2ed2a87``, r33
+                        written once, the drop without spares; the
+                        release 4.0 layout and sign-off
    =======  ==========  =================================================  ==========================================
 
 RTL freeze is declared at commit ``80befad``. The release 1.1 change stands
@@ -690,6 +694,8 @@ keeps unchanged and which still build byte for byte.
    Gate enables            ``make compact_enables`` (four modes, SS and FF)
    Measurement             ``make compact_measure``, ``compact_measure_finish`` and
                            ``compact_measure_paths`` (``build/compact_measure/``)
+   Comparison              ``make compact_nospares`` (release 4.0.1, no spare cells,
+                           ``build/compact_nospares/``)
    Hand-off                ``make compact_handoff`` (``build/compact/handoff/``, with
                            ``bindweed_iqs.spares``)
    Picture                 ``make compact_layout_picture`` (``doc/layout_compact.png``)
@@ -713,6 +719,29 @@ PASS, 28 passed). Run r31 is the clean-clone run of ``make signoff`` over
 all six layouts on commit ``66ba1e6``: every layout rebuilt byte for byte
 and every release signed off, releases 2.0, 3.0 and 4.0 with the release
 bars.
+
+9.5 Release 4.0.1
+-----------------
+
+Release 4.0.1 is a hand-off release on the release 4.0 design, layout and
+sign-off, which do not change; the six layouts rebuild byte for byte. It
+answers three items of section 13.6 (run r32):
+
+* The spare list (``bindweed_iqs.spares``) gives each flop's clock and
+  rise arrival in both gears, ``func_hs`` and ``func_ls``, late at SS and
+  early at FF, from one timer session a mode and corner joined by
+  ``flow/spare_list_merge.py``. The merge stops on sessions that disagree
+  or lose an arrival; its case is ``tests/cases/spare_list_bad`` (``make
+  compact_spare_list_case``, part of ``compact_checks``).
+* The spare areas are written once, in ``compact/settings.tcl``, and
+  ``flow/spare_areas.py`` gives them to the floorplan check's spare rule.
+* ``make compact_nospares`` lays out the release 4.0 settings without
+  spare cells, for comparison. Its static drop (0.45% on both rails)
+  shows that the grid change moved the VSS drop by 0.02 points and that
+  its rise to 0.58% came with the spare cells and their placement.
+
+Run r33 is the clean-clone run of ``make signoff`` over all six layouts on
+commit ``2ed2a87``.
 
 10. Targets and results
 =======================
@@ -876,7 +905,7 @@ in the integration notes, section 8.
    Pin file          ``bindweed_iqs.pins``                        edge, layer and position of every port
    Spare cells       ``bindweed_iqs.spares``                      release 4.0: each spare's master and place,
                                                                   each flop's leaf net, clock and arrival at SS
-                                                                  and FF
+                                                                  and FF; in both gears from release 4.0.1
    Routed database   ``bindweed_iqs.odb``, ``bindweed_iqs.def``   the routed block for changes and other tools
    Run records       ``runs/``                                    how the layout was reached and signed off
    Check report      ``work/handoff_check.rpt``                   results of the view checks, arc by arc
@@ -945,6 +974,10 @@ SIGNOFF PASS and every goal met (die 15,967.0 um2, static drop 0.58% at
 most), its own checks, both equivalence proofs with the spares in, the
 spare list and the hand-off (run r30), and the clean-clone run of all six
 layouts (run r31).
+
+Release 4.0.1 closes the spare list in both gears with its merge check and
+case, the spare areas written once, and the drop of the layout without
+spares, which separates the grid change from the spare cells (run r32).
 
 13. Open items and known weaknesses
 ===================================
@@ -1135,15 +1168,15 @@ its RTL, netlist and bench are theirs.
 * The VSS drop rose from 0.35% to 0.58%, at a link clock buffer in the
   link area, within the block's share of 0.9%. The core straps are those
   of release 3.0 but for the pin channels, and no strap was spaced out.
+  Without the spare cells the same grid drops 0.45% on VSS (run r32), so
+  the rise comes with the spare cells and the placement they bring; the
+  run does not separate the spares' own current from that placement.
 * The spare cells have not been used by a metal-only change. Their use
   rests on the list and the procedure of the design specification,
   section 15.8, and a changed block needs its own sign-off and proof.
-* The spare list gives the flops' clock arrivals in the high gear only
-  (func_hs). The link spares' low-gear arrivals differ by the tree's
-  gear difference, 1.6 ps at SS in the insertion figures.
-* The spare areas are fixed fractions of the core, chosen from the
-  measurement's placement of the register block, and the floorplan check
-  takes them as arguments (``COMPACT_SPARE_AREAS`` in ``compact/compact.mk``)
-  beside the settings, so the two must be changed together.
+* The spare list gave the flops' clock arrivals in the high gear only,
+  and the spare areas were written twice; release 4.0.1 closes both (run
+  r32). The spare areas stay fixed fractions of the core, chosen from the
+  measurement's placement of the register block.
 * The high-gear link clock's low phase in the tree is 403.2 ps at SS
   against the 416.65 ps half period, reported as in release 3.0.

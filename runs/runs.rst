@@ -42,6 +42,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r29   669a295   detailed route   +31 (PHY port)  0             +20.0   10 edges   0     10,759 (72%)   ``r29_compact_measure``
    r30   f33f6dd   sign-off pass    +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r30_compact_layout``
    r31   66ba1e6   clean clone      +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r31_release``
+   r32   2ed2a87   power and drop   +45 (flow)      0             +20.3   2 edges    0     10,757 (72%)   ``r32_spares_handoff``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -92,6 +93,11 @@ four attempts in its record). Its overflow, like every row's, is the first
 pass of the global route. The last pass, after repair, left 14 edges in
 r29 and 1 in r30 (release 3.0: 8). r31 is the clean-clone run of all six
 releases, whose figures repeated those of r10, r13, r16, r19, r24 and r30.
+r32 is the release 4.0 settings laid out without spare cells, for the
+static drop only: its power and drop are the sign-off's power and ir
+checks, its WNS and hold the flow's and its DRC count the router's; the
+same record gives the spare list in both gears of release 4.0.1 on the
+r30 layout.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
