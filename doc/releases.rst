@@ -741,7 +741,9 @@ answers three items of section 13.6 (run r32):
   its rise to 0.58% came with the spare cells and their placement.
 
 Run r33 is the clean-clone run of ``make signoff`` over all six layouts on
-commit ``2ed2a87``.
+commit ``2ed2a87``: every layout rebuilt byte for byte, every release
+signed off, releases 2.0, 3.0 and 4.0 with the release bars, and the
+two-gear spare list written with the hand-off.
 
 10. Targets and results
 =======================
@@ -977,7 +979,8 @@ layouts (run r31).
 
 Release 4.0.1 closes the spare list in both gears with its merge check and
 case, the spare areas written once, and the drop of the layout without
-spares, which separates the grid change from the spare cells (run r32).
+spares, which separates the grid change from the spare cells (run r32),
+and the clean-clone run of all six layouts (run r33).
 
 13. Open items and known weaknesses
 ===================================
