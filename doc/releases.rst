@@ -1183,3 +1183,7 @@ its RTL, netlist and bench are theirs.
   measurement's placement of the register block.
 * The high-gear link clock's low phase in the tree is 403.2 ps at SS
   against the 416.65 ps half period, reported as in release 3.0.
+* CI takes 25.5 minutes on an idle machine (run r33), above the 20
+  minutes aimed at: the six bench checks run one after another (117 to
+  188 s each) before the release 4.0 coverage (201 s), mutants (406 s)
+  and placement.

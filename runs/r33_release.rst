@@ -54,3 +54,9 @@ first 27 minutes, on a fresh clone of ``5f3195e`` (the r32 records over
 ``2ed2a87``) with an empty ``HOME``, and passed in 26.4 minutes: bench
 checks 124 to 238 s each, the release 4.0 coverage 240 s and mutants
 458 s.
+
+CI then ran again on a fresh clone of ``5d39add`` (this record's commit)
+with an empty ``HOME`` on an otherwise idle machine and passed in 25.5
+minutes: bench checks 117 to 188 s each, the release 4.0 coverage 201 s
+and mutants 406 s. That is above the 20 minutes aimed at; the bench
+checks of the six configurations run one after another.
