@@ -763,7 +763,8 @@ of the interface specification, the ports, the pin file and the abstract
 are those of release 2.0, so nothing changes at the block's pins but the
 frequency of ``lclk_hs`` and of ``phy_clk`` in high gear. ``make
 speed_handoff`` shows the abstract and the pin file equal to release
-2.0's.
+2.0's. ``TIMEOUT`` must be above 3,240 cycles for a 2.7 us round trip; the
+reset value meets it.
 
 The PHY budgets of section 3.1 stay as they are in picoseconds, counted
 from ``phy_clk`` at its pin (450 ps in and 400 ps out in high gear, 720

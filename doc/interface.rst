@@ -124,7 +124,9 @@ outside link reset.
   ``sop`` nor ``eop``. It is sent only to cut a frame in flight (``sop``
   sent, ``eop`` not) on a rewind (section 6.3), and the modem discards that
   frame. It follows the beat held in the output register at the rewind and
-  is transferred by valid and ready like any beat.
+  is transferred by valid and ready like any beat. A frame whose ``eop`` is
+  in the output register at the rewind is no longer in flight, so it is
+  sent whole and no abort beat follows.
 
 A link reset is the only exception. ``phy_tx_valid`` falls at the first
 ``phy_clk`` edge after ``link_rst_n`` falls, whether or not the beat was
@@ -265,7 +267,8 @@ The rules below apply while the link is not restarting.
 The timeout timer counts ``phy_clk`` cycles while the window is ahead of
 front (frames sent and not acknowledged). It restarts on every ACK or NAK
 that frees a frame and on every rewind. When it reaches ``TIMEOUT`` it
-causes a timeout. ``REPLAYS`` counts the NAKs that act and the timeouts,
+causes a timeout. A write of ``TIMEOUT`` takes effect when the timer next
+restarts. ``REPLAYS`` counts the NAKs that act and the timeouts,
 each field saturating (section 8.2).
 
 With ``phy_tx_ready`` high, the first replayed beat is in the output register
@@ -286,15 +289,18 @@ the count. The count is readable in ``CREDIT[7:0]``.
 
 The link restarts after every link reset, and ``STATUS[9]`` is set while it
 does. While restarting, the block sends a restart frame with its epoch every
-``TIMEOUT`` cycles, the first as soon as the link domain works again after
-the reset. It starts no data frame and ignores ACK, NAK and CREDIT. An
+``TIMEOUT`` cycles, the first with its beat 0 loaded into the output
+register at the second ``phy_clk`` edge after the first working edge
+(section 10). It starts no data frame and ignores ACK, NAK and CREDIT. An
 RSTACK with another epoch is ignored.
 
 An RSTACK with the block's epoch ends the restart in any cycle while the
 link is restarting, including the first working cycle after the link reset,
 before any restart frame has been sent. The credit count is set to its
 ``[7:0]``, the next sequence number is 0 and data frames may start. A
-restart frame that has not started when the restart ends is not sent. An
+restart frame whose beat 0 has entered the output register, or the skid
+buffer behind it (design specification, section 7.2), at or before the edge
+at which the RSTACK acts is sent whole, and a later one is not sent. An
 RSTACK that arrives while the link is not restarting is ignored.
 
 The epoch is a bit that link reset does not clear. A link reset that begins
@@ -406,6 +412,8 @@ reads 0x0000_000F.
 ``DROP`` counts the packets of a carrier dropped for lack of FIFO room,
 including those that start while the FIFO is flushed by a reset of the link
 domain. A packet discarded open, by a disable or a flush, is not counted.
+A packet dropped for lack of room is counted at its first block, also when
+a disable or flush cuts it later.
 The counter is cleared by dfe reset and saturates as the event counters
 rule below says.
 
@@ -504,9 +512,10 @@ The table gives what the ports do when one domain alone is in reset.
                                                  is set.
    link_rst_n  phy_tx_* at reset values,         The carriers keep running, and their new packets are
                phy_rx_* ignored, phy_clk runs    dropped and counted. A packet open when the flush
-                                                 begins is discarded and not counted. FRAMES,
-                                                 REPLAYS and CREDIT end with PSLVERR, and STATUS[13]
-                                                 is set.
+                                                 begins is discarded and not counted, with its blocks
+                                                 that follow the flush, so the packet boundaries keep
+                                                 their place. FRAMES, REPLAYS and CREDIT end with
+                                                 PSLVERR, and STATUS[13] is set.
    presetn     apb_prdata, apb_pready and        The dfe and link domains keep the configuration they
                apb_pslverr zero, APB ignored     last took and keep running. The gear returns to high.
    ==========  ================================  ====================================================
@@ -603,8 +612,11 @@ The cases of the APB slave and the register bridges are listed below.
    A5    APB write while a configuration transfer    The write waits until the transfer under way (a
          is under way                                resend after a domain reset) has finished, and the
                                                      later configuration wins.
-   A6    presetn during a configuration transfer     No pready while presetn is low, and a master that
-                                                     holds the access is answered after it. Each domain
+   A6    presetn during a configuration transfer     An access can still end at the first pclk edge
+                                                     after presetn falls. From that edge until the
+                                                     domain works again (section 10), apb_pready stays
+                                                     low, and a master that holds the access is
+                                                     answered after it. Each domain
                                                      takes the whole new configuration or none of it.
                                                      The next bridged access waits until the cut
                                                      handshake has returned and makes no extra transfer.

@@ -223,7 +223,8 @@ own domain, which asserts at once and releases on its own clock. Every
 register with a reset is reset synchronously from that output. The gear-mux
 flops (section 2), the restart epoch (section 9.6), the configuration
 copies of the bridges (below), the synchronizer stages and the data
-registers qualified by a valid flag are not reset by their own domain. What
+registers qualified by a valid flag, except the transmit output register,
+are not reset by their own domain. What
 the ports do during and after a reset of each domain alone is given in the
 interface specification, section 10.
 
