@@ -775,20 +775,22 @@ side sit under their pins. A gear switch never gives ``phy_clk`` a phase
 shorter than half the faster gear period, 416.65 ps at 1.2 GHz (500 ps
 for the 1.0 GHz releases).
 
-.. table:: Block timing at the PHY pins, release 3.0 (ps, run r24)
+.. table:: Block timing at the PHY pins, release 3.0 (ps, layout of run r24, check of run r34)
 
    ========================  ==========  ==========  ==========  ==========
    Figure                    func_hs SS  func_hs FF  func_ls SS  func_ls FF
    ========================  ==========  ==========  ==========  ==========
    phy_tx_* earliest change  99.0        39.9        99.0        39.9
-   phy_tx_* latest change    410.9       293.9       262.2       145.2
-   phy_tx_ready setup        502.7       369.4       354.0       220.7
+   phy_tx_* latest change    244.2       127.2       262.2       145.2
+   phy_tx_ready setup        336.0       202.7       354.0       220.7
    phy_tx_ready hold         -147.2      -73.7       -147.2      -73.7
-   phy_rx_* setup            452.2       323.0       303.5       174.3
+   phy_rx_* setup            285.5       156.3       303.5       174.3
    phy_rx_* hold             -134.2      -58.5       -134.2      -58.5
    ========================  ==========  ==========  ==========  ==========
 
-The figures count as in section 3.2, with the uncertainty included.
+The figures count as in section 3.2, with the uncertainty included and
+the period of the mode's link clock (833.3 ps in func_hs, 1,600 ps in
+func_ls).
 ``phy_clk`` leaves its buffer 48.3 ps (SS) and 27.5 ps (FF) after the mean
 arrival of the link registers.
 

@@ -44,6 +44,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r31   66ba1e6   clean clone      +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r31_release``
    r32   2ed2a87   power and drop   +45 (flow)      0             +20.3   2 edges    0     10,757 (72%)   ``r32_spares_handoff``
    r33   2ed2a87   clean clone      +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r33_release``
+   r34   5a277b7+  clock check      +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r34_phy_table``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -101,6 +102,10 @@ same record gives the spare list in both gears of release 4.0.1 on the
 r30 layout.
 r33 is the clean-clone run of all six releases for release 4.0.1, whose
 figures repeated those of r10, r13, r16, r19, r24 and r30.
+r34 is the clock-target check on the release 3.0 layout rebuilt from
+commit ``5a277b7`` with the check's change in the working tree (the
+plus), for the PHY pin table at the mode's own period; its other columns
+are those of r24.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for

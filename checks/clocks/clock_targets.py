@@ -24,9 +24,9 @@ GRAY_CLOCKS = {
     "func_ls": {"write_count": "dfe_clk", "read_pointer": "lclk_ls"},
 }
 
-# PHY budgets of each mode from phy_clk at its pin: period, input and
-# output delay (ps)
-PHY_BUDGETS = {"func_hs": (1000.0, 450.0, 400.0), "func_ls": (1600.0, 720.0, 640.0)}
+# PHY budgets of each mode from phy_clk at its pin: input and output delay
+# (ps). The period is the link clock's in the mode's constraints.
+PHY_BUDGETS = {"func_hs": (450.0, 400.0), "func_ls": (720.0, 640.0)}
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 PATTERNS = {
@@ -39,7 +39,7 @@ PATTERNS = {
     "gray_starts": re.compile(r"^gray_starts (\S+) (.*)$"),
     "flavors": re.compile(r"^flavors R (\d+) L (\d+) SL (\d+) physical (\d+)$"),
     "phy": re.compile(rf"^phy (output|ready|rx) (max|min) slack {NUMBER} from (\S+) to (\S+) clocks (\S+) (\S+)$"),
-    "phy_clk": re.compile(rf"^phy_clk (\S+) arrival {NUMBER} {NUMBER} mean {NUMBER}$"),
+    "phy_clk": re.compile(rf"^phy_clk (\S+) period {NUMBER} arrival {NUMBER} {NUMBER} mean {NUMBER}$"),
     "end": re.compile(r"^end$"),
 }
 
@@ -103,7 +103,7 @@ def read_figures(path, mode, corner, verdict):
             figures["phy"][(values[0], values[1])] = {
                 "slack": float(values[2]), "from": values[3], "to": values[4], "launch": values[5], "capture": values[6]}
         elif kind == "phy_clk":
-            figures["phy_clk"] = (values[0], float(values[1]), float(values[2]), float(values[3]))
+            figures["phy_clk"] = (values[0], float(values[1]), float(values[2]), float(values[3]), float(values[4]))
         elif kind == "end":
             ended = True
     if not ended:
@@ -305,11 +305,15 @@ def main():
     table.append("arrival of the link registers.")
     table.append(f"{'Mode':<8} {'Corner':<6} {'Group':<7} {'Setup':>7} {'Hold':>7}  Pin window")
     for mode in ("func_hs", "func_ls"):
-        period, input_delay, output_delay = PHY_BUDGETS[mode]
+        input_delay, output_delay = PHY_BUDGETS[mode]
         for corner in CORNERS:
             figures = results.get((mode, corner))
             if figures is None:
                 continue
+            if figures["phy_clk"] is None:
+                verdict.error(f"phy_clk {mode} {corner}: not measured")
+                continue
+            clock, period, late, early, mean = figures["phy_clk"]
             for group in ("output", "ready", "rx"):
                 setup = figures["phy"].get((group, "max"))
                 hold = figures["phy"].get((group, "min"))
@@ -323,12 +327,9 @@ def main():
                     window = (f"setup {period - input_delay - setup['slack']:.1f} before, "
                               f"hold {-hold['slack']:.1f} after the edge")
                 table.append(f"{mode:<8} {corner:<6} {group:<7} {setup['slack']:>7.1f} {hold['slack']:>7.1f}  {window}")
-            if figures["phy_clk"] is None:
-                verdict.error(f"phy_clk {mode} {corner}: not measured")
-                continue
-            clock, late, early, mean = figures["phy_clk"]
-            table.append(f"{mode:<8} {corner:<6} {'phy_clk':<7} {'':>7} {'':>7}  arrival {late:.1f} / {early:.1f}, "
-                         f"mean {clock} register arrival {mean:.1f}, difference {late - mean:+.1f}")
+            table.append(f"{mode:<8} {corner:<6} {'phy_clk':<7} {'':>7} {'':>7}  period {period:.1f}, arrival "
+                         f"{late:.1f} / {early:.1f}, mean {clock} register arrival {mean:.1f}, "
+                         f"difference {late - mean:+.1f}")
     table.append("")
 
     misses = [line for line in verdict.lines if not line.startswith("PASS")]

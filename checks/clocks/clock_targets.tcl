@@ -285,7 +285,8 @@ if {$mode ni {shift capture}} {
 # ----------------------------------------------------------------------------
 # Worst slack of each PHY port group, with the forwarded clock's arrival at
 # its driver and the mean arrival of the link registers. The pin windows in
-# the report follow from the slacks and the mode's budgets.
+# the report follow from the slacks, the link clock's period in the mode's
+# constraints and the mode's budgets.
 if {$mode ni {shift capture}} {
   set link_clock [expr {$mode eq "func_hs" ? "lclk_hs" : "lclk_ls"}]
   set phy_groups [dict create \
@@ -307,7 +308,8 @@ if {$mode ni {shift capture}} {
     }
   }
   set phy_driver [get_pins -of_objects [get_nets phy_clk] -filter "direction == output"]
-  puts $figures [format "phy_clk %s arrival %.2f %.2f mean %.2f" $link_clock \
+  puts $figures [format "phy_clk %s period %.3f arrival %.2f %.2f mean %.2f" $link_clock \
+    [get_property [get_clocks $link_clock] period] \
     [get_property $phy_driver arrival_max_rise] [get_property $phy_driver arrival_min_rise] \
     [mean_clock_arrival $link_clock]]
 }
