@@ -23,6 +23,7 @@ include capture/capture.mk
 include gating/gating.mk
 include speed/speed.mk
 include compact/compact.mk
+include respin/respin.mk
 include checks/frames_wrap/frames_wrap.mk
 include checks/mutants/mutants.mk
 include checks/power/power.mk
