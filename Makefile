@@ -98,10 +98,11 @@ model:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# Release 4.0 is the design now worked on: its bench quality checks, flow to
+# Release 4.1 is the design now worked on: its bench quality checks, flow to
 # detailed placement with the floorplan and spare checks, equivalence proof
 # and early sign-off run here. The earlier releases' configurations get
-# their lock, design and bench checks.
+# their lock, design and bench checks. Release 4.0 has release 3.0's sources
+# and bench, which the release 3.0 configuration runs.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_RELEASE_CHECKS := lock,design,bench
 
@@ -127,33 +128,33 @@ ci:
 	signoff_gate $(BUILD)/signoff/ci_gating $(GATING_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_gating
 	$(MAKE) speed_src
 	signoff_gate $(BUILD)/signoff/ci_speed $(SPEED_SIGNOFF_CFG) --only $(CI_RELEASE_CHECKS) --out $(BUILD)/signoff/ci_speed
-	$(MAKE) compact_netlist
-	signoff_gate $(BUILD)/signoff/ci_compact $(COMPACT_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_compact
+	$(MAKE) respin_src
+	signoff_gate $(BUILD)/signoff/ci_respin $(RESPIN_SIGNOFF_CFG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_respin
 	$(MAKE) frames_wraps frames_wrap_case
-	$(MAKE) compact_place
-	$(MAKE) compact_ci_checks compact_ci_checks_case
-	$(MAKE) compact_check_floorplan compact_check_floorplan_case compact_spares_case
-	$(MAKE) compact_equiv
-	signoff_gate $(BUILD)/signoff/early $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_PLACED_DEF) --out $(BUILD)/signoff/early
+	$(MAKE) respin_place
+	$(MAKE) respin_ci_checks respin_ci_checks_case
+	$(MAKE) respin_check_floorplan respin_check_floorplan_case compact_spares_case
+	$(MAKE) respin_equiv
+	signoff_gate $(BUILD)/signoff/early $(RESPIN_SIGNOFF_CFG) --early $(RESPIN_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-early: compact_place
-	signoff run $(COMPACT_SIGNOFF_CFG) --early $(COMPACT_PLACED_DEF) --out $(BUILD)/signoff/early
+early: respin_place
+	signoff run $(RESPIN_SIGNOFF_CFG) --early $(RESPIN_PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off of the routed block, then the project's own checks on
 # the routed netlist, for release 1.0, for the release 1.1 ECO on its layout,
 # for the release 1.2 capture fix on that one, for the release 2.0 layout
-# for the release 3.0 layout at 1.2 GHz and for the release 4.0 compact
-# layout with its spare cells. Releases 2.0, 3.0 and 4.0 run with the
-# release bars. Every step runs, and the target fails if any failed or if a
+# for the release 3.0 layout at 1.2 GHz, for the release 4.0 compact
+# layout with its spare cells and for the release 4.1 layout of the mended
+# design. Releases 2.0, 3.0, 4.0 and 4.1 run with the release bars. Every step runs, and the target fails if any failed or if a
 # sign-off ends other than SIGNOFF PASS.
 OWN_CHECKS          := check_floorplan check_scan_shift check_reset_xprop check_gear_switch check_clock_targets
 ECO_SIGNOFF_CFG     := signoff/$(TOP)_eco.toml
 CAPTURE_SIGNOFF_CFG := signoff/$(TOP)_capture.toml
 
-signoff: gds eco capture gating speed compact
+signoff: gds eco capture gating speed compact respin
 	@status=0
 	mkdir -p $(BUILD)/signoff
 	$(MAKE) check_release_defs check_release_defs_case || { echo "signoff: a layout differs from its release"; status=1; }
@@ -186,6 +187,12 @@ signoff: gds eco capture gating speed compact
 	$(MAKE) compact_checks compact_enables || { echo "signoff: own checks on the release 4.0 netlist failed"; status=1; }
 	$(MAKE) compact_equiv compact_equiv_final || { echo "signoff: the release 4.0 netlists are not proved equal to the RTL"; status=1; }
 	$(MAKE) compact_handoff || { echo "signoff: the release 4.0 hand-off views were not built"; status=1; }
+	signoff run $(RESPIN_SIGNOFF_CFG) --release --out $(BUILD)/signoff/respin 2>&1 | tee $(BUILD)/signoff/respin.log
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/respin.log || { echo "signoff: release 4.1 is not signed off"; status=1; }
+	$(MAKE) respin_checks respin_enables || { echo "signoff: own checks on the release 4.1 netlist failed"; status=1; }
+	$(MAKE) respin_equiv respin_equiv_final || { echo "signoff: the release 4.1 netlists are not proved equal to the RTL"; status=1; }
+	$(MAKE) respin_bench_delivered || { echo "signoff: a release 4.1 test passed on the release 4.0.1 RTL"; status=1; }
+	$(MAKE) respin_handoff || { echo "signoff: the release 4.1 hand-off views were not built"; status=1; }
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -193,7 +200,7 @@ signoff: gds eco capture gating speed compact
 # ----------------------------------------------------------------------------
 # Every release's routed DEF must rebuild byte for byte to the one that was
 # signed off: releases 1.0 (r10), 1.1 (r15), 1.2 (r16), 2.0 (r19), the
-# layout of 2.0.1 too, 3.0 (r24) and 4.0 (r30). The case changes one byte
+# layout of 2.0.1 too, 3.0 (r24), 4.0 (r30) and 4.1 (r35). The case changes one byte
 # of a copy and must be rejected.
 RELEASE_DEFS := runs/release_defs.sha256
 

@@ -92,12 +92,13 @@ proc net_driver {net} {
   return ""
 }
 
-# Leaf nets below a root net, through the buffers that the tree added
+# Leaf nets below a root net, through the buffers that the tree added, each
+# with its depth in buffers
 proc tree_leaves {root} {
   set leaves {}
-  set pending [list $root]
+  set pending [list [list $root 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
     set is_leaf 0
     foreach iterm [$net getITerms] {
@@ -110,12 +111,12 @@ proc tree_leaves {root} {
       } elseif {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ne $::phy_clock_buffer} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] [expr {$depth + 1}]]
         }
       }
     }
     if {$is_leaf} {
-      lappend leaves $net
+      lappend leaves [list $net $depth]
     }
   }
   return $leaves
@@ -127,7 +128,15 @@ foreach item $macro_clocks {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set best_leaf ""
   set best_distance 0
-  foreach leaf [tree_leaves $root] {
+  set leaves [tree_leaves $root]
+  set deepest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}] 0]
+  foreach entry $leaves {
+    lassign $entry leaf depth
+    # A leaf that the tree builder hung near the root is balanced by its own
+    # load, and a gate fed beside it arrives far ahead of the registers
+    if {$::macro_clock_deepest && $depth < $deepest} {
+      continue
+    }
     set box [[[net_driver $leaf] getInst] getBBox]
     set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
     if {$best_leaf eq "" || $distance < $best_distance} {

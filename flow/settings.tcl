@@ -147,6 +147,8 @@ set clock_cluster_size   32
 set macro_clock_pins     {wclk rclk}
 # Clock gate master for gates that drive a register-file clock pin, if any
 set macro_clock_gate     {}
+# Feed register-file clocks only beside leaves at the tree's full depth
+set macro_clock_deepest  0
 set phy_clock_buffer     u_clocks.u_phy_clk_buffer
 # Link clock cells kept from synthesis, swapped for flavours whose rise and
 # fall delays are closer, so that the high-gear pulse keeps its width

@@ -168,3 +168,39 @@ respin_spare_list:
 	test $$status -eq 0 || { tail -5 $(RESPIN_HANDOFF_DIR)/work/spares_*.log; echo "respin_spare_list: a timer session failed"; exit 1; }
 	python3 flow/spare_list_merge.py --modes $(COMPACT_SPARE_MODES) --out $(RESPIN_SPARE_LIST) \
 	  $(foreach mode,$(COMPACT_SPARE_MODES),$(foreach corner,SS FF,$(RESPIN_HANDOFF_DIR)/work/spares_$(mode)_$(corner).txt))
+
+# ----------------------------------------------------------------------------
+# The new tests on the release 4.0.1 RTL
+# ----------------------------------------------------------------------------
+# The release 4.1 bench built with the release 3.0 RTL, which release 4.0.1
+# delivers, must fail each run that carries a test of a mended fault, with
+# that fault's message
+RESPIN_DELIVERED_DIR := $(RESPIN_DIR)/bench_delivered
+RESPIN_DELIVERED_BIN := $(RESPIN_DELIVERED_DIR)/obj/iqs_tb
+
+$(RESPIN_DELIVERED_BIN): $(RESPIN_SRC_STAMP) $(SPEED_SRC_STAMP) respin/design.json
+	@mkdir -p $(RESPIN_DELIVERED_DIR)
+	files=$$(python3 -c 'import json; d = json.load(open("respin/design.json")); print(" ".join(d["bench"]["files"] + d["files"]))' \
+	  | sed 's#build/respin/src/rtl/#$(SPEED_SRC)/rtl/#g; s#build/respin/#$(RESPIN_DIR)/#g')
+	verilator --binary --timing --timescale $(RESPIN_TIMESCALE) $(RESPIN_DEFINES) -Wno-fatal --top iqs_tb -Mdir $(RESPIN_DELIVERED_DIR)/obj \
+	  $$files $(addprefix $(SPEED_SRC)/,$(MODELS)) -o iqs_tb -j 4 > $(RESPIN_DELIVERED_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RESPIN_DELIVERED_DIR)/build.log; exit 1; }
+
+.PHONY: respin_bench_delivered
+respin_bench_delivered: $(RESPIN_DELIVERED_BIN)
+	@status=0
+	expect_failure() {
+	  local run=$$1 message=$$2 log=$(abspath $(RESPIN_DELIVERED_DIR))/$$3.log
+	  (cd $(RESPIN_SRC) && timeout 300 $(abspath $(RESPIN_DELIVERED_BIN)) $$run +period_ns=$(SPEED_PERIOD_NS)) > $$log 2>&1
+	  if [ "$$(grep '^BENCH' $$log | tail -n 1)" == "BENCH PASS" ] || ! grep -q "^BENCH FAIL" $$log; then
+	    echo "respin_bench_delivered: '$$run' passed on the release 4.0.1 RTL"; status=1
+	  elif ! grep -qE "$$message" $$log; then
+	    echo "respin_bench_delivered: '$$run' failed for another reason:"; grep -m 5 "^BENCH FAIL" $$log; status=1
+	  else
+	    echo "respin_bench_delivered: '$$run' fails: $$(grep -m 1 -E "$$message" $$log)"
+	  fi
+	}
+	expect_failure "+test=gearswitch +testmode +gearcut" "gearswitch: presetn .* phy_clk low for [0-9]+ ps" gearcut
+	expect_failure "+test=replay +seed=2 +lostframe" "replay: carrier [0-3] dropped [0-9]+ packets" lostframe
+	expect_failure "+test=bchange +busy +clockstop +bkeep" "bkeep: [1-5] of 5 cases failed" bkeep
+	exit $$status

@@ -78,16 +78,17 @@ frames_wrap_case:
 # ----------------------------------------------------------------------------
 # Every release
 # ----------------------------------------------------------------------------
-# Release 1.0, releases 1.1 and 1.2 (one RTL), release 2.0, and release 3.0
-# with its split counter
+# Release 1.0, releases 1.1 and 1.2 (one RTL), release 2.0, and releases
+# 3.0 and 4.1 with the split counter
 .PHONY: frames_wraps
-frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP) $(SPEED_SRC_STAMP)
+frames_wraps: $(ECO_SRC_STAMP) $(GATING_SRC_STAMP) $(SPEED_SRC_STAMP) $(RESPIN_SRC_STAMP)
 	@status=0
 	for rtl in rtl $(ECO_SRC)/rtl $(GATING_SRC)/rtl; do
 	  $(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$$rtl || status=1
 	done
-	$(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$(SPEED_SRC)/rtl \
-	  FRAMES_WRAP_PRELOADER=$(FRAMES_WRAP_SPLIT_PRELOADER) || status=1
+	for rtl in $(SPEED_SRC)/rtl $(RESPIN_SRC)/rtl; do
+	  $(MAKE) --no-print-directory frames_wrap FRAMES_WRAP_RTL=$$rtl FRAMES_WRAP_PRELOADER=$(FRAMES_WRAP_SPLIT_PRELOADER) || status=1
+	done
 	$(MAKE) --no-print-directory frames_wrap_split_case || status=1
 	exit $$status
 
