@@ -99,6 +99,27 @@ bindweed_iqs_gating,setup_slack_ns,0.057095
 bindweed_iqs_gating,synth_cells,50277
 bindweed_iqs_gating,timed_endpoints,73274
 bindweed_iqs_gating,wire_length_um,341116
+bindweed_iqs_respin,bench_bchange_rounds,342
+bindweed_iqs_respin,bench_gearcut_max_low_ps,6541
+bindweed_iqs_respin,bench_link_beats_per_kcycle,1000
+bindweed_iqs_respin,bench_nak_replay_cycles,7
+bindweed_iqs_respin,bench_nak_replay_cycles_stress,7
+bindweed_iqs_respin,bench_phy_clk_max_low_ps,5497
+bindweed_iqs_respin,bench_phy_clk_min_high_ps,417
+bindweed_iqs_respin,bench_phy_clk_min_low_ps,417
+bindweed_iqs_respin,cell_area_um2,8914.71
+bindweed_iqs_respin,core_area_um2,14865.7
+bindweed_iqs_respin,die_area_um2,15967
+bindweed_iqs_respin,excepted_endpoints,2070
+bindweed_iqs_respin,exceptions,70
+bindweed_iqs_respin,hold_slack_ns,0.020352
+bindweed_iqs_respin,max_delays_ns,19.7678
+bindweed_iqs_respin,period_ns,0.8333
+bindweed_iqs_respin,power_mw,24.7462
+bindweed_iqs_respin,setup_slack_ns,0.054674
+bindweed_iqs_respin,synth_cells,52376
+bindweed_iqs_respin,timed_endpoints,77310
+bindweed_iqs_respin,wire_length_um,325851
 bindweed_iqs_speed,bench_bchange_rounds,342
 bindweed_iqs_speed,bench_link_beats_per_kcycle,1000
 bindweed_iqs_speed,bench_nak_replay_cycles,7
