@@ -201,7 +201,7 @@ was found sound.
                                                                    and the check select spares by prefix, inert    r30); releases 1.0 to 3.0 rebuilt byte for
                                                                    where none exists.                              byte (``runs/release_defs.sha256``)
    D3    high      The plan read 0.40% of a 3% limit as room for   Release 4.0 holds the static drop to the        the ``ir_drop_pct`` goal of 0.9 in
-                   thinning straps, but the integration notes     block's share of 0.9% a rail as a goal. Only    ``signoff/bindweed_iqs_compact.toml``, the
+                   thinning straps, but the integration notes      block's share of 0.9% a rail as a goal. Only    ``signoff/bindweed_iqs_compact.toml``, the
                    leave the block 0.9% a rail; straps thinned to  the core M5 and M7 straps may give way, and     sign-off's grid and drop checks (run r30);
                    1.5% would give the chip 3.6%.                  the M6 straps stay whole over the macros.       integration notes, section 14.2
    D4    medium    A spare list that names the nearest clock leaf  Spare flops are joined to their domain's root   the spare rule's ungated-leaf test and its
@@ -218,4 +218,36 @@ was found sound.
                    land in the exclusive link-root fence or the                                                    the placed-design check
                    PHY port-register band, which are tight for                                                     (``make compact_ci_checks``)
                    their members.
+   ====  ========  ==============================================  ==============================================  ==============================================
+
+7. Defects of release 4.0.1 and their tests
+===========================================
+
+Tests at the ports of release 4.0.1, at ``TAPS`` of 5 and 8, showed three
+design faults and one wrong figure table. Each fault is mended in release
+4.1 and has a bench test that fails on the release 4.0.1 RTL and passes
+on release 4.1 (``make respin_bench_delivered`` checks the first half).
+
+.. table:: Defects E1 to E4
+
+   ====  ========  ==============================================  ==============================================  ==============================================
+   ID    Severity  Case                                            Fix                                             Covered by
+   ====  ========  ==============================================  ==============================================  ==============================================
+   E1    high      The packer and the framer took up a new B on    The packer alone sets B, and the framer takes   ``test=bchange +bkeep``: cases a to e, each
+                   their own, under different conditions, so a     the packer's B through a synchronizer while     frame's payload checked block by block with
+                   gear switch or a reset after a BLOCKS write,    the carrier has no packet waiting (design       zero padding; the B crossing in the
+                   or presetn with link_rst_n, misframed every     specification, section 6.4).                    sign-off's crossings check
+                   later packet of the carrier under a good CRC.
+   E2    medium    presetn 10 to 13 ns after the pclk edge of a    The reset selects the high gear at the mux and  ``test=gearswitch +gearcut``: presetn swept
+                   CTRL = 0x100 write cleared the handover after   lets a switch finish; the handover is cleared   from 9.0 to 15.0 ns, longest low phase and
+                   the high gate had shut, and phy_clk stopped     only after 24 cycles of reset (design           narrowest phase judged; the gear-switch
+                   for 10.5 ns.                                    specification, section 2).                      netlist check (``make respin_checks``)
+   E3    high      The timer restarted on every ACK, so a timeout  A timeout is due when the front frame has been  ``test=replay +seed=2 +lostframe``: frame and
+                   after a lost frame and NAK came a round trip    out for TIMEOUT cycles, and TIMEOUT resets to   NAK lost at the rated workload with a 2.7 us
+                   late and 19 packets were dropped at the rated   3,360 cycles (design specification, sections    round trip, no drop and no lost sample
+                   workload with a 2.7 us round trip.              9.4 and 12). Review finding R8 asked for this
+                                                                   case.
+   E4    low       The clock-target check gave the release 3.0     The check takes the period from the mode's      run r34 on the rebuilt release 3.0 layout;
+                   PHY pin windows at a 1,000 ps period.           constraints and fails on a line without it.     the release 4.1 table (integration notes,
+                                                                                                                   section 15)
    ====  ========  ==============================================  ==============================================  ==============================================

@@ -145,7 +145,10 @@ must not stop one to select the other. ``lclk_hs`` must run in low gear as
 well, because the next select and the reset of the gear mux by ``presetn``
 are both taken in ``lclk_hs``. Apart from the handover flag the gear-mux
 flops have no reset and settle within a few gear cycles once both clocks
-run, so ``phy_clk`` is defined only after that.
+run, so ``phy_clk`` is defined only after that. From release 4.1 the
+handover is cleared only after ``presetn`` has been low for 24 ``lclk_hs``
+cycles, and the mux is defined once ``presetn`` has been low for the time
+given in section 4 with both gear clocks running.
 
 2.3 phy_clk
 -----------
@@ -280,6 +283,12 @@ reset synchronizer, and the registers of the domain take their reset values
 at the first rising edge of its clock after the pin falls. After the pin
 rises the domain works again from the third edge. A pin must stay low for at
 least 40 ns with the clocks running (interface specification, section 10).
+From release 4.1 ``presetn`` must also stay low at power-up for at least
+36 ``lclk_hs`` cycles with ``lclk_hs`` and ``lclk_ls`` running, because the
+gear mux clears its handover flag only after 24 cycles of reset (design
+specification, section 2). The 40 ns cover the 36 cycles for ``lclk_hs`` at
+0.9 GHz or faster. A shorter ``presetn`` at power-up leaves the gear mux,
+and with it ``phy_clk``, undefined.
 
 .. table:: Reset pins
 
@@ -297,7 +306,8 @@ At power-up the chip proceeds as follows:
 
 1. Hold the three reset pins low, and ``test_mode`` and ``scan_en`` low,
    while ``lclk_hs``, ``lclk_ls``, ``dfe_clk`` and ``pclk`` start.
-2. Keep all three low together for at least 40 ns with the clocks running.
+2. Keep all three low together for at least 40 ns with the clocks running,
+   and ``presetn`` for at least 36 ``lclk_hs`` cycles.
    The domains' configuration copies return to their reset values only when
    ``presetn`` is low together with their own reset.
 3. Release the pins in any order. Each carrier FIFO stays flushed until both
@@ -933,3 +943,88 @@ Release 4.0 is the release 3.0 netlist on a new floorplan, grid and layout
 compact_handoff`` with the release 3.0 constraints, one SDC a mode and
 corner, and the spare list. The timing models carry no derates, as in
 section 13.3, which says what a chip timer must add.
+
+15. Release 4.1
+===============
+
+15.1 Changes at the pins
+------------------------
+
+Release 4.1 is the release 4.0 block with three faults mended (design
+review, section 7). The outline, the pins and their positions, the
+clocks and the timing budgets are those of release 4.0: the routed DEFs
+of both releases have the same die and the same pin section. The chip
+sees the changes below.
+
+.. table:: Release 4.1 against release 4.0 at the pins
+
+   ==================================  ====================================  ====================================
+   Item                                Release 4.0                           Release 4.1
+   ==================================  ====================================  ====================================
+   B after a change while enabled,     may misframe a carrier's packets      every frame carries one packet with
+   a gear switch or a reset                                                  the B it was packed with
+   phy_clk at presetn during a switch  low for up to 10.5 ns                 below 10 ns, the switch finishes and
+                                                                             one back follows
+   presetn at power-up                 40 ns                                 40 ns and 36 ``lclk_hs`` cycles
+   Timeout                             TIMEOUT after the last freeing ACK    TIMEOUT after the front frame's
+                                                                             start
+   TIMEOUT reset value                 0x1000 (4,096 cycles)                 0x0D20 (3,360 cycles)
+   ==================================  ====================================  ====================================
+
+``TIMEOUT`` must be above 3,240 cycles for a 2.7 us round trip at 833.3
+ps, and for a replay after a lost frame and NAK to fit the workload's
+headroom it must be 3,255 to 3,478 cycles (design specification, section
+12). The reset value meets both.
+
+15.2 Timing, power and supply drop
+----------------------------------
+
+The PHY budgets of section 3.1 apply unchanged. The figures of the block at
+the PHY pins, from the clock-target check of the routed layout (run r35),
+are given below, counted as in section 13.1.
+
+.. table:: Block timing at the PHY pins, release 4.1 (ps, run r35)
+
+   ========================  ==========  ==========  ==========  ==========
+   Figure                    func_hs SS  func_hs FF  func_ls SS  func_ls FF
+   ========================  ==========  ==========  ==========  ==========
+   phy_tx_* earliest change  129.0       54.3        129.0       54.3
+   phy_tx_* latest change    242.5       127.4       260.5       145.4
+   phy_tx_ready setup        330.1       200.3       348.1       218.3
+   phy_tx_ready hold         -130.8      -67.7       -130.8      -67.7
+   phy_rx_* setup            256.7       140.9       274.7       158.9
+   phy_rx_* hold             -141.6      -60.3       -141.6      -60.3
+   ========================  ==========  ==========  ==========  ==========
+
+``phy_clk`` leaves its buffer 36.6 ps (SS) and 20.9 ps (FF) after the mean
+arrival of the link registers.
+
+The power and static drop below come from the sign-off of run r35, at TT
+with the activity of the workload run and from ideal supplies on the M9
+straps, as in section 14.2.
+
+.. table:: Power and static drop at the workload, release 4.1
+
+   ========================  ===============  ===============  ===============
+   Figure                    Release 4.0      Release 4.1      Limit
+   ========================  ===============  ===============  ===============
+   Block power (TT)          23.57 mW         24.75 mW         30 mW
+   Register files            13.97 mW         13.97 mW         \-
+   Clock network             2.70 mW          3.04 mW          \-
+   Static drop, VDD          0.43% (3.0 mV)   0.44% (3.1 mV)   0.9% share, 3%
+   Static drop, VSS          0.58% (4.1 mV)   0.50% (3.5 mV)   0.9% share, 3%
+   ========================  ===============  ===============  ===============
+
+The 1.2 mW more than release 4.0 come mostly from the 516 flops that the
+mends add, 463 of them for the send stamps of the timeout, and from their
+clock tree.
+
+15.3 Layout and views
+---------------------
+
+Release 4.1 is a new netlist and layout in the release 4.0 outline, with
+its grid and its 56 spare clusters (run r35). Its views are those of
+section 14.4, written by ``make respin_handoff`` with the release 3.0
+constraints, one SDC a mode and corner, and the spare list of both gears.
+The chip takes the release 4.1 views, whose pins stand where release
+4.0's do.

@@ -264,12 +264,24 @@ The rules below apply while the link is not restarting.
 * A rewind cuts the frame in flight, if any, with one abort beat. Replayed
   frames use no credit.
 
-The timeout timer counts ``phy_clk`` cycles while the window is ahead of
-front (frames sent and not acknowledged). It restarts on every ACK or NAK
-that frees a frame and on every rewind. When it reaches ``TIMEOUT`` it
-causes a timeout. A write of ``TIMEOUT`` takes effect when the timer next
-restarts. ``REPLAYS`` counts the NAKs that act and the timeouts,
-each field saturating (section 8.2).
+From release 4.1 the timeout measures the age of the frame at front, the
+oldest frame sent and not acknowledged, in ``phy_clk`` cycles from the
+cycle in which its first word was started, which comes four cycles
+before its first beat is on ``phy_tx_data`` when the link is idle and
+``phy_tx_ready`` high, and earlier behind a frame still being sent. When
+that age reaches ``TIMEOUT`` the block causes a timeout. An ACK does not
+restart the timing: the next frame at front is timed from its own start,
+up to 15 cycles late but never early. After a rewind the timing starts
+again with the first replayed frame. A write of ``TIMEOUT`` takes effect
+at once for the frame at front, and the values 0 and 1 cause a timeout in
+the next cycle while a frame is outstanding. ``REPLAYS`` counts the NAKs
+that act and the timeouts, each field saturating (section 8.2).
+
+In releases 1.0 to 4.0 the timer counts ``phy_clk`` cycles while the
+window is ahead of front. It restarts on every ACK or NAK that frees a
+frame and on every rewind, and when it reaches ``TIMEOUT`` it causes a
+timeout. A write of ``TIMEOUT`` takes effect when that timer next
+restarts.
 
 With ``phy_tx_ready`` high, the first replayed beat is in the output register
 (``phy_tx_valid`` high) after the seventh ``phy_clk`` edge, counting the edge
@@ -330,6 +342,11 @@ specification, section 2) and is seen at ``phy_clk`` as follows.
   beat is lost or repeated.
 * ``STATUS[8]`` shows the gear in use, through a two-flop synchronizer.
 
+From release 4.1 ``presetn`` selects the high gear at the mux as soon as
+its ``lclk_hs`` synchronizer asserts. A switch to the low gear under way
+finishes and is followed by a switch back, and the rules above hold for a
+``presetn`` of any length at any moment.
+
 The configuration sent with the ``CTRL`` write makes carriers 2 and 3
 inactive in the low gear, with the effects of section 3. Their packets
 already closed are sent in the low gear.
@@ -340,8 +357,9 @@ already closed are sent in the low gear.
 8.1 Map
 -------
 
-The map is listed below. ``RW`` fields read back the last value written,
-``RO`` fields ignore writes. Bits not listed read zero and ignore writes.
+The map of release 4.1 is listed below. ``RW`` fields read back the last
+value written, ``RO`` fields ignore writes. Bits not listed read zero and
+ignore writes. In releases 1.0 to 4.0 ``TIMEOUT`` resets to 0x0000_1000.
 
 .. table:: Register map
 
@@ -351,7 +369,7 @@ The map is listed below. ``RW`` fields read back the last value written,
    0x000             ID       RO      -            pclk    [31:0] 0x4951_5300 + TAPS
    0x004             CTRL     RW      0x0000_0000  pclk    [3:0] carrier enable, [8] low gear
    0x008             BLOCKS   RW      0x0000_8888  pclk    [4c+3:4c] B of carrier c
-   0x00C             TIMEOUT  RW      0x0000_1000  pclk    [15:0] timeout and restart interval, cycles
+   0x00C             TIMEOUT  RW      0x0000_0D20  pclk    [15:0] timeout and restart interval, cycles
    0x010 + 4c        STEP     RW      0x0000_1000  pclk    [15:0] phase step of carrier c, U4.12
    0x020             STATUS   RO      see text     pclk    [3:0] idle, [8] gear, [9] restarting,
                                                            [12] dfe in reset, [13] link in reset
@@ -383,25 +401,36 @@ configuration as follows.
   carrier's waiting packets whether or not it is enabled.
 * ``CTRL[8]`` selects the low gear (section 7).
 * ``BLOCKS`` sets B per carrier. A nibble outside 1 to 8 keeps the old value
-  of that carrier, and the other nibbles are written. A new B takes effect
-  in each domain only while the carrier is idle there, so B is changed by
-  disabling the carrier, writing ``BLOCKS``, waiting until ``STATUS[c]`` is
-  set and then enabling the carrier. Enabling it earlier is not allowed.
-  The cycle in which a domain takes up the new B is otherwise free. It
-  lies after the last packet with the old B has left the carrier's FIFO
-  as that domain sees it, and before ``STATUS[c]`` is set, and a frame
-  keeps the B with which it started, so the moment is not visible at the
-  ports.
+  of that carrier, and the other nibbles are written. From release 4.1 the
+  dfe domain takes up a new B while the carrier is idle there, that is
+  inactive (disabled, or carrier 2 or 3 in the low gear) with no packet
+  open and its FIFO empty, and the link domain frames each packet with the
+  B with which the dfe domain packed it. A ``BLOCKS`` write while the
+  carrier is enabled is allowed (case A7), and the old B stays in use
+  until the carrier is next idle. To start a carrier with a new B, software
+  disables the carrier, writes ``BLOCKS``, waits until ``STATUS[c]`` is set
+  and then enables the carrier. A frame keeps the B with which it started,
+  so the cycle of the take-up is not visible at the ports. In releases 1.0
+  to 4.0 each domain takes up the new B on its own, which misframes the
+  packets of a carrier after the sequences listed in the releases
+  document, section 13.7.
 * ``TIMEOUT`` sets both the replay timeout and the restart interval, in
   link cycles. It must exceed the modem round trip, or the timeouts repeat
-  before the first acknowledge returns and the FIFOs can overflow (design
-  specification, section 12).
+  before the first acknowledge returns and the FIFOs can overflow. From
+  release 4.1 it must also not exceed the round trip by more than the
+  workload's headroom allows, or a replay after a lost frame and NAK
+  overflows the FIFOs (design specification, section 12). A write of the
+  restart interval takes effect at the next restart frame.
 * ``STEP`` sets the resampler phase step. It reads back as written, but a
   value below 0x1000 is used as 0x1000.
 
 ``STATUS`` bit c (c = 0..3) is set when carrier c is disabled in the
-configuration that both domains last took, its FIFO is empty and the B of
-that configuration is in use in both domains. After ``presetn`` alone
+configuration that both domains last took, its FIFO is empty with no frame
+of the carrier being written, and the B of that configuration is in use in
+both domains. From release 4.1 the link domain uses the B that the dfe
+domain applied, so the bit is set only once that B has reached the link
+domain. In the low gear ``STATUS[2]`` and ``STATUS[3]`` follow ``CTRL`` as
+in the high gear, so a carrier that ``CTRL`` enables keeps its bit clear. After ``presetn`` alone
 ``CTRL`` reads zero, but a carrier that the domains still run keeps its bit
 clear. ``STATUS[8]`` is set while the low gear is in use and ``STATUS[9]``
 while the link restarts. ``STATUS[12]`` and ``STATUS[13]`` are set while the

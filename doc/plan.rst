@@ -85,12 +85,44 @@ a low phase, so no mux output pulse is shorter than the faster half period.
 A select that changes back during a switch lets the switch finish and then
 causes one more.
 
-Only the handover flag is reset. Its reset is ``presetn``, synchronized in
-``lclk_hs`` by a reset synchronizer of its own. A reset handover can only
-close the low gate and never opens one, so the interlock holds through a
-reset. The other mux flops have no reset and settle within a few gear
-cycles after the clocks start. No mux flop is scanned. ``presetn`` also
-returns ``CTRL[8]`` to the high gear.
+``presetn`` is synchronized in ``lclk_hs`` by a reset synchronizer of its
+own. From release 4.1 the select seen by the high side is ``CTRL[8]``
+after a two-flop synchronizer and one more ``lclk_hs`` flop, which selects
+the high gear while that reset is asserted. To the mux a reset is then a
+select of the high gear: a switch under way finishes through the
+handshake, and one that went to the low gear is followed by a switch back.
+The reset asserts asynchronously, so it reaches the gate enables and the
+handover only through that flop. ``presetn`` also returns ``CTRL[8]`` to
+the high gear.
+
+Apart from the handover flag the mux flops have no reset. The flag is
+cleared once the reset has been asserted for 24 ``lclk_hs`` cycles,
+counted by a chain of 24 flops that shifts in ones during the reset and is
+cleared when it ends, so it needs no reset of its own. With both gear
+clocks running a handover falls within ``4T + 3P`` of the reset (``T`` and
+``P`` the ``lclk_hs`` and ``lclk_ls`` periods), at most 10 ``lclk_hs``
+cycles at 1.2 GHz, so the clear finds the flag low and acts only on a mux
+that starts unknown at power-up. The other mux flops follow within three
+cycles of each gear clock. No mux flop is scanned. In releases 1.0 to 4.0
+the reset cleared the handover at once (releases document, section 13.7).
+
+Every gate opens on a rising edge of its own clock and closes on a falling
+edge. From release 4.1 the limits below hold for any sequence of
+``CTRL[8]`` writes and ``presetn`` pulses, with both gear clocks at a 50%
+duty cycle.
+
+.. table:: Gear-mux low times and phases at the mux output, release 4.1
+
+   ============================================  ==============  ========  ========
+   Interval                                      Bound           1.0 GHz   1.2 GHz
+   ============================================  ==============  ========  ========
+   low time, high gear to low gear               ``T/2 + 4P``    6.90 ns   6.82 ns
+   low time, low gear to high gear               ``4T - P/2``    3.20 ns   2.53 ns
+   low time, low gear reselected before the      ``3T + 3.5P``   7.20 ns   7.20 ns
+   high gate reopens
+   handover low after the reset asserts          ``4T + 3P``     8.80 ns   8.13 ns
+   narrowest high or low phase                   ``T/2``         0.50 ns   0.42 ns
+   ============================================  ==============  ========  ========
 
 ``lclk`` leaves the block on ``phy_clk``, the PHY's parallel-side clock. The
 PHY transmit and receive ports are timed against it, so a PHY on ``phy_clk``
@@ -121,6 +153,7 @@ Every crossing uses one of the schemes below.
    FIFO words                      dfe_clk, lclk        macro, qualified by the pointers
    FIFO closed-packet count        dfe_clk, lclk        7-bit Gray count, two-flop sync
    FIFO read pointer               lclk, dfe_clk        8-bit Gray pointer, two-flop sync
+   packer's applied B (4.1)        dfe_clk, lclk        4 bits a carrier, two-flop sync
    domain reset state              each to each         two-flop synchronizer
    bridge request                  pclk, dfe_clk/lclk   level, two-flop synchronizer
    bridge acknowledge              dfe_clk/lclk, pclk   level, two-flop synchronizer
@@ -239,9 +272,11 @@ The dfe and link domains each hold a copy of the configuration, written by
 the register bridge (section 10.1). A copy survives a reset of its own
 domain and returns to the reset values only when the APB side is in reset
 as well, as at power-up. In the first cycle after a domain reset the
-domain's carrier enables are held low, so every unit of the domain applies
-``B`` as it does after a disable (section 6.4), and the domain then runs on
-with the configuration it had. The bridge still sends the configuration
+domain's carrier enables are held low, and the domain then runs on with
+the configuration it had. In the dfe domain this lets every packer apply
+the ``B`` of the dfe copy as it does after a disable (section 6.4). From
+release 4.1 the framer takes no ``B`` from the link copy, whose ``B``
+serves only the idle status of the carriers. The bridge still sends the configuration
 when the domain leaves reset, which after ``presetn`` alone gives the
 domain the register values. The coefficient table is not part of the
 configuration and is cleared by dfe reset.
@@ -368,13 +403,29 @@ as they fill, and the closed-packet count is advanced when the last word is
 written, up to four cycles after the last block. Until then the packet is
 open, and a flush or a disable discards it without counting it.
 
-Each domain applies a new ``B`` on its own. The packer applies it while the
-carrier is inactive (which includes carriers 2 and 3 held off in low gear),
-no packet is open and the FIFO is empty as the writer sees it. The framer
-applies it while the carrier is disabled and has no packet waiting or being
-framed, or under the same condition when the configuration update that
-carries it also enables the carrier. Both return to B = 8 at reset and take the configured ``B`` in the
-first cycle after it, while the enables are held low (section 5).
+From release 4.1 the packer alone sets the ``B`` of each packet. It
+applies the ``B`` of the dfe copy while the carrier is inactive (which
+includes carriers 2 and 3 held off in low gear), no packet is open and the
+FIFO is empty as the writer sees it. It returns to B = 8 at dfe reset and
+takes the configured ``B`` in the first cycle after it, while the enables
+are held low (section 5). The applied ``B`` of each carrier crosses to the
+link clock through a two-flop synchronizer (section 3). The framer loads it
+into its own register for the carrier in every cycle in which the carrier
+has no packet waiting, and a frame keeps the ``B`` that this register held
+when the frame started. The framer returns to B = 8 at link reset and
+loads the packer's ``B`` in the first cycle after it.
+
+The packer changes ``B`` only once the reader has taken every packet of
+the old ``B``, or while the FIFO is flushed by a reset. The first packet
+with the new ``B`` needs eight input samples, so its closed-packet count
+changes at least eight dfe_clk cycles after the ``B``. The count then
+passes a synchronizer of the same depth and one more register before the
+packet is seen waiting, so the new ``B`` is in the framer's register first,
+also when the link clock stops for a gear switch. A frame therefore
+carries exactly one packet with the ``B`` with which it was packed, after
+any order of ``BLOCKS`` writes, gear switches and resets. In releases 1.0
+to 4.0 each domain applied a new ``B`` on its own (releases document,
+section 13.7).
 
 6.5 Carrier FIFO
 ----------------
@@ -550,11 +601,46 @@ section 6.3.
 9.4 Timeout
 -----------
 
-While frames are sent and unacknowledged, a timer counts link cycles. When
-it reaches ``TIMEOUT`` the window is rewound to the front as for a NAK,
-without freeing a frame. What restarts the timer is given in the interface
-specification, section 6.3. ``TIMEOUT`` must exceed the modem round trip
-(section 12).
+From release 4.1 a timeout is due when the frame at front has been out
+for ``TIMEOUT`` link cycles, counted from the cycle in which the reader
+started its first word. The window is then rewound to the front as for a
+NAK, without freeing a frame. What the timeout measures at the ports is
+given in the interface specification, section 6.3. ``TIMEOUT`` must
+exceed the modem round trip, and for a timeout replay to fit the
+workload's headroom it must not exceed it by much (section 12).
+
+A 17-bit cycle count runs from link reset. Each frame position keeps the
+count at which its frame was last started, in granules of 16 cycles, and
+the age of the front frame is kept in a 16-bit counter. A frame started
+while no other frame is outstanding becomes the front with an age of one
+in the next cycle, so its timeout is exact. When an ACK leaves the front
+on a frame already started, the age is loaded from that frame's position
+in the second cycle after the ACK. It is taken from the end of the
+granule, so it is 0 to 15 cycles less than the true age and the timeout
+is never early. A rewind leaves no frame outstanding, and the age starts
+again with the first replayed frame. In releases 1.0 to 4.0 every ACK
+that freed a frame restarted a down-counter from ``TIMEOUT`` (releases
+document, section 13.7).
+
+.. table:: Timeout timing, counted from the start of the front frame
+
+   ============  ==============================================================
+   Cycle         Action
+   ============  ==============================================================
+   0             first word of the front frame started by the reader
+   1             age of the front frame is one
+   TIMEOUT       age reaches TIMEOUT, timeout registered
+   TIMEOUT + 1   window rewound to front
+   TIMEOUT + 2   first word of the replayed front frame started
+   TIMEOUT + 6   first replayed beat in the output register (``phy_tx_ready``
+                 high)
+   ============  ==============================================================
+
+When an ACK has moved the front, each cycle after the first is 0 to 15
+cycles later. No timeout is registered in a cycle in which an ACK or NAK
+acts or the window is rewound, nor in the cycle after an ACK moves the
+front, while the age is loaded. The down-counter paces only the restart
+frames (section 9.6).
 
 The NAK and timeout counts read as ``REPLAYS`` saturate at 0xFFFF. From
 release 3.0 each is kept as two bytes with two flags registered from the
@@ -695,16 +781,55 @@ A NAK right after a switch to high gear is bounded by the high-gear figure.
 Right after a switch to low gear the ring may still hold high-gear frames,
 which drain at the low-gear rate, so the high-gear figure applies to both
 gears whenever the gear can change. The integration notes therefore require
-a modem round trip of 2.7 us or less. A timeout in place of the NAK adds the
-timeout period to the round trip.
+a modem round trip of 2.7 us or less.
 
-``TIMEOUT`` must exceed the modem round trip. A shorter timeout rewinds the
-window again and again before the first acknowledge returns, and the
-replays take the link time that the carriers need. With ``TIMEOUT`` at 400
-cycles and a 2.7 us round trip, the repeated timeouts overflow the FIFOs in
-low gear. The timer counts link cycles and the gear can change without a
-new write, so the limit is set by the high-gear period: ``TIMEOUT`` above
-2,700 for a 2.7 us round trip. The reset value meets it.
+When a frame and its NAK are both lost, the timeout takes the place of the
+first round trip. From release 4.1 the timeout is due ``TIMEOUT`` cycles
+after the lost frame was started (section 9.4), so room returns
+
+.. code-block:: text
+
+   t_room = TIMEOUT + RTT + 25 cycles
+
+after that start, where 25 cycles covers the stamp granule (up to 15),
+the rewind and read of the replay (5), the acknowledge (3) and the room
+decision (2). The ring and the FIFOs together hold L / R + 2.47 us =
+5.73 us of the workload from the start of the lost frame, less the time
+that frame waited in the ring before it was started. The four carriers
+deliver their packets together every 520.8 ns, so a frame can wait behind
+up to three others, and the FIFOs fill in steps of one packet. A directed
+simulation of the rated workload therefore sets the limit (run r35): no
+FIFO overflows when the timeout comes no later than 2.877 us after the
+lost frame was started at 1.0 ns, and 2.911 us at 833.3 ps.
+
+``TIMEOUT`` must exceed the modem round trip, or the window is rewound
+again and again before the first acknowledge returns, and the replays take
+the link time that the carriers need. With ``TIMEOUT`` at 400 cycles and a
+2.7 us round trip, the repeated timeouts overflow the FIFOs in low gear.
+The timer counts the round trip from the start of the frame, which leads
+its first beat at the port by four cycles or more, and the acknowledge
+acts 3 cycles after it reaches the pins, so
+``TIMEOUT`` must be at least the round trip in cycles plus 15. Any time
+that ``phy_tx_ready`` is low between the start and the first beat adds to
+the round trip that the timer sees. The timer counts link cycles and the
+gear can change without a new write, so both bounds are set by the
+high-gear period. The table gives the range for a 2.7 us round trip.
+
+.. table:: TIMEOUT for a 2.7 us round trip in high gear, release 4.1
+
+   ==========  ==========  =============  =============
+   Period      RTT         TIMEOUT least  TIMEOUT most
+   ==========  ==========  =============  =============
+   1.0 ns      2,700       2,715          2,861
+   833.3 ps    3,240       3,255          3,478
+   ==========  ==========  =============  =============
+
+The upper figures are the simulated limits less the timeout pipeline and
+the stamp granule (16 cycles). The reset value of release 4.1, 3,360
+cycles (2.8 us at 833.3 ps), lies in the range at 833.3 ps. At 1.0 ns it
+must be written to a value in that period's range before the carriers
+are enabled. In releases 1.0 to 4.0 the timeout came one round trip later
+and the reset value was 4,096 (releases document, section 13.7).
 
 The 32 frame entries limit the frames in flight. In high gear the carriers
 produce 61.44 / B M frames/s, so 32 entries cover a 2.7 us round trip for
@@ -740,7 +865,12 @@ name (``test=NAME``), and the runs are listed below.
                FRAMES and a configuration write), checks that the APB outputs
                change only at rising ``scan_clk`` edges, holds ``scan_en`` high
                for 16 ``scan_clk`` pulses, and applies the three resets as at
-               power-up.
+               power-up. In the release 4.1 bench ``gearcut`` then starts a
+               ``CTRL`` = 0x100 write and drops ``presetn`` for 50 ns at 9.0
+               to 15.0 ns by 0.5 ns after the pclk edge that samples its
+               setup phase. Each step must keep every ``phy_clk`` low phase
+               below 10 ns and every phase at least half the ``lclk_hs``
+               period, return to the high gear and pass traffic after it.
    resets      Each reset alone in mid-traffic: ``presetn`` during a ``CTRL``
                write, held through the reset by the master and dropped by it,
                dfe reset at random instants while the framer is busy, and link
@@ -791,7 +921,13 @@ name (``test=NAME``), and the runs are listed below.
                adds a symbol on the cycle after an ACK, an ACK of frames made
                unsent by a rewind while the PHY stalls, and the replay period
                at TIMEOUT 0x5555 and 0x2AAA, which must differ by exactly the
-               difference of the two values.
+               difference of the two values. In the release 4.1 bench it
+               ends with an ACK sweep at TIMEOUT 256: an ACK that frees all
+               three frames out, and then one that frees only the front,
+               at 244 to 251 cycles after the first beat. Up to the last
+               delay at which the first kind avoids a timeout, the second
+               must leave ``REPLAYS``, the abort beat and the frames at the
+               modem unchanged.
    bchange     Change of B on carrier 0 at every link cycle of the last frame
                with the old B, for B = 8 to 1, 1 to 4 and 4 to 8, with the
                disable before or after the ``BLOCKS`` write (288 rounds).
@@ -802,8 +938,22 @@ name (``test=NAME``), and the runs are listed below.
                ``clockstop`` it then applies a dfe reset while ``dfe_clk`` is
                stopped. The reset asserts without a clock edge (section 5), so
                the FIFOs are flushed and a packet waiting there for credit is
-               never sent and takes no credit.
+               never sent and takes no credit. In the release 4.1 bench
+               ``bkeep`` then runs the five B cases of the design review's
+               finding E1, each from the power-up resets, with streams of
+               B = 1, 2 and 4 at one sample in eight dfe_clk edges: a
+               ``BLOCKS`` write while enabled followed by the low gear, a dfe
+               reset or a link reset, and ``presetn`` with and before a link
+               reset. Every frame must carry the next blocks of its carrier's
+               stream with zero padding, with the old or the new B.
    ==========  ===================================================================
+
+In the release 4.1 bench the second replay run adds ``lostframe``: four
+carriers at 122.88 Msps with B = 8, ``TIMEOUT`` at 3,360 cycles and a modem
+that acknowledges each frame 2.7 us after its first beat, returns credit
+at once and, after 12 us, loses one data frame with its NAK and ignores the
+later frames until the lost one comes again. No packet may be dropped or
+lost.
 
 The replay, blocks and lowgear runs are also repeated with other seeds.
 From the release 3.0.1 bench the registers run with ``saturate`` is listed
@@ -1340,6 +1490,13 @@ and M7 straps out of the pin channels, up to the first row above the
 macros, and the core M6 straps stay whole over the macros. The static drop
 is 0.58% at most (run r30), within the block's share of 0.9% a rail
 (integration notes, section 14).
+
+Release 4.1 keeps this outline, grid, spare cells and placement density.
+Its netlist starts at 65.5% and places at 72.2%, inside the release 4.0
+window of 60 to 80%. Its clock-tree stage feeds each register-file gate
+beside the nearest leaf at the tree's full depth, because a leaf that the
+tree builder hangs near the root is balanced by its own load and a gate
+fed beside it arrives far ahead of the registers (run r35).
 
 15.8 Spare cells
 ----------------

@@ -628,8 +628,8 @@ the release 3.0 sign-off with the new bench (26 of 30 and 19 of 20
 mutants, SIGNOFF PASS) and the review draws. Run r28 is the clean-clone
 run of ``make signoff`` over all five layouts with the new bench.
 
-9. Release 4.0
-==============
+9. Releases 4.0 and 4.1
+=======================
 
 9.1 Contents
 ------------
@@ -744,6 +744,100 @@ Run r33 is the clean-clone run of ``make signoff`` over all six layouts on
 commit ``2ed2a87``: every layout rebuilt byte for byte, every release
 signed off, releases 2.0, 3.0 and 4.0 with the release bars, and the
 two-gear spare list written with the hand-off.
+
+9.6 Release 4.1
+---------------
+
+Release 4.1 mends three design faults of release 4.0.1 that tests at its
+ports showed, and corrects one figure table (design review, section 7).
+It is a new netlist and layout of the delivered design in the release 4.0
+outline, grid and spare cells, and it keeps the pins, the abstract's
+outline and pin file, the constraints of the four modes and ``lclk_hs``
+at 833.3 ps.
+
+* The packer alone sets the B of each packet, and the framer frames each
+  packet with the B that its packer applied, carried over by a two-flop
+  synchronizer and taken while the carrier has no packet waiting (design
+  specification, section 6.4). A ``BLOCKS`` write while the carrier is
+  enabled, a gear switch and each reset alone or together no longer
+  misframe a carrier's packets.
+* ``presetn`` selects the high gear at the gear mux and lets a switch
+  under way finish; the handover is cleared only after 24 ``lclk_hs``
+  cycles of reset, to define the mux at power-up (design specification,
+  section 2). ``presetn`` must now be low for at least 36 ``lclk_hs``
+  cycles at power-up (integration notes, section 4).
+* A timeout is due when the frame at front has been out for ``TIMEOUT``
+  cycles, so a replay after a lost frame and NAK fits the workload's
+  headroom, and ``TIMEOUT`` resets to 3,360 cycles (design specification,
+  sections 9.4 and 12). It must lie between 3,255 and 3,478 cycles for a
+  2.7 us round trip at 833.3 ps.
+* The clock-target check takes the PHY window period from the mode's
+  constraints (run r34).
+
+Release 4.1 adds the items below. Releases 1.0 to 4.0.1 keep their
+sources and still build byte for byte.
+
+* ``respin/``: the RTL patch (``rtl.patch``) and the bench patch
+  (``bench.patch``) over the release 3.0 sources, the design description
+  (``design.json``), the layout settings (``settings.tcl``, the release 4.0
+  settings with ``macro_clock_deepest``) and the make include
+  (``respin.mk``).
+* Three bench tests, each a phase of an existing run:
+  ``test=gearswitch +gearcut`` (``presetn`` swept across a switch to the
+  low gear), ``test=replay +seed=2 +lostframe`` (a frame and its NAK lost
+  at the rated workload with a 2.7 us round trip) and ``test=bchange
+  +bkeep`` (the five B cases). ``make respin_bench_delivered`` builds the
+  release 4.1 bench with the release 4.0.1 RTL and needs each of the three
+  runs to fail with its fault's message.
+* ``macro_clock_deepest`` in the clock-tree stage, 0 for the earlier
+  releases: the register-file gates are fed beside leaves at the tree's
+  full depth.
+* The sign-off configuration ``signoff/bindweed_iqs_respin.toml``: that of
+  release 4.0 with the release 4.1 files and the crossing of the packer's
+  B.
+* The records of runs r34 and r35.
+
+9.7 Rebuild of release 4.1
+--------------------------
+
+.. table:: Rebuild of release 4.1
+
+   ======================  =====================================================================
+   Item                    Target or file
+   ======================  =====================================================================
+   Sources                 ``make respin_src`` (``build/respin/src/``)
+   Flow                    ``make respin_<stage>``, for example ``make respin_place``,
+                           ``make respin`` (``build/respin/``)
+   Bench                   ``make respin_bench``, and ``make respin_bench_delivered`` for the
+                           new tests on the release 4.0.1 RTL
+   Equivalence             ``make respin_equiv`` (placed) and ``make respin_equiv_final``
+                           (routed, spare cells in)
+   Sign-off configuration  ``signoff/bindweed_iqs_respin.toml``
+   Own checks              ``make respin_checks`` and ``make respin_enables``
+   Hand-off                ``make respin_handoff`` (``build/respin/handoff/``, with
+                           ``bindweed_iqs.spares``)
+   Picture                 ``make respin_layout_picture`` (``doc/layout_respin.png``)
+   ======================  =====================================================================
+
+9.8 Layout of release 4.1
+-------------------------
+
+.. image:: layout_respin.png
+   :width: 640
+
+The picture shows the routed block of release 4.1 from run r35, drawn
+from the routed DEF.
+
+9.9 Sign-off and run records of release 4.1
+-------------------------------------------
+
+Run r35 holds the two layouts of release 4.1 and the sign-off of the
+second. Layout A met every sign-off check
+but failed the dfe_clk skew of the own clock-target check (172.6 ps), and
+layout B, with ``macro_clock_deepest``, passes both: SIGNOFF PASS (28
+passed, ``--record``) on commit ``1ce9b03``, and SIGNOFF PASS with the
+release bars (29 passed) on commit ``467ffe8``, whose bench catches the
+timer mutant that the first run left. Tag ``v4.1`` marks the release.
 
 10. Targets and results
 =======================
@@ -883,6 +977,47 @@ The PHY row of release 4.0 gives the worst setup and hold slack of the PHY
 port groups in the own check's report (``rx`` setup at SS, ``output`` hold
 at FF).
 
+Release 4.1 is a new netlist of the mended design in the release 4.0
+outline, so its figures stand beside release 4.0's, with the same goals.
+
+.. table:: Release 4.1 against its targets (run r35)
+
+   ==============================  ==========================  ==========================  ==========================
+   Target                          Limit                       Release 4.0 (r30)           Release 4.1 (r35)
+   ==============================  ==========================  ==========================  ==========================
+   Sign-off, every mode            SIGNOFF PASS                SIGNOFF PASS                SIGNOFF PASS, release
+   Die area                        16,000 um2 or less          15,967.0 um2                15,967.0 um2
+   Starting, routed utilization    \-                          63.6%, 72.8%                65.5%, 75.4%
+   Cells                           about 50,000                50,465 and 504 spare        52,376 and 504 spare
+   High-gear period                0.8334 ns or less           0.8333 ns                   0.8333 ns
+   Setup slack at SS               0 or more                   +59.8 ps                    +54.7 ps
+   Hold slack at FF, four modes    0 or more                   +19.3 ps                    +20.4 ps
+   PHY ports against phy_clk       0 or more                   +58.9 / +35.9 ps            +53.2 / +54.3 ps
+   Power at the workload           30 mW or less               23.57 mW                    24.75 mW
+   Static IR drop per rail         0.9% or less, 3%            0.43%, 0.58%                0.44%, 0.50%
+   Spare cells                     about 1% of the cells       504 (56 clusters)           504 (56 clusters)
+   SLVT share                      35% or less                 2.19%                       2.22%
+   Clock skew per domain and mode  80 ps or less               31.0 ps                     36.3 ps (shift)
+   lclk insertion, high / low      380 ps or less              238.7 / 240.3 ps            248.3 / 247.5 ps
+   dfe_clk insertion               350 ps or less              298.8 ps                    299.9 ps
+   Gray pointer bus skew           400 ps or less              104.5 ps                    102.2 ps
+   Link clock low phase at SS      reported                    403.2 ps of 416.65          403.8 ps of 416.65
+   Link beats per 1000 cycles      995 or more                 1000                        1000
+   NAK to first replayed beat      9 cycles or less            7                           7
+   Gear switch, narrowest pulse    half the faster period      416.650 ps, 0 lost beats    416.650 ps, 0 lost beats
+   phy_clk low at presetn          below 10 ns                 10,416 ps (bench, r35)      6,541 ps (bench)
+   Drops after a lost frame, NAK   0 at the rated workload     19 (bench, r35)             0
+   Gate enables, setup / hold      0 or more                   +288.3 / +98.9 ps           +200.0 / +88.2 ps
+   Mutants caught, all / control   85% / 70%                   26/30, 19/20                26/30, 20/20
+   Coverage, lines / branches      90% each                    99.80 / 99.76%              99.80 / 99.76%
+   ==============================  ==========================  ==========================  ==========================
+
+The PHY row of release 4.1 gives the ``ready`` setup slack at SS and the
+``output`` hold slack at FF of the own check's report; the two rows below
+the gear switch come from the bench runs ``gearswitch +gearcut`` and
+``replay +seed=2 +lostframe``, on the release 4.0.1 RTL for release 4.0
+(``make respin_bench_delivered``).
+
 11. Hand-off views
 ==================
 
@@ -981,6 +1116,14 @@ Release 4.0.1 closes the spare list in both gears with its merge check and
 case, the spare areas written once, and the drop of the layout without
 spares, which separates the grid change from the spare cells (run r32),
 and the clean-clone run of all six layouts (run r33).
+
+Release 4.1 closes the three design faults of release 4.0.1 and the PHY
+pin table of release 3.0 (design review, section 7): one owner for B,
+a gear-mux reset that lets a switch finish, the timeout measured from the
+front frame's start with its derivation, a bench test for each that fails
+on the release 4.0.1 RTL, the clock-target check at the mode's period
+(run r34), and a new layout with SIGNOFF PASS, every goal, its own checks,
+both equivalence proofs and the hand-off (run r35).
 
 13. Open items and known weaknesses
 ===================================
@@ -1187,3 +1330,74 @@ its RTL, netlist and bench are theirs.
   minutes aimed at: the six bench checks run one after another (117 to
   188 s each) before the release 4.0 coverage (201 s), mutants (406 s)
   and placement.
+
+13.7 Release 4.1
+----------------
+
+Releases 1.0 to 4.0.1 keep the three faults that release 4.1 mends. Each
+is a fault of those releases' RTL and stays in their sources, which still
+build byte for byte:
+
+* Each domain takes up a new B on its own. After a ``BLOCKS`` write while
+  the carrier is enabled followed by a gear switch or by one reset alone,
+  and after ``presetn`` together with or before ``link_rst_n`` with B
+  other than 8, the framer reads a carrier's packets with another B than
+  the packer wrote them with, and every later packet of that carrier is
+  misframed under a good CRC.
+* ``presetn`` 10 to 13 ns after the pclk edge of a ``CTRL`` = 0x100 write
+  clears the gear mux's handover after the high gate has shut, and
+  ``phy_clk`` stops for 10.5 ns (10,416 ps in the release 4.1 bench at
+  833.3 ps), beyond the 10 ns of the interface specification.
+* The timeout comes ``TIMEOUT`` after the last ACK that freed a frame, so
+  after a lost frame and NAK at the rated workload and a 2.7 us round
+  trip, 19 packets are dropped; ``TIMEOUT`` resets to 4,096 cycles.
+
+The items below concern release 4.1. The items of release 4.0 (section
+13.6) stand for it too, except that its global route is free of overflow
+after repair (4 edges over by one track in the first pass, run r35).
+
+* The safe ``TIMEOUT`` range for a 2.7 us round trip is narrow, 3,255 to
+  3,478 cycles at 833.3 ps and 2,715 to 2,861 at 1.0 ns. Its upper ends
+  come from a directed simulation outside the bench, which searched the
+  largest timeout without a drop at each loss time from 10 to 14 us; the
+  bench's ``lostframe`` phase checks the reset value, 3,360 cycles, at
+  one loss time and seed. The reset value lies outside the 1.0 ns range,
+  so a block run at 1.0 GHz needs ``TIMEOUT`` written. Time with
+  ``phy_tx_ready`` low between a frame's start and its first beat, and a
+  longer round trip, narrow the range further.
+* The B take-up rests on ordering: the packer's B reaches the framer at
+  least eight dfe_clk cycles before the count of the first packet that
+  uses it. The sign-off's crossings check sees a two-flop synchronizer of
+  the bus, and the stability of the bus is argued in the design
+  specification (section 6.4) and tested by the bench, not proved.
+* The ``bkeep`` phase stops the front end at a packet boundary before
+  each gear switch or reset, with one reset length and one moment a case,
+  and streams of B = 1, 2 and 4 only; the directed check with random
+  legal events that the mend was developed against is not in the tree.
+  Its extra resets take out the end-of-run check of ``REPLAYS`` against
+  the modem's NAK count in the ``bchange`` run, which there compared zero
+  NAKs.
+* The ``gearcut`` phase sweeps ``presetn`` at one ``lclk_hs`` period and
+  pclk at 100 MHz. The gear mux's bounds at 1.0 GHz and over the phase of
+  ``lclk_ls`` rest on a directed sweep outside the bench (171 runs a
+  tree, longest stop 6.87 ns with a legal ``presetn``).
+* The ACK sweep of the ``protocol`` run takes its deadline from the block
+  itself, so a fault that moves every timeout by the same cycles passes
+  it, and it runs at one ``TIMEOUT``, high gear and three frames.
+* The mutant survivors 1, 7, 14 and 27 of the default draw are those of
+  release 4.0 (section 13.6 and 13.4), and the review-draw survivors of
+  release 3.0 (section 13.5) stand; the bench was not extended for them,
+  since the release changes only the three faults.
+* ``presetn`` must be low for 36 ``lclk_hs`` cycles at power-up, or the
+  gear mux stays undefined; the 40 ns of the power-up sequence cover it
+  for ``lclk_hs`` at 0.9 GHz or faster.
+* CI on a fresh clone of ``467ffe8`` with an empty HOME passed in 29.6
+  minutes, run beside the release sign-off, above the 20 minutes aimed
+  at; it now runs the release 4.1 bench, coverage and mutants and the
+  release 4.1 RTL's ``FRAMES`` wrap check.
+* The clean-clone run of ``make signoff`` over all seven layouts was not
+  made for release 4.1: the release 4.1 layout rebuilt with the same
+  SHA-256 in two checkouts (``942b1dfe...``), the release 3.0 and 4.0
+  layouts kept theirs with the clock-tree change, and releases 1.0 to 2.0
+  were not rebuilt in this release's runs.
+
