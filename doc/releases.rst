@@ -837,7 +837,9 @@ but failed the dfe_clk skew of the own clock-target check (172.6 ps), and
 layout B, with ``macro_clock_deepest``, passes both: SIGNOFF PASS (28
 passed, ``--record``) on commit ``1ce9b03``, and SIGNOFF PASS with the
 release bars (29 passed) on commit ``467ffe8``, whose bench catches the
-timer mutant that the first run left. Tag ``v4.1`` marks the release.
+timer mutant that the first run left. Run r36 repeated the release
+sign-off, the own checks and the hand-off from a fresh clone of
+``189eff4``. Tag ``v4.1`` marks the release.
 
 10. Targets and results
 =======================
@@ -1395,8 +1397,10 @@ after repair (4 edges over by one track in the first pass, run r35).
   minutes, run beside the release sign-off, above the 20 minutes aimed
   at; it now runs the release 4.1 bench, coverage and mutants and the
   release 4.1 RTL's ``FRAMES`` wrap check.
-* The clean-clone run of ``make signoff`` over all seven layouts was not
-  made for release 4.1: the release 4.1 layout rebuilt with the same
+* A fresh clone of ``189eff4`` rebuilt release 4.1 with the DEF of run
+  r35 and signed it off with the release bars, with every own check,
+  both proofs and the hand-off (run r36). The clean-clone run of ``make
+  signoff`` over all seven layouts was not made for release 4.1: the release 4.1 layout rebuilt with the same
   SHA-256 in two checkouts (``942b1dfe...``), the release 3.0 and 4.0
   layouts kept theirs with the clock-tree change, and releases 1.0 to 2.0
   were not rebuilt in this release's runs.

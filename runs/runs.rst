@@ -46,6 +46,7 @@ macro's 10% derate. A record of each run is kept beside this table.
    r33   2ed2a87   clean clone      +60 (PHY rx)    0             +19.3   13 edges   0     10,817 (73%)   ``r33_release``
    r34   5a277b7+  clock check      +49 (PHY rdy)   0             +20.7   15 edges   0     10,783 (62%)   ``r34_phy_table``
    r35   1ce9b03   sign-off pass    +55 (PHY rdy)   0             +20.4   4 edges    0     11,208 (75%)   ``r35_respin_layout``
+   r36   189eff4   clean clone 4.1  +55 (PHY rdy)   0             +20.4   4 edges    0     11,208 (75%)   ``r36_release``
    ====  ========  ===============  ==============  ============  ======  =========  ====  =============  ==========================
 
 From r03 on, WNS and hold are the sign-off's figures at the SS and FF
@@ -111,6 +112,8 @@ r35 is release 4.1: layout A (commit ``cbbe22b``, 3 edges, dfe skew
 failed) and layout B, whose figures the row gives; its DEF was built from
 ``1ce9b03`` and signed off there and, with the bench of ``467ffe8``, with
 the release bars.
+r36 is release 4.1 alone from a fresh clone, whose figures repeated those
+of r35.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
