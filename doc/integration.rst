@@ -235,9 +235,11 @@ drive 10 fF. The PHY is given the budgets below.
    phy_tx_* hold needed by the PHY                       0          0
    ====================================================  =========  ========
 
-The link also needs a modem round trip of 2.7 us or less, with ``TIMEOUT``
-above 2,700 cycles (design specification, section 12). The reset value of
-``TIMEOUT`` meets this.
+The link also needs a modem round trip of 2.7 us or less, from a frame's
+first beat on ``phy_tx_data`` to its ACK at the ``phy_rx_*`` pins, and
+``TIMEOUT`` within the range that design specification section 12 gives
+for the release and the link clock. The reset value of release 4.1 lies in
+the 1.2 GHz range only.
 
 3.2 Block timing at the pins
 ----------------------------

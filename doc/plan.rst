@@ -118,11 +118,20 @@ duty cycle.
    ============================================  ==============  ========  ========
    low time, high gear to low gear               ``T/2 + 4P``    6.90 ns   6.82 ns
    low time, low gear to high gear               ``4T - P/2``    3.20 ns   2.53 ns
-   low time, low gear reselected before the      ``3T + 3.5P``   7.20 ns   7.20 ns
+   low time, low gear reselected before the      ``4.5P``        7.20 ns   7.20 ns
    high gate reopens
    handover low after the reset asserts          ``4T + 3P``     8.80 ns   8.13 ns
    narrowest high or low phase                   ``T/2``         0.50 ns   0.42 ns
    ============================================  ==============  ========  ========
+
+In the reselection row the low gate's enable falls on an ``lclk_ls``
+rising edge and the gate shuts ``P/2`` later. The handover rises again more
+than ``2T`` and at most ``3T`` after that edge, so between the first and
+the second ``lclk_ls`` edges after it while ``P/2 < T < 2P/3``, as at both
+rates. The synchronizer and the enable flop take the second edge and the
+two after it, and the gate opens on the fifth edge, ``4.5P`` after it shut.
+A directed simulation of the mux over ``lclk_ls`` phase and reselection
+time reached 7.20 ns and no more at both rates (run r37).
 
 ``lclk`` leaves the block on ``phy_clk``, the PHY's parallel-side clock. The
 PHY transmit and receive ports are timed against it, so a PHY on ``phy_clk``

@@ -1381,8 +1381,9 @@ after repair (4 edges over by one track in the first pass, run r35).
   NAKs.
 * The ``gearcut`` phase sweeps ``presetn`` at one ``lclk_hs`` period and
   pclk at 100 MHz. The gear mux's bounds at 1.0 GHz and over the phase of
-  ``lclk_ls`` rest on a directed sweep outside the bench (171 runs a
-  tree, longest stop 6.87 ns with a legal ``presetn``).
+  ``lclk_ls`` rest on directed sweeps outside the bench (171 runs a
+  tree, longest stop 6.87 ns with a legal ``presetn``; and 4,544 runs a
+  rate for the low gear reselected, longest low time 7.20 ns, run r37).
 * The ACK sweep of the ``protocol`` run takes its deadline from the block
   itself, so a fault that moves every timeout by the same cycles passes
   it, and it runs at one ``TIMEOUT``, high gear and three frames.

@@ -114,6 +114,9 @@ failed) and layout B, whose figures the row gives; its DEF was built from
 the release bars.
 r36 is release 4.1 alone from a fresh clone, whose figures repeated those
 of r35.
+r37 is a directed simulation of the release 4.1 gear mux for one row of
+the design specification's gear-mux table; it has no layout of its own,
+so it has no row.
 
 The commit of r01 is marked with a plus, because its RTL was not yet
 committed when it ran; the RTL landed in the next commits unchanged but for
